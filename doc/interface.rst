@@ -179,9 +179,10 @@ Every sample is the prediction plus the residual, clipped to 0..1023.
 The luma block covers ``x0 = 4 * mi_col`` to ``x0 + bw - 1``. A block with
 ``has_chroma = 1`` has a chroma block of ``bw / 2`` by ``bh / 2`` at
 ``(x0 / 2, y0 / 2)``. Where a luma dimension is 4, the chroma block covers the
-pair of blocks: it is 4 wide (or high) and starts at ``(x0 - 4) / 2``
-(or ``(y0 - 4) / 2``). Only the second block of such a pair carries chroma, as
-the standard's HasChroma gives.
+blocks that share its 8x8 luma area: it is 4 wide (or high) and starts at
+``(x0 - 4) / 2`` (or ``(y0 - 4) / 2``), so for a 4x4 block both rules apply.
+Only the last block of such a group carries chroma, as the standard's
+HasChroma gives.
 
 Each plane of a block is divided into transform blocks of one size:
 ``4 << txw_log`` by ``4 << txh_log`` for luma, ``4 << ctxw_log`` by
@@ -199,8 +200,19 @@ Samples are produced in transform-block order, which is also the order of
 residuals:
 
 1. the Y plane, then U, then V (U and V only if ``has_chroma``);
-2. within a plane, the reconstructed transform blocks in raster order;
+2. within a plane, the reconstructed transform blocks in raster order, except
+   the luma plane of a copy block that is not lossless, whose transform blocks follow the
+   standard's transform_tree (the block is halved across its longer side, or
+   quartered when square, until the halves have the transform size, and the
+   halves are taken left before right and top before bottom);
 3. within a transform block, samples in raster order, in beats of eight.
+
+The luma transform size of a copy block must be one that this halving
+reaches from the block size. The standard reconstructs intra block copy as an
+inter block, so its luma transform blocks come from transform_tree, while
+palette and pass-through blocks and every chroma plane use the raster loop of
+the residual syntax (AV1 Bitstream and Decoding Process Specification, residual
+syntax). A lossless block uses the raster loop in every plane.
 
 A transform block 4 wide gives beats of two rows of four samples: lanes 0 to 3
 hold row r and lanes 4 to 7 row r + 1. Every other transform block gives beats
@@ -281,11 +293,14 @@ tile are ``coded_w / 4`` and ``coded_h / 4``.
      - ``bv_row``, signed, luma samples
    * - 119:104
      - ``bv_col``, signed, luma samples
+   * - 120
+     - ``lossless``: the block is coded losslessly (every transform is 4x4)
 
 A palette block is followed by its PALETTE beats (Y if ``pal_size_y`` is
 nonzero, then U and V if ``pal_size_uv`` is nonzero) and then its INDEX beats
 (the Y map, then the UV map). A block of another kind is followed directly by
-the next beat. Palette blocks are 8x8 to 64x64, 4x16 and 16x4.
+the next beat. Palette blocks are 8x8 to 64x64, 4x16 and 16x4, and have a
+Y palette, a UV palette or both.
 
 .. list-table:: PALETTE beat (kind 3)
    :header-rows: 1
@@ -322,7 +337,7 @@ order.
 
 Index i of a beat is at ``(row + i, col - i)``. Indices arrive in the standard's
 wavefront order (the order of palette_tokens in the AV1 Bitstream and Decoding
-Process Specification, section 5.11.49): anti-diagonal by anti-diagonal, and
+Process Specification, palette tokens syntax): anti-diagonal by anti-diagonal, and
 within one anti-diagonal from the highest column down. An anti-diagonal is cut
 into beats of at most eight. Only the onscreen part of each map is sent:
 ``onscreen_w = min(bw, coded_w - x0)`` and ``onscreen_h`` alike for Y, and for
@@ -333,8 +348,8 @@ Palette function
 ----------------
 
 The unit keeps the sorted Y and U palettes of the blocks above and to the left
-as the AV1 specification's get_palette_cache (section 7.11.4 of the AV1
-Bitstream and Decoding Process Specification) needs them. Every block records
+as the get_palette_cache function of the AV1 Bitstream and Decoding Process
+Specification (palette mode info semantics) needs them. Every block records
 its palette sizes and colors, with size 0 if it is not a palette block or has
 no chroma.
 
@@ -347,11 +362,15 @@ For each palette block and each of Y and U:
 2. The cache is the merge of the two sorted palettes in ascending order with
    equal neighbours removed, as get_palette_cache gives (up to 16 colors).
 3. The entries i with bit i of the cache mask set are taken in order, at most
-   ``pal_size`` of them. The PALETTE beat's colors make up the rest.
+   ``pal_size`` of them. Mask bits at or above the cache size are ignored. The
+   PALETTE beat's colors make up the rest.
 4. The palette is the two ascending lists merged, sorted ascending. It is
    recorded for later blocks.
 
-The V palette is taken as sent. A color index map gives, for each sample, an
+A plane whose palette size is 0 (Y with ``pal_size_y = 0``, or U and V with
+``pal_size_uv = 0`` in a block with chroma) is predicted as zero, as in a
+pass-through block, since the standard predicts it by intra prediction outside
+this unit. The V palette is taken as sent. A color index map gives, for each sample, an
 index into the palette. Positions past the onscreen part take the index of the
 last onscreen column of their row, then rows past the onscreen part copy the
 last onscreen row (the standard's map extension). The UV map serves both U and
@@ -395,7 +414,9 @@ specification, section 6.10.25, with ``INTRABC_DELAY_SB64 = 4``):
 2. with ``sb`` the superblock of a position, the reference's bottom-right
    superblock row is not below the block's, and its superblock index in the
    tile's raster, ``src = row * tile_sb_cols + col``, is below
-   ``active - 4`` for the block's own index ``active``;
+   ``active - 4`` for the block's own index ``active``, where
+   ``tile_sb_cols = ((col_end - col_start - 1) >> 4) + 1`` counts a partial
+   last superblock column;
 3. the wavefront rule: the reference's superblock column is below
    ``active_col - 4 + 5 * (active_row - src_row)``;
 4. the vector's rows and columns are whole samples (always, since the stream
@@ -588,8 +609,10 @@ the APB domain.
      - the registers return to their reset values (0, ID aside), pending
        status is cleared and ``apb_irq`` falls. A commit in flight is
        withdrawn: if the core had not captured it, it is lost; if it had, the
-       core keeps it. The core's frame in progress continues. An APB access in
-       the first ``pclk`` cycle after the reset is served normally
+       core keeps it. The core's frame in progress continues. An APB access
+       that starts in the first ``pclk`` cycle after ``presetn`` rises waits
+       with ``apb_pready`` 0 until the reset synchronizer releases (at most
+       three cycles) and then completes normally
 
 Shared resources
 ----------------

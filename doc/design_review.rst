@@ -1,0 +1,186 @@
+pibc design review
+==================
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below was shown on a concrete case, and the plan was changed
+before any RTL was written. DR-14 to DR-18 come from a second review of the
+changed plan. A test or run that has not landed yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A 16x16 copy block with vector (-301, -64) has a chroma offset of
+       -150.5, which the standard predicts with a bilinear average. The
+       aligner shifted by whole samples only and read two groups where the
+       nine chroma samples span three.
+     - high
+     - U and V are split into separate words at fill, one more chroma row and
+       column is fetched, and funnel stage 2 averages, keeping a row of pair
+       sums for the vertical tap.
+     - reference model and the ``copy`` case, vectors odd in x, in y and in
+       both (planned)
+   * - DR-02
+     - An R beat filled bank pair {0,1} or {2,3} while the aligner's pair
+       walked all four, so a fill found its pair free one cycle in four (0.25
+       beats a cycle against 0.625 needed). Back-to-back unaligned copy
+       superblocks took over 860 cycles.
+     - high
+     - The aligner keeps its last word and reads one new bank a cycle, and
+       each bank has a write queue.
+     - ``workload`` run's ``sb_cycles`` with back-to-back unaligned copy
+       superblocks, and FILL_STALLS (planned)
+   * - DR-03
+     - A 64x64 palette block with 32x32 transforms gets the residuals of row
+       0, columns 0 to 31, then row 1, while a raster lookup gave row 0,
+       columns 32 to 39 in cycle 4, so every later sample got another
+       position's residual. Transform blocks below a 4,320-line frame carry
+       no residual.
+     - high
+     - The descriptor carries the transform sizes, lookup and alignment walk
+       transform blocks in the standard's order, transform blocks that start
+       off the frame are skipped, and two index rows share a bank word.
+     - ``pass`` and ``palette`` cases with all transform sizes and a block
+       across the bottom and right edges (planned)
+   * - DR-04
+     - With palette block A above copy block B, and palette block C below B,
+       C merged A's colors, because only palette blocks wrote records. The
+       first superblock of a row merged the last left records of the row
+       before.
+     - high
+     - Every block writes its records, with size 0 if it has no palette, in
+       one copy indexed by position, and the standard's availability rules
+       apply at superblock tops and tile left edges.
+     - ``palette`` case with that sequence and a superblock at a tile's left
+       edge (planned)
+   * - DR-05
+     - 4x16 and 16x4 blocks count as at least 8x8, so they may carry
+       palettes, with a chroma map widened by two that covers the pair of
+       blocks. The plan had no path for them.
+     - high
+     - Both sizes are admitted with the widening rule.
+     - ``palette`` case with 4x16 and 16x4 blocks at an odd 4-sample position
+       (planned)
+   * - DR-06
+     - A ``presetn`` pulse mid-frame returned the request toggle to 0, and the
+       core captured the reset values (base addresses of zero). An ``rst_n``
+       pulse with a commit pending left request and acknowledge equal, and
+       the frame never started.
+     - high
+     - Four-phase level handshakes whose reset value is idle on both sides,
+       and the interface states the outcome of each reset during a
+       handshake.
+     - ``reset_core`` and ``reset_apb`` runs (planned)
+   * - DR-07
+     - A unit without work kept its clock gate closed during reset, so its
+       valid flags stayed unknown (``m_axi_arvalid`` in the four-state
+       simulation).
+     - high
+     - Every clock gate opens while its domain's reset is asserted.
+     - four-state Icarus run, and gate simulation from random starts
+       (planned)
+   * - DR-08
+     - With ``sample_ready`` registered, the output register acted on the
+       previous cycle's ready, so a rising ready repeated a beat and a
+       falling one dropped a beat. On W the last beat fell out of step with
+       AW.
+     - high
+     - The four ready inputs drive only the load enables of their output
+       register and skid entry, within the port budget.
+     - ``ready`` run, and placed timing of the four inputs (planned)
+   * - DR-09
+     - A 64-wide reference at x = 2,000 in row 0 of a 4 KB-aligned frame
+       covers bytes 4,000 to 4,127, across the boundary at 4,096.
+     - high
+     - A row that would cross is split into two bursts, and bases and strides
+       are multiples of 128 bytes.
+     - the bench's AXI slave model flags any crossing, and the ``copy`` case
+       places references across a boundary (planned)
+   * - DR-10
+     - The staging holds 4,096 bits more than a superblock. Draining a 64x64
+       block only after it finished left 51 cycles of room and then at least
+       205 cycles of stall, about 973 cycles a superblock.
+     - high
+     - Write-back drains each whole beat as soon as its samples are
+       reconstructed.
+     - ``workload`` run's ``sb_cycles``, and STAGING_STALLS (planned)
+   * - DR-11
+     - The index port takes one anti-diagonal segment a cycle, 202 write
+       cycles against 192 output cycles for a 32x32 palette block. With two
+       buffer halves the writer led by one block only, and four 32x32 palette
+       blocks took about 820 cycles.
+     - medium
+     - The index banks form a ring of block slots, and the plan states the
+       index-limited rate of small palette blocks.
+     - ``workload`` and ``small`` runs (planned)
+   * - DR-12
+     - The 760 ps stage holds only when both ends share a clock branch.
+       Across branches the skew and the derate of the diverging tree leave
+       about 660 ps, and an SRAM launch leaves about 500 ps.
+     - medium
+     - Stages are planned at 650 ps across branches and 500 ps from an SRAM.
+     - placed timing at the slow corner with propagated-clock estimates, and
+       the routed sign-off run (planned)
+   * - DR-13
+     - A stock LVT tree for about 52,000 cells reaches about 300 ps, and the
+       280 um from the southwest corner to the register cloud adds about
+       80 ps, 340 to 380 ps against the 350 ps cap before clock gates.
+     - medium
+     - An SLVT trunk and upper tree, clock wire RC set from placement, and
+       320 ps planned.
+     - the project's skew and insertion script on the routed design
+       (planned)
+   * - DR-14
+     - In a frame 1366 wide (coded width 1368), the luma beat at columns 1360
+       to 1375 is only half reconstructed, so it never drains. The
+       write-back pointer stops, or a copy reads stale data.
+     - high
+     - Positions outside the coded plane count as complete, and the partial
+       beat is written with byte strobes.
+     - ``pass`` case with a 1366-wide frame and 4-wide and 8-wide transforms
+       at the right edge (planned)
+   * - DR-15
+     - With banks chosen by column group alone, two rows of one group share a
+       bank. 4-wide transforms (two rows of four a beat) and vertically
+       half-sample chroma need both in one cycle, so a lossless 64x64 copy
+       takes about 1,536 cycles instead of 768.
+     - high
+     - Bank = (column group + 2 x row) mod 4, two rows are read a cycle, and
+       words that are used again are kept.
+     - ``copy`` case with 4-wide transforms and odd vectors, and the
+       ``workload`` run's ``sb_cycles`` (planned)
+   * - DR-16
+     - Nothing tied a captured configuration to its frame. A new frame's
+       first descriptor could start with the previous bases, or a new luma
+       base with an old UV base, and after a core reset alone a descriptor
+       could write from the reset-value address.
+     - high
+     - A COMMIT register passes the whole set at once, each FRAME beat waits
+       for a captured set that no earlier frame used, and a core reset
+       requires a new commit.
+     - ``reset_core`` and ``reset_apb`` runs (planned)
+   * - DR-17
+     - The outcome of a rejected block vector was undefined (dropped,
+       waiting forever or predicted as zero), and ``bv_check``, ``recon``,
+       ``wb_stage``, the model and the sample consumer must agree on it.
+     - high
+     - A rejected block issues no reference reads, uses a zero prediction,
+       consumes its residuals, outputs and writes back every sample, and sets
+       STATUS.BV_ERROR.
+     - ``copy`` case with invalid vectors followed by traffic (planned)
+   * - DR-18
+     - Supply pins along the whole M7 straps hide the drop along M7, which
+       has no metal above it in this stack. The SoC reaches the grid only
+       from the north and south edges, and the SRAMs alone draw 127 mA at
+       0.63 V.
+     - medium
+     - Supply pins are short M7 shapes at the strap ends on the north and
+       south edges, the grid is sized for current entering there, and the
+       integration notes state the connection.
+     - sign-off static IR-drop check (planned, not run yet)

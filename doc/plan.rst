@@ -1,0 +1,811 @@
+pibc plan
+=========
+
+``pibc`` reconstructs the palette-coded and intra block-copied blocks of AV1
+screen content in one decoder pipe. The entropy decoder sends it block
+descriptors, palettes and color indices, and the inverse transform sends it
+residuals. For each block the unit either builds the palettes and looks up the
+color of each index, or copies samples from an already decoded part of the
+same frame. It adds the residual, clips to 10 bits and streams the samples
+east to the next stage of the pipe. It also writes each superblock back to
+frame memory, because later copy blocks read their references from there.
+Blocks of any other mode arrive already reconstructed on the residual stream
+and pass through with a zero prediction, so the unit writes back every sample
+of the frame.
+
+The block is one flat level on ASAP7 with seven metal layers (M1 to M7),
+clocked at 941 ps, with about 50,000 standard cells (estimate) and 17 SRAM
+macros. What is seen at the ports and registers is specified in the *pibc
+interface*, and the streams between the units in the *pibc unit interfaces*.
+Figures marked (estimate) rest on a hand calculation, a typical-only SRAM
+model or an abstract, and are replaced by measured figures as runs land.
+
+Data flow
+---------
+
+``desc_in`` registers each descriptor beat at the port, queues it and sorts it
+by kind. FRAME, TILE and BLOCK beats go to ``block_seq``, PALETTE beats to
+``pal_build`` and INDEX beats to ``idx_write``. ``block_seq`` tracks the frame,
+the tile and the superblock, and offers each block on a separate job stream
+to the units that work on it, so a slow unit delays only its path.
+
+On the palette path, ``pal_build`` reads the above and left records from the
+palette cache, merges them into the sorted cache, assembles the Y, U and V
+palettes and writes the block's records. ``idx_write`` writes each
+anti-diagonal segment of up to eight indices into the index banks, one index
+to each bank. Once a block's maps are complete, ``idx_read`` reads ``LANES``
+indices a cycle in transform-block order and looks up their colors.
+
+On the copy path, ``bv_check`` checks each block vector and holds a valid
+block until the write-back pointer covers its reference. ``ref_fetch`` issues
+the AXI reads, splits U and V into separate words and fills the reference
+banks. ``ref_align`` funnels the words to ``LANES`` samples at the vector's
+offset and averages chroma on half-sample vectors. A rejected vector issues no
+reads, and ``ref_align`` gives zero prediction beats for its block.
+
+``recon`` adds the residual beat from ``resid_in`` to the palette, copy or
+zero prediction, clips it and drives the sample port through a skid buffer.
+It passes each beat with its position to ``wb_stage``, which packs it into
+the staging banks and writes each 32-byte beat to memory once all of its
+samples are there. When all B responses of a superblock have returned, the
+write-back pointer advances and ``bv_check`` can release the copies that wait
+for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - ``desc_in``
+     - ``u_desc_in``
+     - port register, FIFO and parser of the descriptor stream
+   * - ``resid_in``
+     - ``u_resid_in``
+     - port register and FIFO of the residual stream
+   * - ``block_seq``
+     - ``u_seq``
+     - block order, job streams, superblock count, the captured configuration
+       taken at each FRAME beat
+   * - ``pal_build``
+     - ``u_pal_build``
+     - palette cache merge, palette assembly, palette records
+   * - ``idx_write``
+     - ``u_idx_wr``
+     - masked writes of anti-diagonal segments into the index banks
+   * - ``idx_read``
+     - ``u_idx_rd``
+     - index reads in transform-block order, map extension, color lookup
+   * - ``bv_check``
+     - ``u_bv_check``
+     - vector checks, wait on the write-back pointer
+   * - ``ref_fetch``
+     - ``u_ref_fetch``
+     - AXI reads of reference rows, U and V split, bank fills
+   * - ``ref_align``
+     - ``u_ref_align``
+     - funnel to the vector's offset, chroma average
+   * - ``recon``
+     - ``u_recon``
+     - residual add, clip, sample port
+   * - ``wb_stage``
+     - ``u_wb``
+     - staging, AXI writes, B responses, write-back pointer
+   * - ``axi_port``
+     - ``u_axi``
+     - register slices on the five AXI channels
+   * - ``apb_regs``
+     - ``u_apb``
+     - registers, status, interrupt, both clock-domain handshakes
+
+The configuration set crosses from ``pclk`` to ``clk``, and status returns,
+by two four-phase level handshakes. A request is held until it is
+acknowledged, and both then return to 0. The reset value on each side is
+therefore the idle state, and a reset of one side never looks like a request.
+The payload is held stable from request to acknowledge, so the crossing check
+treats it as qualified data. Each domain has a ``reset_sync``, and each core
+unit a ``clock_gate``.
+
+Memories
+--------
+
+Each macro has one port, except the index banks, which have one read port and
+one masked write port. Only the index banks have a write mask, so the other
+macros are always written a whole word at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - instances
+     - macro
+     - words x bits
+     - size (um)
+     - use per cycle
+   * - palette cache
+     - ``u_pal_ram``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.80
+     - one access
+   * - index banks
+     - ``u_idx_bank[0..7]``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 8.36 x 33.60
+     - one masked write and one read in each bank
+   * - reference banks
+     - ``u_ref_bank[0..3]``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.00
+     - one access in each bank, reads before fills
+   * - staging banks
+     - ``u_wb_bank[0..3]``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.00
+     - one access in each bank
+
+The palette cache holds one record for each 4-sample column of the superblock
+(above records) and one for each 4-sample row (left records), 32 of its 64
+words. A record (Y and U palettes and their sizes, 168 bits) fits one word.
+Each palette block reads two records, and every block writes one record for
+each 4 samples of its width and of its height. A 4x4 block without chroma
+writes two records in its two output cycles, so a run of such blocks uses the
+port in each cycle. Larger blocks leave it idle most of the time.
+
+The index banks take up to eight indices of one anti-diagonal segment a cycle.
+An index at column c goes to bank c mod 8, and the eight positions of a
+segment lie in eight different columns, so no two of them share a bank. A
+word holds sixteen 4-bit indices of one bank, from two or more rows, so the
+two rows of a 4-wide transform beat come from one word in each of four banks.
+A read of eight samples along a row touches each bank once.
+
+The reference banks hold eight samples a word, with U and V in separate
+words. The word of column group g (samples 8g to 8g + 7) and row r is placed
+in bank (g + 2r) mod 4. Two groups next to each other in a row then lie in
+adjacent banks, and the same group in two adjacent rows lies two banks apart.
+The four words that an unaligned beat of two rows can need (4-wide transforms,
+and chroma with a vertical half-sample) therefore lie in four different
+banks, and ``ref_align`` reads two rows in one cycle. The aligner keeps the
+words that it will use again on each row, so a luma row 64 samples wide needs
+9 new words in 8 beats (1.125 reads a cycle) and at most four in one cycle. An
+R beat fills two words (16 luma samples, or eight U and eight V samples), 1.25
+words a cycle for a superblock of 64x64 copy blocks. Reads and fills together
+thus use about 2.4 of the four ports (estimate). Each bank has a small write
+queue, so a fill word waits only while its bank is being read.
+
+The staging banks hold one superblock at 10 bits a sample. ``recon`` writes
+one beat of eight samples (80 bits) a cycle, and the drain reads 160 bits for
+each write-back beat, 0.5 beats a cycle on average. The four ports supply 256
+bits a cycle, so reads and writes together use about 160 bits a cycle
+(estimate).
+
+Throughput
+----------
+
+Superblock rate
+~~~~~~~~~~~~~~~
+
+A 64x64 superblock with 4:2:0 chroma holds 4,096 luma and 2 x 1,024 chroma
+samples, 6,144 in all. At eight samples a cycle it takes 768 cycles. The
+residual port carries exactly eight samples a beat, so it has no headroom and
+sets the rate. With ``LANES`` at 4, a superblock takes 1,536 cycles, and the
+ports keep their widths.
+
+Index port
+~~~~~~~~~~
+
+The index maps arrive along anti-diagonals, each cut into beats of at most
+eight, so a map of w by h takes one beat for each anti-diagonal of up to eight
+positions and more for longer ones. The UV map serves both U and V, so it is
+written once and read twice. A block also takes one BLOCK beat and up to three
+PALETTE beats on the same port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - palette block
+     - Y beats
+     - UV beats
+     - index write cycles
+     - output cycles
+     - descriptor beats
+     - samples a cycle
+   * - 64x64
+     - 568
+     - 156
+     - 724
+     - 768
+     - 728
+     - 8 (output-limited)
+   * - 64x32, 32x64
+     - 284
+     - 78
+     - 362
+     - 384
+     - 366
+     - 8 (output-limited)
+   * - 64x16, 16x64
+     - 142
+     - 39
+     - 181
+     - 192
+     - 185
+     - 8 (output-limited)
+   * - 32x32
+     - 156
+     - 46
+     - 202
+     - 192
+     - 206
+     - 7.5
+   * - 32x16, 16x32
+     - 78
+     - 23
+     - 101
+     - 96
+     - 105
+     - 7.3
+   * - 32x8, 8x32
+     - 39
+     - 19
+     - 58
+     - 48
+     - 62
+     - 6.2
+   * - 16x16
+     - 46
+     - 15
+     - 61
+     - 48
+     - 65
+     - 5.9
+   * - 16x8, 8x16
+     - 23
+     - 11
+     - 34
+     - 24
+     - 38
+     - 5.1
+   * - 8x8
+     - 15
+     - 7
+     - 22
+     - 12
+     - 26
+     - 3.7
+   * - 16x4 or 4x16, with chroma
+     - 19
+     - 11
+     - 30
+     - 16
+     - 34
+     - 3.8
+   * - 16x4 or 4x16, without chroma
+     - 19
+     -
+     - 19
+     - 8
+     - 21
+     - 3.0
+
+Descriptor beats are the index write cycles plus one BLOCK beat and three
+PALETTE beats (fewer when a block has no chroma palette). The last column is
+the index-limited rate, the samples of the block over the larger of its
+descriptor beats and output cycles, when a stream holds nothing but blocks of
+that size. A superblock of 8x8 palette blocks thus takes 64 x 26 = 1,664
+cycles, and one of 16x16 palette blocks 16 x 65 = 1,040 cycles. Palette blocks
+with a side of 64 keep ahead (a 64x64 block by 40 cycles). Smaller ones fall
+behind, and the writer catches up during copy and pass-through blocks, which
+take a single BLOCK beat.
+
+The index banks form a ring of block slots. A 64x64 block's maps hold 5,120
+indices, 40 words in each bank, and a 32x32 block's maps 1,280 indices, 10
+words in each bank. The 128 words of a bank hold the maps of three 64x64
+blocks or twelve 32x32 blocks at once, including the block being read.
+
+AXI channels
+~~~~~~~~~~~~
+
+An AXI beat is 32 bytes, 16 luma samples or eight U and V pairs. A reference
+row of a 64-wide copy block is 128 bytes, which spans five beats unless it is
+aligned. Write-back takes one single-beat write for each 32 bytes of the
+superblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - transfers a superblock (64x64 copy blocks)
+     - load over 768 cycles
+   * - AR
+     - 96 bursts (64 luma rows, 32 chroma rows), one more for each row split
+       at 4 KB
+     - 13%
+   * - R
+     - 480 beats (64 x 5 + 32 x 5), 485 with a vertical half-sample vector
+     - 62% (63%)
+   * - AW, W, B
+     - 384 (256 luma and 128 chroma beats)
+     - 50%
+
+Copy blocks of 32x32 read 576 beats a superblock (75%, 77% with a vertical
+half-sample vector). Smaller copy blocks read more than they output, because a
+short row still costs two beats when it crosses a beat boundary. Blocks of
+16x16 need 768 to 800 beats a superblock, about the R channel's capacity, and
+8x8 blocks 1,536 to 1,664 beats, so a stream of 8x8 copy blocks runs at about
+four samples a cycle.
+
+With at most 16 writes outstanding, write-back sustains its 0.5 beats a cycle
+only if the round trip from ``wb_stage`` issuing an AW to retiring its B
+averages at most 32 cycles. The register slices of ``axi_port`` take a few of
+them, which leaves the memory about 28 cycles (26 ns) from AW at the port to B
+at the port (estimate). Reads sustain a 64-wide copy if the first R beat of a
+burst returns within about 128 cycles of its AR (16 bursts of five beats at
+0.625 beats a cycle), and a 32-wide copy within about 64 cycles (estimate).
+Longer latencies lower the superblock rate in proportion.
+
+Reference ring
+~~~~~~~~~~~~~~
+
+The reference banks hold 1,024 words of eight samples. The reference of a
+64x64 copy block needs 906 of them (64 luma rows of 9 words, and 33 rows of 5
+words for each of U and V), so the ring holds one such block with 118 words to
+spare. A 32x32 block needs 262 words (32 x 5 + 2 x 17 x 3), so the ring holds
+almost four. Row slots are freed as soon as the aligner has finished with
+them.
+
+Staging and drain
+~~~~~~~~~~~~~~~~~
+
+The staging banks hold 4 x 256 x 64 = 65,536 bits, and a superblock needs
+6,144 x 10 = 61,440 bits. The 4,096 spare bits cover 51 recon beats, which is
+not enough to hold a block back until it is complete. Write-back therefore
+drains each beat as soon as its samples are reconstructed, in the order given
+in the *pibc interface*, section AXI4 master. Inside ``wb_stage``, positions
+outside the coded plane count as complete, so a beat that the right edge of
+the coded plane cuts in half drains as well. The largest part that waits is
+one block's U plane (1,024 samples of a 64x64 block), which waits for its V
+samples, so ``recon`` stalls on the staging only when memory falls behind.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload run sends at least eight superblocks of 64x64 and 32x32 blocks,
+half palette and half copy by area, with unaligned valid vectors (some of them
+odd) and residuals on all blocks. It prints ``FIGURE sb_cycles N``, the mean
+cycles a superblock from the first sample of the second superblock to the last
+sample of the last, and ``FIGURE lanes N``. The goal is ``sb_cycles * lanes /
+8`` at most 768. The small-block run sends superblocks of 8x8 and of 16x16
+palette blocks and prints their cycles a superblock, which the index port
+limits to 1,664 and 1,040.
+
+Timing
+------
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A stage has the period less the setup uncertainty, a 5% derate, and the
+flops' clock-to-output and setup, all at the slow corner. A stage whose
+ends sit on different branches of the clock tree also loses the skew and the
+derate on the diverging branches. The SRAM models are typical only, so their
+figures carry a further 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - arithmetic (ps)
+     - budget for logic and wire
+   * - between registers on one branch
+     - 941 - 28 - 47 - 80 (clock-to-output) - 26 (setup)
+     - about 760 ps
+   * - between registers on different branches
+     - 760 - 80 (skew) - 20 (derate on diverging branches, estimate)
+     - 650 ps planned (660 computed)
+   * - launched by an SRAM
+     - 941 - 28 - 47 - 240 (218 ps with 10%) - 26 - 80 - 20
+     - 500 ps
+   * - ending at an SRAM input
+     - 660 - 29 (setup of 50 ps with 10%, against 26 ps)
+     - about 630 ps
+
+The SRAM clock pins are on the register tree, so a stage that starts or ends
+at a macro is counted as crossing branches. A path that would cross more than
+about half the die gets an extra register stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+An external delay takes its share of the period at the SoC. What is left
+inside is the period less the external delay and the setup uncertainty. It
+holds the input buffer, the wire and setup of a port register, or the
+clock-to-output, buffer and wire of an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - left inside
+   * - descriptors (``desc_*``)
+     - 330 ps
+     - 583 ps
+   * - residuals and samples (``resid_*``, ``sample_*``)
+     - 380 ps
+     - 533 ps
+   * - AXI (``m_axi_*``)
+     - 470 ps
+     - 443 ps
+   * - APB (``apb_*``, on ``pclk``)
+     - 2.0 ns
+     - 1.88 ns
+
+Port budgets count from the mean clock arrival at the registers, so each
+port register must sit within 5% of the period (47 ps) of that mean. The four
+ready inputs (``sample_ready``, ``m_axi_awready``, ``m_axi_wready``,
+``m_axi_arready``) drive only the load enables of their output register and
+skid entry. ``m_axi_wready`` has the largest tree, about 580 enables for the
+256 data bits, 32 strobes and their skid copies, about three buffer levels
+(estimate).
+
+Copy path latency
+~~~~~~~~~~~~~~~~~
+
+From the edge at which a reference bank latches its address to the edge at
+which ``sample_data`` changes, the copy path takes at most six cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - 0
+     - reference bank address
+   * - 1
+     - read data register (a stage launched by an SRAM)
+   * - 2
+     - funnel stage 1
+   * - 3
+     - funnel stage 2 and the chroma average
+   * - 4
+     - residual add and clip
+   * - 5
+     - output register, ``sample_data`` changes
+   * - 6
+     - spare, kept for a wire stage between ``ref_align`` and ``recon``
+
+Clocks and resets
+-----------------
+
+The block has two functional clocks, and a shift clock for scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - domain
+   * - ``clk``
+     - 941 ps
+     - 28 ps, 8 ps
+     - every unit, including the core side of ``apb_regs``
+   * - ``pclk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 120 ps, 8 ps
+     - the registers of ``apb_regs`` and the APB side of both handshakes
+   * - shift
+     - 10 ns on both clock ports
+     - 28 ps, 8 ps
+     - mode ``shift`` only
+
+Both resets are asynchronous at the pins. Each passes through the two flops
+of the domain's ``reset_sync`` and then acts synchronously, active low, on the
+control registers of that domain. Wide datapath registers have no reset. A
+reset reaches the registers two or three cycles of its clock after the pin
+changes, and the clock must run meanwhile. Hold ``rst_n`` or ``presetn`` low
+for at least eight cycles of its clock, so that the synchronizer, the clock
+gates and all registers see it. A transfer that completes in the
+cycles between the pin falling and the reset taking effect is lost with the
+rest of the state. The outcome of a reset of one domain alone is given in the
+*pibc interface*, section Resets.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each core unit has a ``clock_gate`` (an ``ICGx1`` cell or larger) at the
+root of its branch. The top opens it by the rule in the *pibc unit
+interfaces*, which holds it open while the core reset is asserted, so gated
+registers always see the reset. The gate's clock arrives before that of the
+registers it feeds (about 100 ps, estimate), so its enable has about 650 ps.
+The gates of ``desc_in``, ``resid_in`` and ``axi_port`` see a valid from a
+pin, so they are placed next to their pins and their enable is budgeted like
+a port input. ``axi_port`` also stays open while any read or write is
+outstanding, because R and B beats arrive without notice. Each gate takes
+``scan_en`` on its test enable.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized for 47%
+utilization (cells and macros over the core) and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - palette cache, 33.25 x 46.80
+     - 1,556
+   * - index banks, 8 x 8.36 x 33.60
+     - 2,247
+   * - reference banks, 4 x 16.72 x 84.00
+     - 5,618
+   * - staging banks, 4 x 16.72 x 42.00
+     - 2,809
+   * - macros
+     - 12,230
+   * - standard cells, 50,000 at about 0.18 um2 (estimate)
+     - 9,000
+   * - core at 47%, 21,230 / 0.47
+     - 45,170
+
+At 1.6:1 the core is 268.8 x 168.0 um (width = sqrt(45,170 x 1.6)). The die
+adds the flow's small margin around the core.
+
+Regions
+~~~~~~~
+
+Data enters on the west edge and leaves on the east edge, and memory traffic
+leaves on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - northwest corner
+     - palette cache, ``pal_build`` below it
+   * - north, west of center
+     - reference banks as two back-to-back pairs with their pins facing out,
+       ``ref_fetch`` and ``ref_align`` below them
+   * - north, center
+     - AXI pin field (about 70 um) and ``axi_port``
+   * - north, east of center
+     - staging banks as two pairs of two stacked banks, ``wb_stage`` below
+       them
+   * - south, center
+     - index banks in one row, ``idx_write`` on their west side, ``idx_read``
+       on their east side, the crossbars in the row in front of the banks
+   * - west
+     - ``desc_in``, ``resid_in``, ``block_seq``, ``bv_check``
+   * - east
+     - ``recon`` and the sample port
+   * - south
+     - ``apb_regs``, scan ports, and the clock pin at the southwest corner
+
+The north row sets the width. Its macros take 33.25 + 4 x 33.44 = 167 um and
+the AXI pin field about 70 um, which leaves about 32 um for the channels in
+front of the macro pins. The channels therefore stay narrow (about 8 um,
+estimate), and the wires from the macro pins that do not fit in them cross
+the macros on M6 and M7. The north macros are 84 um tall and the index row
+34 um, which leaves about 50 um of height between them.
+
+Each macro has its signal pins on M4 along its west edge in R0.
+Macros sit flush with the core edge or at least 14 um from it, in R0, MY, MX
+or R180 only, each with a 2 um halo. Soft blockages keep standard cells out
+of the channels in front of macro pins. The north macros sit flush with the
+north edge and the index banks flush with the south edge, because the supply
+enters at those edges. The anti-diagonal writes and the transform-order reads
+cross all eight index banks every cycle, so the crossbars sit along the row
+of banks, not at one end of it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - pins
+   * - west
+     - ``desc_*``, ``resid_*``
+     - 263
+   * - east
+     - ``sample_*``
+     - 85
+   * - north
+     - ``m_axi_*``
+     - 682
+   * - south
+     - ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, scan
+     - 107
+
+The north pins are on M5 at two tracks a pin (0.096 um), 66 um for the 682
+AXI pins, within the 70 um field. The east and west pins are on M4, and the
+south pins on M5. The supply pins are described under Power grid.
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+M1 and M2 carry the standard-cell rails. M5 (vertical), M6 (horizontal) and
+M7 (vertical) carry the straps. The straps on M6 and M7 take at most 30% of
+those layers' tracks, both nets together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps (one of each net in every pitch)
+     - share
+   * - M7
+     - 0.544 um wide, 4.096 um pitch
+     - 28% of tracks
+   * - M6
+     - 0.288 um wide, 4.32 um pitch
+     - 15% of tracks
+   * - M5, standard cells
+     - 0.12 um wide, 2.16 um pitch
+     - 5.6% of the width for each net
+   * - M5, macro grids over the SRAMs
+     - 0.984 um wide, 3.36 um pitch
+     - 29% of the width for each net
+
+Each macro grid connects the SRAM's M4 supply pins to its M5 straps. The
+block's supply pins are short M7 shapes at the north and south ends of the M7
+straps, about 65 for each net on each of those edges. The SoC has no M8 or
+M9, so it can reach the vertical straps only from the north and south edges,
+and a pin along the whole strap would hide the drop along it.
+
+Static drop
+~~~~~~~~~~~
+
+The SRAMs draw 7 mW for each reference bank and 4 mW for each of the others,
+80 mW together, or 127 mA at 0.63 V. The limit is 3% of each rail, 19 mV at
+0.63 V, and it binds the floorplan.
+
+The platform's RC setting gives M7 12.5 ohm/um at its 32 nm minimum width,
+about 0.40 ohm a square. A 0.544 um strap has 0.74 ohm/um, 124 ohm over the
+168 um height and 62 ohm from either edge to the middle. If the SRAM current
+were drawn evenly along the 65 straps of a net, each would carry 1.95 mA and
+the drop in the middle would be I R / 8 = 1.95 mA x 124 ohm / 8 = 30 mV,
+well over the limit.
+
+The SRAMs are not spread evenly. The north macros (48 mW) hang on the top
+84 um and the index banks (32 mW) on the bottom 34 um, so about 64 mA enters
+at each edge. A one-dimensional model of the grid along the height (straps
+of each layer in parallel, spreading along each row taken as ideal) gives the
+drop at the worst row, which lies about 90 to 100 um from the south edge,
+just below the north macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (estimate)
+     - SRAMs only
+     - with 20 mW of logic
+     - with 40 mW of logic
+   * - M7 straps alone
+     - 23 mV
+     - 31 mV
+     - 38 mV
+   * - M7 and the M5 straps of the standard cells
+     - 17 mV
+     - 22 mV
+     - 28 mV
+   * - M7, M5 and the dense macro grids
+     - 12 mV
+     - 15 mV
+     - 19 mV
+
+With the dense macro grids the model reaches 19 mV at about 40 mW of logic,
+before any drop in the rails and vias, and leaves them about 3 mV at 25 mW.
+The logic's power is not known until the workload run gives its activity. If
+it comes out above about 25 mW, the M5 straps over the standard cells are
+widened. The model uses the minimum-width resistance, which overstates the
+drop in wide straps. If the SoC connects one edge only, the drop rises to
+60 to 90 mV (estimate). The grid is checked at
+placement with the flow's power-grid analysis, and at sign-off by the static
+IR-drop check.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the southwest corner, but most registers and all SRAMs
+serve the north and east edges. A trunk of large SLVT buffers on M6 and M7,
+with double width and double spacing, runs about 280 um from the pin to the
+center of the register cloud, and the upper levels of the tree are SLVT too.
+The trunk costs about 80 ps (estimate). The clock wire RC is set from the
+first placement. Skew is at most 80 ps, and insertion delay at most 350 ps to
+match the other pipe's unit. Plan for 320 ps, so that matching adds delay
+rather than finding it. The SRAM clock pins join the register tree, not a
+separate macro tree. SLVT cells stay under 35% of all cells.
+
+The ``pclk`` tree is small and starts at its pin on the south edge.
+
+Scan
+----
+
+All flops are scan flops, stitched into eight chains (``scan_in[i]`` to
+``scan_out[i]``) whose lengths differ by at most 10%. In mode ``shift``,
+``scan_en`` is 1 and both clock ports carry the 100 MHz shift clock. The kit's
+scan flop has only an inverted output, so the project's own
+script swaps and stitches the flops in placement order. A chain that passes
+from one clock tree to the other gets a lockup latch (``DLLx1``, transparent
+while the launching clock is low) at that point, because the two trees have
+different insertion delays. The ``pclk`` flops form the head of one chain. No
+chain ends on the first stage of a synchronizer, because that flop captures
+asynchronous data and would drive ``scan_out`` directly. The scan ports are
+declared in the RTL, with the outputs tied low until insertion.
+
+Verification
+------------
+
+A Python reference model (``model/``) follows this plan and the *pibc
+interface*, and gives the expected samples and written-back words of each
+case. The self-checking bench (``tb/``) keeps a frame memory behind an
+AXI slave model, checks every output sample and every written-back word, and
+flags any read burst that crosses 4 KB. It stays within twelve runs and 40
+seconds. The case inputs are kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``pass``
+     - pass-through blocks with every transform size, a 1366-wide frame
+       whose last superblock row and column are cut by the frame edge, 4-wide
+       and 8-wide transforms at the right edge
+   * - ``palette``
+     - palette blocks of every admitted size, 4x16 and 16x4 at odd 4-sample
+       positions, a copy block between two palette blocks, a superblock at a
+       tile's left edge
+   * - ``copy``
+     - vectors odd in x, in y and in both, 4-wide transforms with odd vectors,
+       references across a 4 KB boundary, invalid vectors followed by traffic
+   * - ``ready``
+     - random valid and ready on all ports
+   * - ``errors``
+     - SLVERR and DECERR on R and B
+   * - ``regs``
+     - all registers, unlisted addresses, COMMIT while a commit is pending,
+       interrupts
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic and during a commit, and a descriptor in
+       the first cycle after it
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic and during a commit, and an APB access
+       in the first cycle after it
+   * - ``small``
+     - 8x8 and 16x16 palette blocks at the index-limited rate
+   * - ``workload``
+     - the sustained workload, ``FIGURE sb_cycles`` and ``FIGURE lanes``
+
+The project's own scripts add a four-state simulation (Icarus) in which no
+control output is unknown after reset, and a shift simulation through each
+scan chain. None of these runs has landed yet.
+
+Two Murphi models, run by ``make model``, check the write-back ordering at the
+smallest size at which requests collide (two superblocks and two outstanding
+beats). The first models the AXI messages between ``wb_stage``,
+``ref_fetch`` and memory, with responses of one ID in order and of different
+IDs in any order. A message that a state does not expect is an error. The
+second models, cycle by cycle, the copy pipeline that reads the write-back
+pointer in ``bv_check`` while ``wb_stage`` advances it. Both check that a
+copy never reads a superblock before its last B response, that the pointer
+never passes a beat still in flight, and that neither side deadlocks. The
+models have not been written yet. Their findings, the choices they force and
+what they leave out will be recorded here, and each counterexample becomes a
+bench case.
