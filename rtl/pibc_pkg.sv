@@ -57,6 +57,7 @@ package pibc_pkg;
     logic [15:0] cache_mask_u;
     logic signed [15:0] bv_row;
     logic signed [15:0] bv_col;
+    logic        lossless;
   } block_t;
 
   // command from desc_in to block_seq

@@ -15,169 +15,324 @@ module tx_walk
   output beat_pos_t beat
 );
 
-  // plane geometry of the loaded job
-  logic [1:0]  plane;
-  logic        chroma_on;
-  logic [12:0] origin_x;
-  logic [12:0] origin_y;
-  logic [2:0]  tx_w_log;
-  logic [2:0]  tx_h_log;
-  logic [4:0]  tx_cols;
-  logic [4:0]  tx_rows;
-
-  // position inside the plane
-  logic [4:0]  tx_col;
-  logic [4:0]  tx_row;
-  logic [5:0]  row;
-  logic [2:0]  col_group;
-
-  job_t        held;
-
-  logic        active;
-  logic        advance;
-  logic        last_group;
-  logic        last_row;
-  logic        last_tx_col;
-  logic        last_tx_row;
-  logic        last_plane;
-  logic        plane_empty;
-
-  // plane geometry for a plane code
-  function automatic void plane_geometry(
-    input  job_t        j,
-    input  logic [1:0]  p,
-    output logic [12:0] ox,
-    output logic [12:0] oy,
-    output logic [2:0]  twl,
-    output logic [2:0]  thl,
-    output logic [4:0]  ncols,
-    output logic [4:0]  nrows
-  );
-    logic [12:0] luma_x;
-    logic [12:0] luma_y;
-    logic [6:0]  size_w;
-    logic [6:0]  size_h;
-    logic [13:0] limit_w;
-    logic [13:0] limit_h;
-    logic [13:0] room_w;
-    logic [13:0] room_h;
+  // geometry of one plane of a block
+  typedef struct packed {
+    logic [12:0] origin_x;
+    logic [12:0] origin_y;
+    logic [2:0]  tx_w_log;
+    logic [2:0]  tx_h_log;
     logic [4:0]  fit_w;
     logic [4:0]  fit_h;
-    logic [4:0]  room_cols;
-    logic [4:0]  room_rows;
+    logic [13:0] room_w;
+    logic [13:0] room_h;
+  } plane_start_t;
+
+  typedef struct packed {
+    logic [12:0] origin_x;
+    logic [12:0] origin_y;
+    logic [2:0]  tx_w_log;
+    logic [2:0]  tx_h_log;
+    logic [4:0]  tx_cols;
+    logic [4:0]  tx_rows;
+  } plane_geom_t;
+
+  // origin, transform size and room left in the coded plane
+  function automatic plane_start_t plane_start(input job_t j, input logic chroma);
+    plane_start_t result;
+    logic [12:0]  luma_x;
+    logic [12:0]  luma_y;
+    logic [6:0]   size_w;
+    logic [6:0]   size_h;
+    logic [13:0]  limit_w;
+    logic [13:0]  limit_h;
 
     luma_x = {j.blk.mi_col[10:0], 2'b00};
     luma_y = {j.blk.mi_row[10:0], 2'b00};
 
-    if (p == PLANE_Y) begin
-      ox = luma_x;
-      oy = luma_y;
-      size_w = 7'd4 << j.blk.w_log;
-      size_h = 7'd4 << j.blk.h_log;
-      twl = j.blk.txw_log;
-      thl = j.blk.txh_log;
-      limit_w = j.coded_w;
-      limit_h = j.coded_h;
+    if (!chroma) begin
+      result.origin_x = luma_x;
+      result.origin_y = luma_y;
+      size_w          = 7'd4 << j.blk.w_log;
+      size_h          = 7'd4 << j.blk.h_log;
+      result.tx_w_log = j.blk.txw_log;
+      result.tx_h_log = j.blk.txh_log;
+      limit_w         = j.coded_w;
+      limit_h         = j.coded_h;
     end else begin
-      ox = (j.blk.w_log == 3'd0) ? ((luma_x - 13'd4) >> 1) : (luma_x >> 1);
-      oy = (j.blk.h_log == 3'd0) ? ((luma_y - 13'd4) >> 1) : (luma_y >> 1);
-      size_w = (j.blk.w_log == 3'd0) ? 7'd4 : (7'd2 << j.blk.w_log);
-      size_h = (j.blk.h_log == 3'd0) ? 7'd4 : (7'd2 << j.blk.h_log);
-      twl = j.blk.ctxw_log;
-      thl = j.blk.ctxh_log;
-      limit_w = j.coded_w >> 1;
-      limit_h = j.coded_h >> 1;
+      result.origin_x = (j.blk.w_log == 3'd0) ? ((luma_x - 13'd4) >> 1) : (luma_x >> 1);
+      result.origin_y = (j.blk.h_log == 3'd0) ? ((luma_y - 13'd4) >> 1) : (luma_y >> 1);
+      size_w          = (j.blk.w_log == 3'd0) ? 7'd4 : (7'd2 << j.blk.w_log);
+      size_h          = (j.blk.h_log == 3'd0) ? 7'd4 : (7'd2 << j.blk.h_log);
+      result.tx_w_log = j.blk.ctxw_log;
+      result.tx_h_log = j.blk.ctxh_log;
+      limit_w         = j.coded_w >> 1;
+      limit_h         = j.coded_h >> 1;
     end
 
-    // transform blocks in the block, and those that start inside the plane
-    fit_w = 5'(size_w >> (twl + 3'd2));
-    fit_h = 5'(size_h >> (thl + 3'd2));
-    room_w = (limit_w > {1'b0, ox}) ? (limit_w - {1'b0, ox}) : 14'd0;
-    room_h = (limit_h > {1'b0, oy}) ? (limit_h - {1'b0, oy}) : 14'd0;
-    room_cols = (room_w + (14'd4 << twl) - 14'd1) >= (14'd32 << twl) ? 5'd16 : 5'((room_w + (14'd4 << twl) - 14'd1) >> (twl + 3'd2));
-    room_rows = (room_h + (14'd4 << thl) - 14'd1) >= (14'd32 << thl) ? 5'd16 : 5'((room_h + (14'd4 << thl) - 14'd1) >> (thl + 3'd2));
-    ncols = (room_cols < fit_w) ? room_cols : fit_w;
-    nrows = (room_rows < fit_h) ? room_rows : fit_h;
+    result.fit_w  = 5'(size_w >> (result.tx_w_log + 3'd2));
+    result.fit_h  = 5'(size_h >> (result.tx_h_log + 3'd2));
+    result.room_w = (limit_w > {1'b0, result.origin_x}) ? (limit_w - {1'b0, result.origin_x}) : 14'd0;
+    result.room_h = (limit_h > {1'b0, result.origin_y}) ? (limit_h - {1'b0, result.origin_y}) : 14'd0;
+    return result;
   endfunction
 
-  logic [12:0] next_origin_x;
-  logic [12:0] next_origin_y;
-  logic [2:0]  next_tx_w_log;
-  logic [2:0]  next_tx_h_log;
-  logic [4:0]  next_tx_cols;
-  logic [4:0]  next_tx_rows;
-  logic [1:0]  next_plane;
-  logic        load;
-  logic        next_plane_step;
+  // transform blocks of the plane that start inside the coded plane
+  function automatic plane_geom_t plane_finish(input plane_start_t start);
+    plane_geom_t result;
+    logic [13:0] span_w;
+    logic [13:0] span_h;
+    logic [4:0]  room_cols;
+    logic [4:0]  room_rows;
 
-  // geometry of the plane that comes next
-  always_comb begin
-    job_t source;
-    source = load ? job : held;
-    next_plane = load ? PLANE_Y : plane + 2'd1;
-    plane_geometry(source, next_plane, next_origin_x, next_origin_y,
-                   next_tx_w_log, next_tx_h_log, next_tx_cols, next_tx_rows);
+    span_w    = start.room_w + (14'd4 << start.tx_w_log) - 14'd1;
+    span_h    = start.room_h + (14'd4 << start.tx_h_log) - 14'd1;
+    room_cols = (span_w >= (14'd64 << start.tx_w_log)) ? 5'd16 : 5'(span_w >> (start.tx_w_log + 3'd2));
+    room_rows = (span_h >= (14'd64 << start.tx_h_log)) ? 5'd16 : 5'(span_h >> (start.tx_h_log + 3'd2));
+
+    result.origin_x = start.origin_x;
+    result.origin_y = start.origin_y;
+    result.tx_w_log = start.tx_w_log;
+    result.tx_h_log = start.tx_h_log;
+    result.tx_cols  = (room_cols < start.fit_w) ? room_cols : start.fit_w;
+    result.tx_rows  = (room_rows < start.fit_h) ? room_rows : start.fit_h;
+    return result;
+  endfunction
+
+  // bits of the tree order that select a column, lowest first
+  function automatic logic [7:0] tree_split(
+    input logic [2:0] block_w_log,
+    input logic [2:0] block_h_log,
+    input logic [2:0] txw_log,
+    input logic [2:0] txh_log
+  );
+    logic [2:0] region_w;
+    logic [2:0] region_h;
+    logic [3:0] remaining;
+    logic [7:0] split;
+
+    region_w  = block_w_log;
+    region_h  = block_h_log;
+    remaining = 4'(block_w_log - txw_log) + 4'(block_h_log - txh_log);
+    split     = '0;
+    for (int step = 0; step < 8; step++) begin
+      if ((region_w > txw_log) || (region_h > txh_log)) begin
+        if (region_w > region_h) begin
+          split[3'(remaining - 4'd1)] = 1'b1;
+          remaining = remaining - 4'd1;
+          region_w  = region_w - 3'd1;
+        end else if (region_w < region_h) begin
+          remaining = remaining - 4'd1;
+          region_h  = region_h - 3'd1;
+        end else begin
+          split[3'(remaining - 4'd2)] = 1'b1;
+          remaining = remaining - 4'd2;
+          region_w  = region_w - 3'd1;
+          region_h  = region_h - 3'd1;
+        end
+      end
+    end
+    return split;
+  endfunction
+
+  // transform block at a tree order
+  function automatic logic [9:0] tree_position(
+    input logic [7:0] order,
+    input logic [7:0] split
+  );
+    logic [7:0] column;
+    logic [7:0] line;
+    logic [3:0] column_bit;
+    logic [3:0] line_bit;
+
+    column     = '0;
+    line       = '0;
+    column_bit = '0;
+    line_bit   = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (split[bit_index]) begin
+        column[3'(column_bit)] = order[bit_index];
+        column_bit = column_bit + 4'd1;
+      end else begin
+        line[3'(line_bit)] = order[bit_index];
+        line_bit = line_bit + 4'd1;
+      end
+    end
+    return {line[4:0], column[4:0]};
+  endfunction
+
+  // stage 1: accepted job
+  logic         job_held;
+  job_t         held;
+
+  // stage 2: plane origins and room
+  logic         start_valid;
+  plane_start_t start_luma;
+  plane_start_t start_chroma;
+  logic         start_chroma_on;
+  logic         start_tree_mode;
+  logic [7:0]   start_tree_split;
+
+  // stage 3: plane geometry ready for the walk
+  logic         next_valid;
+  plane_geom_t  next_luma;
+  plane_geom_t  next_chroma;
+  logic         next_chroma_on;
+  logic         next_tree_mode;
+  logic [7:0]   next_tree_split;
+
+  logic         walk_load;
+  logic         active;
+
+  // Users keep the job that they handed over until its last beat, so a new
+  // job is taken only once the walk and its preparation are empty.
+  assign job_ready = !job_held && !start_valid && !next_valid && !active;
+
+  // prepare the geometry of the next block while the current one is walked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_held    <= 1'b0;
+      start_valid <= 1'b0;
+      next_valid  <= 1'b0;
+    end else begin
+      if (job_valid && job_ready) begin
+        job_held <= 1'b1;
+      end else if (job_held && !start_valid) begin
+        job_held <= 1'b0;
+      end
+
+      if (job_held && !start_valid) begin
+        start_valid <= 1'b1;
+      end else if (start_valid && !next_valid) begin
+        start_valid <= 1'b0;
+      end
+
+      if (start_valid && !next_valid) begin
+        next_valid <= 1'b1;
+      end else if (next_valid && walk_load) begin
+        next_valid <= 1'b0;
+      end
+    end
   end
 
-  assign plane_empty = (tx_cols == 5'd0) || (tx_rows == 5'd0);
-  assign last_group  = (tx_w_log == 3'd0) || (col_group == 3'((6'd1 << (tx_w_log - 3'd1)) - 6'd1));
-  assign last_row    = (tx_w_log == 3'd0) ? (row == 6'((7'd4 << tx_h_log) - 7'd2))
-                                          : (row == 6'((7'd4 << tx_h_log) - 7'd1));
-  assign last_tx_col = (tx_col == tx_cols - 5'd1);
-  assign last_tx_row = (tx_row == tx_rows - 5'd1);
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      held <= job;
+    end
+    if (job_held && !start_valid) begin
+      start_luma       <= plane_start(held, 1'b0);
+      start_chroma     <= plane_start(held, 1'b1);
+      start_chroma_on  <= held.blk.has_chroma;
+      start_tree_mode  <= (held.blk.kind == KIND_COPY) && !held.blk.lossless;
+      start_tree_split <= tree_split(held.blk.w_log, held.blk.h_log,
+                                     held.blk.txw_log, held.blk.txh_log);
+    end
+    if (start_valid && !next_valid) begin
+      next_luma       <= plane_finish(start_luma);
+      next_chroma     <= plane_finish(start_chroma);
+      next_chroma_on  <= start_chroma_on;
+      next_tree_mode  <= start_tree_mode;
+      next_tree_split <= start_tree_split;
+    end
+  end
+
+  // walk state
+  logic [1:0]   plane;
+  logic         chroma_on;
+  plane_geom_t  geom;
+  plane_geom_t  chroma_geom;
+  logic         tree_on;
+  logic [7:0]   tree_split_x;
+  logic [7:0]   tree_order;
+  logic [7:0]   next_tree_order;
+  logic [4:0]   tree_col;
+  logic [4:0]   tree_row;
+
+  logic [4:0]   tx_col;
+  logic [4:0]   tx_row;
+  logic [5:0]   row;
+  logic [2:0]   col_group;
+
+  logic         advance;
+  logic         tx_inside;
+  logic         last_group;
+  logic         last_row;
+  logic         last_tx_col;
+  logic         last_tx_row;
+  logic         last_plane;
+  logic         plane_empty;
+  logic         plane_done;
+
+  assign next_tree_order      = tree_order + 8'd1;
+  assign {tree_row, tree_col} = tree_position(next_tree_order, tree_split_x);
+
+  assign plane_empty = (geom.tx_cols == 5'd0) || (geom.tx_rows == 5'd0);
+  assign tx_inside   = (tx_col < geom.tx_cols) && (tx_row < geom.tx_rows);
+  assign last_group  = (geom.tx_w_log == 3'd0) || (col_group == 3'((6'd1 << (geom.tx_w_log - 3'd1)) - 6'd1));
+  assign last_row    = (geom.tx_w_log == 3'd0) ? (row == 6'((7'd4 << geom.tx_h_log) - 7'd2))
+                                               : (row == 6'((7'd4 << geom.tx_h_log) - 7'd1));
+  assign last_tx_col = (tx_col == geom.tx_cols - 5'd1);
+  assign last_tx_row = (tx_row == geom.tx_rows - 5'd1);
   assign last_plane  = (plane == PLANE_V) || !chroma_on;
 
-  assign beat_valid = active && !plane_empty;
-  assign advance    = active && (plane_empty || beat_ready);
-  assign job_ready  = !active;
-  assign load       = job_valid && job_ready;
-
-  assign next_plane_step = plane_empty || (last_group && last_row && last_tx_col && last_tx_row);
+  // a tree-order block past the coded edge is skipped without a beat
+  assign beat_valid = active && !plane_empty && tx_inside;
+  assign advance    = active && (plane_empty || !tx_inside || beat_ready);
+  assign plane_done = plane_empty || (tx_inside && last_group && last_row && last_tx_col && last_tx_row);
+  assign walk_load  = next_valid && (!active || (advance && plane_done && last_plane));
 
   // beat position
   always_comb begin
     beat.plane = plane;
-    beat.x     = origin_x + 13'({tx_col, 2'b00} << tx_w_log) + 13'({col_group, 3'b000});
-    beat.y     = origin_y + 13'({tx_row, 2'b00} << tx_h_log) + 13'(row);
-    beat.quad  = (tx_w_log == 3'd0);
+    beat.x     = geom.origin_x + 13'({tx_col, 2'b00} << geom.tx_w_log) + 13'({col_group, 3'b000});
+    beat.y     = geom.origin_y + 13'({tx_row, 2'b00} << geom.tx_h_log) + 13'(row);
+    beat.quad  = (geom.tx_w_log == 3'd0);
     beat.last  = last_plane && last_group && last_row && last_tx_col && last_tx_row;
   end
 
   // step through beats, transform blocks and planes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active    <= 1'b0;
-      plane     <= PLANE_Y;
-      chroma_on <= 1'b0;
-      tx_col    <= '0;
-      tx_row    <= '0;
-      row       <= '0;
-      col_group <= '0;
-    end else if (load || (advance && next_plane_step && !last_plane)) begin
-      if (load) begin
-        held      <= job;
-        chroma_on <= job.blk.has_chroma;
-      end
-      active    <= 1'b1;
-      plane     <= next_plane;
-      origin_x  <= next_origin_x;
-      origin_y  <= next_origin_y;
-      tx_w_log  <= next_tx_w_log;
-      tx_h_log  <= next_tx_h_log;
-      tx_cols   <= next_tx_cols;
-      tx_rows   <= next_tx_rows;
-      tx_col    <= '0;
-      tx_row    <= '0;
-      row       <= '0;
-      col_group <= '0;
+      active     <= 1'b0;
+      plane      <= PLANE_Y;
+      chroma_on  <= 1'b0;
+      tree_on    <= 1'b0;
+      tree_order <= '0;
+      tx_col     <= '0;
+      tx_row     <= '0;
+      row        <= '0;
+      col_group  <= '0;
+    end else if (walk_load) begin
+      active       <= 1'b1;
+      plane        <= PLANE_Y;
+      chroma_on    <= next_chroma_on;
+      tree_on      <= next_tree_mode;
+      tree_split_x <= next_tree_split;
+      tree_order   <= '0;
+      tx_col       <= '0;
+      tx_row       <= '0;
+      row          <= '0;
+      col_group    <= '0;
     end else if (advance) begin
-      if (next_plane_step) begin
-        active <= 1'b0;
-      end else if (!last_group) begin
+      if (plane_done) begin
+        active     <= !last_plane;
+        plane      <= plane + 2'd1;
+        tree_on    <= 1'b0;
+        tree_order <= '0;
+        tx_col     <= '0;
+        tx_row     <= '0;
+        row        <= '0;
+        col_group  <= '0;
+      end else if (tx_inside && !last_group) begin
         col_group <= col_group + 3'd1;
-      end else if (!last_row) begin
+      end else if (tx_inside && !last_row) begin
         col_group <= '0;
-        row       <= row + ((tx_w_log == 3'd0) ? 6'd2 : 6'd1);
+        row       <= row + ((geom.tx_w_log == 3'd0) ? 6'd2 : 6'd1);
+      end else if (tree_on) begin
+        col_group  <= '0;
+        row        <= '0;
+        tree_order <= next_tree_order;
+        tx_col     <= tree_col;
+        tx_row     <= tree_row;
       end else if (!last_tx_col) begin
         col_group <= '0;
         row       <= '0;
@@ -188,6 +343,16 @@ module tx_walk
         tx_col    <= '0;
         tx_row    <= tx_row + 5'd1;
       end
+    end
+  end
+
+  // plane geometry in use
+  always_ff @(posedge clk) begin
+    if (walk_load) begin
+      geom        <= next_luma;
+      chroma_geom <= next_chroma;
+    end else if (advance && plane_done && !last_plane) begin
+      geom <= chroma_geom;
     end
   end
 

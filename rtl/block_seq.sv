@@ -1,0 +1,291 @@
+// Block sequencer
+
+module block_seq
+  import pibc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        idle,
+
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  cmd_t        cmd,
+
+  input  logic        frame_drained,
+  input  logic        cap_valid,
+  output logic        cap_take,
+  input  frame_cfg_t  cap_cfg,
+
+  output frame_cfg_t  cfg,
+  output logic        frame_start,
+  output logic [15:0] frame_sbs,
+  output logic        ev_unsupported,
+  output logic        busy,
+
+  output logic        pb_job_valid,
+  input  logic        pb_job_ready,
+  output job_t        pb_job,
+
+  output logic        iw_job_valid,
+  input  logic        iw_job_ready,
+  output job_t        iw_job,
+
+  output logic        ir_job_valid,
+  input  logic        ir_job_ready,
+  output job_t        ir_job,
+
+  output logic        cp_job_valid,
+  input  logic        cp_job_ready,
+  output job_t        cp_job,
+
+  output logic        rc_job_valid,
+  input  logic        rc_job_ready,
+  output job_t        rc_job
+);
+
+  // job streams, one bit each in pending
+  localparam int PB = 0;
+  localparam int IW = 1;
+  localparam int IR = 2;
+  localparam int CP = 3;
+  localparam int RC = 4;
+
+  // Reconstruction is the slowest consumer, so its queue is the deepest and
+  // lets the index writer and the copy path run several blocks ahead.
+  localparam int RC_DEPTH = 4;
+  localparam int DEPTH    = 2;
+
+  logic        take;
+  logic        take_frame;
+  logic        take_tile;
+  logic        take_block;
+  logic        frame_ok;
+  logic        undrained;
+
+  logic [4:0]  pending;
+  logic [4:0]  placed;
+  logic [4:0]  targets;
+  job_t        job;
+  job_t        next_job;
+
+  logic [13:0] coded_w;
+  logic [13:0] coded_h;
+  logic [10:0] blocks_w;
+  logic [10:0] blocks_h;
+  logic [7:0]  sb_cols;
+  logic [7:0]  sb_rows;
+  tile_t       tile;
+  logic [15:0] tile_seq0;
+
+  logic        have_sb;
+  logic [15:0] seq;
+  logic [7:0]  last_sb_row;
+  logic [7:0]  last_sb_col;
+  logic [7:0]  sb_row;
+  logic [7:0]  sb_col;
+  logic        same_sb;
+  logic [15:0] block_sb_seq;
+
+  logic [1:0]  fill_pb;
+  logic [1:0]  fill_iw;
+  logic [1:0]  fill_ir;
+  logic [1:0]  fill_cp;
+  logic [2:0]  fill_rc;
+
+  // accept one command once the last block is placed
+  assign frame_ok   = !busy && frame_drained && cap_valid;
+  assign cmd_ready  = (pending == '0) && ((cmd.op != CMD_FRAME) || frame_ok);
+  assign take       = cmd_valid && cmd_ready;
+  assign take_frame = take && (cmd.op == CMD_FRAME);
+  assign take_tile  = take && (cmd.op == CMD_TILE);
+  assign take_block = take && (cmd.op == CMD_BLOCK);
+  assign cap_take   = take_frame;
+
+  // size the coded frame from the captured set
+  assign blocks_w = 11'((cap_cfg.width + 14'd7) >> 3);
+  assign blocks_h = 11'((cap_cfg.height + 14'd7) >> 3);
+  assign sb_cols  = 8'((cap_cfg.width + 14'd63) >> 6);
+  assign sb_rows  = 8'((cap_cfg.height + 14'd63) >> 6);
+
+  // Write-back may report the previous frame as drained for a cycle or two
+  // after frame_start, so busy ends only after frame_drained has fallen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy           <= 1'b0;
+      undrained      <= 1'b0;
+      frame_start    <= 1'b0;
+      ev_unsupported <= 1'b0;
+      frame_sbs      <= '0;
+    end else begin
+      frame_start    <= take_frame;
+      ev_unsupported <= take_frame && cmd.sb128;
+      if (take_frame) begin
+        busy      <= 1'b1;
+        undrained <= 1'b0;
+        frame_sbs <= sb_cols * sb_rows;
+      end else if (busy && !frame_drained) begin
+        undrained <= 1'b1;
+      end else if (busy && undrained) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // hold the configuration for the frame
+  always_ff @(posedge clk) begin
+    if (take_frame) begin
+      cfg     <= cap_cfg;
+      coded_w <= {blocks_w, 3'b000};
+      coded_h <= {blocks_h, 3'b000};
+    end
+  end
+
+  // track tiles and superblocks
+  assign sb_row       = cmd.blk.mi_row[11:4];
+  assign sb_col       = cmd.blk.mi_col[11:4];
+  assign same_sb      = have_sb && (sb_row == last_sb_row) && (sb_col == last_sb_col);
+  assign block_sb_seq = !have_sb ? 16'd0 : (same_sb ? seq : seq + 16'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      have_sb     <= 1'b0;
+      seq         <= '0;
+      last_sb_row <= '0;
+      last_sb_col <= '0;
+      tile        <= '0;
+      tile_seq0   <= '0;
+    end else if (take_frame) begin
+      have_sb <= 1'b0;
+    end else if (take_tile) begin
+      tile      <= cmd.tile;
+      tile_seq0 <= have_sb ? seq + 16'd1 : 16'd0;
+    end else if (take_block) begin
+      have_sb     <= 1'b1;
+      seq         <= block_sb_seq;
+      last_sb_row <= sb_row;
+      last_sb_col <= sb_col;
+    end
+  end
+
+  // build the job
+  always_comb begin
+    next_job.blk          = cmd.blk;
+    next_job.frame_w      = cfg.width;
+    next_job.frame_h      = cfg.height;
+    next_job.coded_w      = coded_w;
+    next_job.coded_h      = coded_h;
+    next_job.tile         = tile;
+    next_job.sb_seq       = block_sb_seq;
+    next_job.tile_sb_seq0 = tile_seq0;
+    next_job.avail_up     = (cmd.blk.mi_row[3:0] != 4'd0);
+    next_job.avail_left   = (cmd.blk.mi_col != tile.col_start);
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_block) begin
+      job <= next_job;
+    end
+  end
+
+  // choose the streams that get the block
+  always_comb begin
+    targets     = '0;
+    targets[PB] = 1'b1;
+    targets[IW] = (cmd.blk.kind == KIND_PALETTE);
+    targets[IR] = (cmd.blk.kind == KIND_PALETTE);
+    targets[CP] = (cmd.blk.kind == KIND_COPY);
+    targets[RC] = 1'b1;
+  end
+
+  // offer the block on each stream until its queue takes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (take_block) begin
+      pending <= targets;
+    end else begin
+      pending <= pending & ~placed;
+    end
+  end
+
+  stream_fifo #(
+    .WIDTH ($bits(job_t)),
+    .DEPTH (DEPTH)
+  ) u_pb_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pending[PB]),
+    .in_ready  (placed[PB]),
+    .in_data   (job),
+    .out_valid (pb_job_valid),
+    .out_ready (pb_job_ready),
+    .out_data  (pb_job),
+    .count     (fill_pb)
+  );
+
+  stream_fifo #(
+    .WIDTH ($bits(job_t)),
+    .DEPTH (DEPTH)
+  ) u_iw_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pending[IW]),
+    .in_ready  (placed[IW]),
+    .in_data   (job),
+    .out_valid (iw_job_valid),
+    .out_ready (iw_job_ready),
+    .out_data  (iw_job),
+    .count     (fill_iw)
+  );
+
+  stream_fifo #(
+    .WIDTH ($bits(job_t)),
+    .DEPTH (DEPTH)
+  ) u_ir_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pending[IR]),
+    .in_ready  (placed[IR]),
+    .in_data   (job),
+    .out_valid (ir_job_valid),
+    .out_ready (ir_job_ready),
+    .out_data  (ir_job),
+    .count     (fill_ir)
+  );
+
+  stream_fifo #(
+    .WIDTH ($bits(job_t)),
+    .DEPTH (DEPTH)
+  ) u_cp_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pending[CP]),
+    .in_ready  (placed[CP]),
+    .in_data   (job),
+    .out_valid (cp_job_valid),
+    .out_ready (cp_job_ready),
+    .out_data  (cp_job),
+    .count     (fill_cp)
+  );
+
+  stream_fifo #(
+    .WIDTH ($bits(job_t)),
+    .DEPTH (RC_DEPTH)
+  ) u_rc_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pending[RC]),
+    .in_ready  (placed[RC]),
+    .in_data   (job),
+    .out_valid (rc_job_valid),
+    .out_ready (rc_job_ready),
+    .out_data  (rc_job),
+    .count     (fill_rc)
+  );
+
+  // Consumers pop the queues on this unit's clock, so the gate stays open
+  // while any queue holds a job.
+  assign idle = !busy && (pending == '0) && (fill_pb == '0) && (fill_iw == '0)
+             && (fill_ir == '0) && (fill_cp == '0) && (fill_rc == '0);
+
+endmodule

@@ -1,0 +1,491 @@
+// Index map reader and color lookup
+
+module idx_read
+  import pibc_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  output logic            idle,
+
+  input  logic            ir_job_valid,
+  output logic            ir_job_ready,
+  input  job_t            ir_job,
+
+  input  logic            plt_valid,
+  output logic            plt_ready,
+  input  palette_t        plt,
+
+  output logic            pp_valid,
+  input  logic            pp_ready,
+  output pred_t           pp,
+
+  input  logic [7:0]      bank_wr_en,
+  input  logic [7:0][6:0] bank_wr_addr,
+  input  logic [7:0][3:0] bank_wr_slot,
+  input  logic [7:0][2:0] bank_wr_index,
+
+  input  logic [7:0]      ring_done,
+  output logic [7:0]      ring_free
+);
+
+  // geometry of one block's maps
+  typedef struct packed {
+    logic [1:0] cols_log_y;
+    logic [1:0] cols_log_uv;
+    logic [5:0] last_row_y;
+    logic [5:0] last_col_y;
+    logic [5:0] last_row_uv;
+    logic [5:0] last_col_uv;
+    logic       has_uv;
+  } maps_t;
+
+  // colors of one block
+  typedef struct packed {
+    logic [7:0][9:0] y;
+    logic [7:0][9:0] u;
+    logic [7:0][9:0] v;
+  } colors_t;
+
+  // block loading
+  logic            walk_valid;
+  logic            walk_ready;
+  logic            load;
+  logic [1:0]      in_flight;
+  logic            load_tag;
+  logic [7:0]      read_ptr;
+  maps_t           job_maps;
+  logic [5:0]      job_words;
+  logic [5:0]      job_words_y;
+  logic [1:0][7:0] end_ptr;
+  colors_t [1:0]   colors;
+
+  // block in the walker
+  maps_t           maps;
+  logic [6:0]      base_y;
+  logic [6:0]      base_uv;
+  logic            has_y;
+  logic [5:0]      origin_x_y;
+  logic [5:0]      origin_y_y;
+  logic [5:0]      origin_x_uv;
+  logic [5:0]      origin_y_uv;
+  logic            walk_tag;
+
+  logic            slot_ready;
+  logic            beat_valid;
+  logic            beat_ready;
+  beat_pos_t       beat;
+  logic            stall;
+
+  // beat position in its map
+  typedef struct packed {
+    logic [1:0] plane;
+    logic       tag;
+    logic       palette_on;
+    logic       last;
+    logic       quad;
+    logic [5:0] col;
+    logic [5:0] row;
+    logic [6:0] base;
+    logic [1:0] cols_log;
+    logic [5:0] last_col;
+    logic [5:0] last_row;
+  } position_t;
+
+  position_t       place;
+  logic            placed_valid;
+  position_t       placed;
+
+  // lane columns after the clamp
+  logic [7:0][6:0] lane_col;
+  logic [7:0]      bank_used;
+  logic [7:0][2:0] col_high;
+  logic [5:0]      row_first;
+  logic [5:0]      row_second;
+  logic [8:0]      row_slots_first;
+  logic [3:0]      row_slots_second;
+
+  // bank read addresses
+  logic            addr_valid;
+  logic [1:0]      addr_plane;
+  logic            addr_tag;
+  logic            addr_palette_on;
+  logic            addr_last;
+  logic [6:0]      addr_word;
+  logic [7:0]      addr_bank_en;
+  logic [7:0][3:0] addr_slot_first;
+  logic [7:0][3:0] addr_slot_second;
+  logic [7:0][2:0] addr_lane_bank;
+  logic [7:0]      addr_lane_second;
+
+  // read data at bank outputs
+  logic            data_valid;
+  logic [1:0]      data_plane;
+  logic            data_tag;
+  logic            data_palette_on;
+  logic            data_last;
+  logic [7:0][3:0] data_slot_first;
+  logic [7:0][3:0] data_slot_second;
+  logic [7:0][2:0] data_lane_bank;
+  logic [7:0]      data_lane_second;
+  logic [7:0][63:0] bank_rd_data;
+
+  // indices picked per bank
+  logic            pick_valid;
+  logic [1:0]      pick_plane;
+  logic            pick_tag;
+  logic            pick_palette_on;
+  logic            pick_last;
+  logic [7:0][2:0] pick_first;
+  logic [7:0][2:0] pick_second;
+  logic [7:0][2:0] pick_lane_bank;
+  logic [7:0]      pick_lane_second;
+
+  // indices in lane order
+  logic            lane_valid;
+  logic [1:0]      lane_plane;
+  logic            lane_tag;
+  logic            lane_palette_on;
+  logic            lane_last;
+  logic [7:0][2:0] lane_index;
+
+  logic            out_ready;
+  pred_t           out_beat;
+
+  // log2 of columns per bank
+  function automatic logic [1:0] cols_log(input logic [2:0] width_log);
+    return (width_log == 3'd0) ? 2'd0 : 2'(width_log - 3'd1);
+  endfunction
+
+  // words per bank of a map
+  function automatic logic [5:0] map_words(input logic [2:0] width_log, input logic [2:0] height_log);
+    logic [3:0] slots_log;
+    slots_log = {1'b0, height_log} + 4'd2 + {2'd0, cols_log(width_log)};
+    return (slots_log > 4'd4) ? (6'd1 << (slots_log - 4'd4)) : 6'd1;
+  endfunction
+
+  // ring words of the Y map
+  function automatic logic [5:0] luma_words(input block_t blk);
+    return (blk.pal_size_y != 4'd0) ? map_words(blk.w_log, blk.h_log) : 6'd0;
+  endfunction
+
+  // ring words of the UV map
+  function automatic logic [5:0] chroma_words(input block_t blk);
+    logic [2:0] width_log;
+    logic [2:0] height_log;
+    width_log  = (blk.w_log == 3'd0) ? 3'd0 : blk.w_log - 3'd1;
+    height_log = (blk.h_log == 3'd0) ? 3'd0 : blk.h_log - 3'd1;
+    return ((blk.pal_size_uv != 4'd0) && blk.has_chroma) ? map_words(width_log, height_log) : 6'd0;
+  endfunction
+
+  // map widths and onscreen extents
+  function automatic maps_t block_maps(input job_t job);
+    logic [13:0] room_w;
+    logic [13:0] room_h;
+    logic [6:0]  size_w;
+    logic [6:0]  size_h;
+    logic [6:0]  onscreen_w;
+    logic [6:0]  onscreen_h;
+    logic [6:0]  uv_w;
+    logic [6:0]  uv_h;
+    size_w                 = 7'd4 << job.blk.w_log;
+    size_h                 = 7'd4 << job.blk.h_log;
+    room_w                 = job.coded_w - {job.blk.mi_col[11:0], 2'b00};
+    room_h                 = job.coded_h - {job.blk.mi_row[11:0], 2'b00};
+    onscreen_w             = (room_w < {7'd0, size_w}) ? room_w[6:0] : size_w;
+    onscreen_h             = (room_h < {7'd0, size_h}) ? room_h[6:0] : size_h;
+    uv_w                   = (onscreen_w >> 1) + ((job.blk.w_log == 3'd0) ? 7'd2 : 7'd0);
+    uv_h                   = (onscreen_h >> 1) + ((job.blk.h_log == 3'd0) ? 7'd2 : 7'd0);
+    block_maps.has_uv      = (job.blk.pal_size_uv != 4'd0) && job.blk.has_chroma;
+    block_maps.cols_log_y  = cols_log(job.blk.w_log);
+    block_maps.cols_log_uv = cols_log((job.blk.w_log == 3'd0) ? 3'd0 : job.blk.w_log - 3'd1);
+    block_maps.last_row_y  = 6'(onscreen_h - 7'd1);
+    block_maps.last_col_y  = 6'(onscreen_w - 7'd1);
+    block_maps.last_row_uv = 6'(uv_h - 7'd1);
+    block_maps.last_col_uv = 6'(uv_w - 7'd1);
+  endfunction
+
+  // The writer completes slots in block order, so the next slot is complete once ring_done has moved past read_ptr. The flag is a cycle late after a load, when the walker is busy anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ready <= 1'b0;
+    end else begin
+      slot_ready <= (ring_done != read_ptr);
+    end
+  end
+
+  // Start a block once its slot is complete and its palette is here. Two blocks at most are in flight, one for each palette register.
+  assign job_maps     = block_maps(ir_job);
+  assign job_words_y  = luma_words(ir_job.blk);
+  assign job_words    = job_words_y + chroma_words(ir_job.blk);
+  assign walk_valid   = ir_job_valid && plt_valid && slot_ready && (in_flight != 2'd2);
+  assign load         = walk_valid && walk_ready;
+  assign ir_job_ready = load;
+  assign plt_ready    = load;
+
+  tx_walk u_walk (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .job_valid  (walk_valid),
+    .job_ready  (walk_ready),
+    .job        (ir_job),
+    .beat_valid (beat_valid),
+    .beat_ready (beat_ready),
+    .beat       (beat)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= 8'd0;
+      load_tag <= 1'b0;
+    end else if (load) begin
+      read_ptr <= read_ptr + {2'd0, job_words};
+      load_tag <= !load_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      maps              <= job_maps;
+      base_y            <= read_ptr[6:0];
+      base_uv           <= read_ptr[6:0] + {1'b0, job_words_y};
+      has_y             <= (ir_job.blk.pal_size_y != 4'd0);
+      origin_x_y        <= {ir_job.blk.mi_col[3:0], 2'b00};
+      origin_y_y        <= {ir_job.blk.mi_row[3:0], 2'b00};
+      origin_x_uv       <= {ir_job.blk.mi_col[4:0], 1'b0} - ((ir_job.blk.w_log == 3'd0) ? 6'd2 : 6'd0);
+      origin_y_uv       <= {ir_job.blk.mi_row[4:0], 1'b0} - ((ir_job.blk.h_log == 3'd0) ? 6'd2 : 6'd0);
+      walk_tag          <= load_tag;
+      end_ptr[load_tag] <= read_ptr + {2'd0, job_words};
+      colors[load_tag]  <= {plt.y, plt.u, plt.v};
+    end
+  end
+
+  // count blocks in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 2'd0;
+    end else if (load && !(lane_valid && lane_last && !stall)) begin
+      in_flight <= in_flight + 2'd1;
+    end else if (!load && (lane_valid && lane_last && !stall)) begin
+      in_flight <= in_flight - 2'd1;
+    end
+  end
+
+  // Every stage moves together. The stall comes from registers only, so it never waits on pp_ready.
+  assign stall = lane_valid && !out_ready;
+
+  // place the beat in its map
+  always_comb begin
+    place.plane = beat.plane;
+    place.tag   = walk_tag;
+    place.last  = beat.last;
+    place.quad  = beat.quad;
+    if (beat.plane == PLANE_Y) begin
+      place.palette_on = has_y;
+      place.col        = beat.x[5:0] - origin_x_y;
+      place.row        = beat.y[5:0] - origin_y_y;
+      place.base       = base_y;
+      place.cols_log   = maps.cols_log_y;
+      place.last_col   = maps.last_col_y;
+      place.last_row   = maps.last_row_y;
+    end else begin
+      place.palette_on = maps.has_uv;
+      place.col        = beat.x[5:0] - origin_x_uv;
+      place.row        = beat.y[5:0] - origin_y_uv;
+      place.base       = base_uv;
+      place.cols_log   = maps.cols_log_uv;
+      place.last_col   = maps.last_col_uv;
+      place.last_row   = maps.last_row_uv;
+    end
+  end
+
+  // The slice keeps the stall out of the walker's next-state logic.
+  stream_reg #(
+    .WIDTH ($bits(position_t))
+  ) u_place (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (beat_valid),
+    .in_ready  (beat_ready),
+    .in_data   (place),
+    .out_valid (placed_valid),
+    .out_ready (!stall),
+    .out_data  (placed)
+  );
+
+  // Clamp to the onscreen part and find each lane's bank. Lanes clamped to one column share its bank and word, so every bank reads at most one word.
+  always_comb begin
+    bank_used = 8'd0;
+    col_high  = '0;
+    for (int i = 0; i < 8; i++) begin
+      lane_col[i] = {1'b0, placed.col} + (placed.quad ? 7'(i % 4) : 7'(i));
+      if (lane_col[i] > {1'b0, placed.last_col}) begin
+        lane_col[i] = {1'b0, placed.last_col};
+      end
+      bank_used[lane_col[i][2:0]] = 1'b1;
+      col_high[lane_col[i][2:0]]  = lane_col[i][5:3];
+    end
+    row_first        = (placed.row > placed.last_row) ? placed.last_row : placed.row;
+    row_second       = (placed.row + 6'd1 > placed.last_row) ? placed.last_row : placed.row + 6'd1;
+    row_slots_first  = {3'd0, row_first} << placed.cols_log;
+    row_slots_second = row_second[3:0] << placed.cols_log;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      addr_valid   <= 1'b0;
+      addr_bank_en <= 8'd0;
+    end else if (!stall) begin
+      addr_valid   <= placed_valid;
+      addr_bank_en <= placed_valid ? bank_used : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int i = 0; i < 8; i++) begin
+        addr_lane_bank[i]   <= lane_col[i][2:0];
+        addr_lane_second[i] <= placed.quad && (i >= 4);
+      end
+      for (int b = 0; b < 8; b++) begin
+        addr_slot_first[b]  <= row_slots_first[3:0] | {1'b0, col_high[b]};
+        addr_slot_second[b] <= row_slots_second | {1'b0, col_high[b]};
+      end
+      addr_word       <= placed.base + {2'd0, row_slots_first[8:4]};
+      addr_plane      <= placed.plane;
+      addr_tag        <= placed.tag;
+      addr_palette_on <= placed.palette_on;
+      addr_last       <= placed.last;
+    end
+  end
+
+  // index banks, columns b mod 8
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic [63:0] write_data;
+    logic [63:0] write_mask;
+
+    // Write the three index bits of the slot. Bit 3 of every slot stays unused.
+    always_comb begin
+      for (int s = 0; s < 16; s++) begin
+        write_data[4 * s +: 4] = {1'b0, bank_wr_index[b]};
+        write_mask[4 * s +: 4] = {1'b0, {3{bank_wr_slot[b] == 4'(s)}}};
+      end
+    end
+
+    sram_1r1w_128x64 u_idx_bank (
+      .clk     (clk),
+      .rd_en   (addr_bank_en[b] && !stall),
+      .rd_addr (addr_word),
+      .rd_data (bank_rd_data[b]),
+      .wr_en   (bank_wr_en[b]),
+      .wr_addr (bank_wr_addr[b]),
+      .wr_data (write_data),
+      .wr_mask (write_mask)
+    );
+  end
+
+  // release words after last read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_free <= 8'd0;
+    end else if (addr_valid && addr_last && !stall) begin
+      ring_free <= end_ptr[addr_tag];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+    end else if (!stall) begin
+      data_valid <= addr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      data_slot_first  <= addr_slot_first;
+      data_slot_second <= addr_slot_second;
+      data_lane_bank   <= addr_lane_bank;
+      data_lane_second <= addr_lane_second;
+      data_plane       <= addr_plane;
+      data_tag         <= addr_tag;
+      data_palette_on  <= addr_palette_on;
+      data_last        <= addr_last;
+    end
+  end
+
+  // pick two slots per bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (!stall) begin
+      pick_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int b = 0; b < 8; b++) begin
+        pick_first[b]  <= bank_rd_data[b][4 * data_slot_first[b] +: 3];
+        pick_second[b] <= bank_rd_data[b][4 * data_slot_second[b] +: 3];
+      end
+      pick_lane_bank   <= data_lane_bank;
+      pick_lane_second <= data_lane_second;
+      pick_plane       <= data_plane;
+      pick_tag         <= data_tag;
+      pick_palette_on  <= data_palette_on;
+      pick_last        <= data_last;
+    end
+  end
+
+  // route bank indices to lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else if (!stall) begin
+      lane_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int i = 0; i < 8; i++) begin
+        lane_index[i] <= pick_lane_second[i] ? pick_second[pick_lane_bank[i]] : pick_first[pick_lane_bank[i]];
+      end
+      lane_plane      <= pick_plane;
+      lane_tag        <= pick_tag;
+      lane_palette_on <= pick_palette_on;
+      lane_last       <= pick_last;
+    end
+  end
+
+  // look up the colors
+  always_comb begin
+    logic [7:0][9:0] palette;
+    case (lane_plane)
+      PLANE_U: palette = colors[lane_tag].u;
+      PLANE_V: palette = colors[lane_tag].v;
+      default: palette = colors[lane_tag].y;
+    endcase
+    for (int i = 0; i < 8; i++) begin
+      out_beat.data[i] = lane_palette_on ? palette[lane_index[i]] : 10'd0;
+    end
+    out_beat.last = lane_last;
+  end
+
+  stream_reg #(
+    .WIDTH ($bits(pred_t))
+  ) u_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (lane_valid),
+    .in_ready  (out_ready),
+    .in_data   (out_beat),
+    .out_valid (pp_valid),
+    .out_ready (pp_ready),
+    .out_data  (pp)
+  );
+
+  // The banks are clocked by this unit, so a write from idx_write keeps its clock running.
+  assign idle = (in_flight == 2'd0) && !pp_valid && (bank_wr_en == 8'd0);
+
+endmodule

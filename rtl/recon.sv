@@ -1,0 +1,179 @@
+// Reconstruction
+
+module recon
+  import pibc_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  output logic          idle,
+
+  input  logic          rc_job_valid,
+  output logic          rc_job_ready,
+  input  job_t          rc_job,
+
+  input  logic          pp_valid,
+  output logic          pp_ready,
+  input  pred_t         pp,
+
+  input  logic          cpp_valid,
+  output logic          cpp_ready,
+  input  pred_t         cpp,
+
+  input  logic          res_valid,
+  output logic          res_ready,
+  input  logic [127:0]  res,
+
+  output logic          sample_valid,
+  input  logic          sample_ready,
+  output logic [79:0]   sample_data,
+  output logic [1:0]    sample_plane,
+  output logic          sample_last,
+
+  output logic          rb_valid,
+  input  logic          rb_ready,
+  output recon_beat_t   rb
+);
+
+  // The queue holds every beat that has left the operand stage, so a beat
+  // enters only when the queue and that stage together have a free entry.
+  localparam int DEPTH = 3;
+
+  logic                  beat_valid;
+  logic                  beat_ready;
+  beat_pos_t             beat;
+  logic [1:0]            kind;
+  logic                  use_palette;
+  logic                  use_copy;
+  logic                  pred_valid;
+  logic                  pred_last;
+  logic                  room;
+  logic                  fire;
+
+  logic                  staged;
+  logic [LANES-1:0][9:0] pred_q;
+  logic [127:0]          resid_q;
+  beat_pos_t             pos_q;
+  recon_beat_t           result;
+
+  logic                  queue_ready;
+  logic                  queue_valid;
+  logic                  queue_taken;
+  recon_beat_t           queue_beat;
+  logic [1:0]            fill;
+  logic                  sample_room;
+
+  tx_walk u_walk (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .job_valid  (rc_job_valid),
+    .job_ready  (rc_job_ready),
+    .job        (rc_job),
+    .beat_valid (beat_valid),
+    .beat_ready (beat_ready),
+    .beat       (beat)
+  );
+
+  // keep the kind of the block being walked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind <= KIND_PASS;
+    end else if (rc_job_valid && rc_job_ready) begin
+      kind <= rc_job.blk.kind;
+    end
+  end
+
+  assign use_palette = (kind == KIND_PALETTE);
+  assign use_copy    = (kind == KIND_COPY);
+  assign pred_valid  = use_palette ? pp_valid : (use_copy ? cpp_valid : 1'b1);
+  assign pred_last   = use_palette ? pp.last : cpp.last;
+
+  // join position, prediction and residual
+  assign room       = ({1'b0, staged} + fill) < 2'(DEPTH);
+  assign fire       = beat_valid && res_valid && pred_valid && room;
+  assign beat_ready = fire;
+  assign res_ready  = fire;
+  assign pp_ready   = fire && use_palette;
+  assign cpp_ready  = fire && use_copy;
+
+  // check that the prediction ends with the block
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   fire && (use_palette || use_copy) |-> (pred_last == beat.last));
+
+  // register the operands
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      if (use_palette) begin
+        pred_q <= pp.data;
+      end else if (use_copy) begin
+        pred_q <= cpp.data;
+      end else begin
+        pred_q <= '0;
+      end
+      resid_q <= res;
+      pos_q   <= beat;
+    end
+  end
+
+  // add the residual and clip to 0..1023
+  always_comb begin
+    logic [16:0] sum;
+    result.pos = pos_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum = {7'd0, pred_q[lane]} + {resid_q[16 * lane + 15], resid_q[16 * lane +: 16]};
+      if (sum[16]) begin
+        result.data[lane] = 10'd0;
+      end else if (sum[15:10] != 6'd0) begin
+        result.data[lane] = 10'd1023;
+      end else begin
+        result.data[lane] = sum[9:0];
+      end
+    end
+  end
+
+  stream_fifo #(
+    .WIDTH ($bits(recon_beat_t)),
+    .DEPTH (DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (staged),
+    .in_ready  (queue_ready),
+    .in_data   (result),
+    .out_valid (queue_valid),
+    .out_ready (queue_taken),
+    .out_data  (queue_beat),
+    .count     (fill)
+  );
+
+  // the credit check above keeps the queue from overflowing
+  assert property (@(posedge clk) disable iff (!rst_n) staged |-> queue_ready);
+
+  // send each beat to the port and to write-back together
+  assign queue_taken = sample_room && rb_ready;
+  assign rb_valid    = queue_valid && sample_room;
+  assign rb          = queue_beat;
+
+  stream_reg #(
+    .WIDTH (83)
+  ) u_sample (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (queue_valid && rb_ready),
+    .in_ready  (sample_room),
+    .in_data   ({queue_beat.pos.plane, queue_beat.pos.last, queue_beat.data}),
+    .out_valid (sample_valid),
+    .out_ready (sample_ready),
+    .out_data  ({sample_plane, sample_last, sample_data})
+  );
+
+  assign idle = rc_job_ready && !staged && (fill == '0) && !sample_valid;
+
+endmodule
