@@ -58,7 +58,6 @@
   "bench": {
     "top": "pibc_tb",
     "files": [
-      "sim/ICGx1_ASAP7_75t_L.sv",
       "tb/pibc_axi_slave.sv",
       "tb/pibc_tb.sv"
     ],

@@ -98,7 +98,7 @@ AXI
      - reads use ID 0 and writes ID 1, and responses of one ID must return
        in order
    * - writes
-     - single-beat bursts with byte strobes, at most 16 outstanding
+     - single-beat bursts with byte strobes, at most 64 outstanding
    * - reads
      - 1 to 16 beats of one reference row, at most 16 outstanding
    * - 4 KB boundary

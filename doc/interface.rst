@@ -473,7 +473,7 @@ AXI4 master
      - bursts of 1 to 16 beats of one reference row, 32-byte aligned, never
        crossing a 4 KB boundary (a row that would is split in two)
    * - outstanding
-     - at most 16 reads and 16 writes; AW and W may arrive in either order
+     - at most 16 read bursts and 64 writes; AW and W may arrive in either order
    * - errors
      - SLVERR or DECERR on R: the data is used as returned and STATUS.AXI_ERROR
        is set. On B: STATUS.AXI_ERROR is set and the write counts as complete

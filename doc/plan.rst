@@ -338,11 +338,11 @@ short row still costs two beats when it crosses a beat boundary. Blocks of
 8x8 blocks 1,536 to 1,664 beats, so a stream of 8x8 copy blocks runs at about
 four samples a cycle.
 
-With at most 16 writes outstanding, write-back sustains its 0.5 beats a cycle
-only if the round trip from ``wb_stage`` issuing an AW to retiring its B
-averages at most 32 cycles. The register slices of ``axi_port`` take a few of
-them, which leaves the memory about 28 cycles (26 ns) from AW at the port to B
-at the port (estimate). Reads sustain a 64-wide copy if the first R beat of a
+With at most 64 writes outstanding, write-back sustains its 0.5 beats a cycle
+as long as the round trip from ``wb_stage`` issuing an AW to retiring its B
+averages at most 128 cycles, the same bound as for reads (estimate). The
+plan's first limit of 16 writes held only up to 32 cycles, which the
+testbench's memory model (32 cycles at the port) already exceeded. Reads sustain a 64-wide copy if the first R beat of a
 burst returns within about 128 cycles of its AR (16 bursts of five beats at
 0.625 beats a cycle), and a 32-wide copy within about 64 cycles (estimate).
 Longer latencies lower the superblock rate in proportion.

@@ -55,6 +55,17 @@ module block_seq
   localparam int RC_DEPTH = 4;
   localparam int DEPTH    = 2;
 
+  // A job less the frame geometry, which holds for every queued job because
+  // a FRAME beat waits until the queues are empty.
+  typedef struct packed {
+    block_t      blk;
+    tile_t       tile;
+    logic [15:0] sb_seq;
+    logic [15:0] tile_sb_seq0;
+    logic        avail_up;
+    logic        avail_left;
+  } entry_t;
+
   logic        take;
   logic        take_frame;
   logic        take_tile;
@@ -65,8 +76,14 @@ module block_seq
   logic [4:0]  pending;
   logic [4:0]  placed;
   logic [4:0]  targets;
-  job_t        job;
-  job_t        next_job;
+  entry_t      entry;
+  entry_t      next_entry;
+  entry_t      pb_entry;
+  entry_t      iw_entry;
+  entry_t      ir_entry;
+  entry_t      cp_entry;
+  entry_t      rc_entry;
+  logic        queues_empty;
 
   logic [13:0] coded_w;
   logic [13:0] coded_h;
@@ -93,7 +110,7 @@ module block_seq
   logic [2:0]  fill_rc;
 
   // accept one command once the last block is placed
-  assign frame_ok   = !busy && frame_drained && cap_valid;
+  assign frame_ok   = !busy && frame_drained && cap_valid && queues_empty;
   assign cmd_ready  = (pending == '0) && ((cmd.op != CMD_FRAME) || frame_ok);
   assign take       = cmd_valid && cmd_ready;
   assign take_frame = take && (cmd.op == CMD_FRAME);
@@ -169,21 +186,17 @@ module block_seq
 
   // build the job
   always_comb begin
-    next_job.blk          = cmd.blk;
-    next_job.frame_w      = cfg.width;
-    next_job.frame_h      = cfg.height;
-    next_job.coded_w      = coded_w;
-    next_job.coded_h      = coded_h;
-    next_job.tile         = tile;
-    next_job.sb_seq       = block_sb_seq;
-    next_job.tile_sb_seq0 = tile_seq0;
-    next_job.avail_up     = (cmd.blk.mi_row[3:0] != 4'd0);
-    next_job.avail_left   = (cmd.blk.mi_col != tile.col_start);
+    next_entry.blk          = cmd.blk;
+    next_entry.tile         = tile;
+    next_entry.sb_seq       = block_sb_seq;
+    next_entry.tile_sb_seq0 = tile_seq0;
+    next_entry.avail_up     = (cmd.blk.mi_row[3:0] != 4'd0);
+    next_entry.avail_left   = (cmd.blk.mi_col != tile.col_start);
   end
 
   always_ff @(posedge clk) begin
     if (take_block) begin
-      job <= next_job;
+      entry <= next_entry;
     end
   end
 
@@ -209,83 +222,106 @@ module block_seq
   end
 
   stream_fifo #(
-    .WIDTH ($bits(job_t)),
+    .WIDTH ($bits(entry_t)),
     .DEPTH (DEPTH)
   ) u_pb_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (pending[PB]),
     .in_ready  (placed[PB]),
-    .in_data   (job),
+    .in_data   (entry),
     .out_valid (pb_job_valid),
     .out_ready (pb_job_ready),
-    .out_data  (pb_job),
+    .out_data  (pb_entry),
     .count     (fill_pb)
   );
 
   stream_fifo #(
-    .WIDTH ($bits(job_t)),
+    .WIDTH ($bits(entry_t)),
     .DEPTH (DEPTH)
   ) u_iw_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (pending[IW]),
     .in_ready  (placed[IW]),
-    .in_data   (job),
+    .in_data   (entry),
     .out_valid (iw_job_valid),
     .out_ready (iw_job_ready),
-    .out_data  (iw_job),
+    .out_data  (iw_entry),
     .count     (fill_iw)
   );
 
   stream_fifo #(
-    .WIDTH ($bits(job_t)),
+    .WIDTH ($bits(entry_t)),
     .DEPTH (DEPTH)
   ) u_ir_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (pending[IR]),
     .in_ready  (placed[IR]),
-    .in_data   (job),
+    .in_data   (entry),
     .out_valid (ir_job_valid),
     .out_ready (ir_job_ready),
-    .out_data  (ir_job),
+    .out_data  (ir_entry),
     .count     (fill_ir)
   );
 
   stream_fifo #(
-    .WIDTH ($bits(job_t)),
+    .WIDTH ($bits(entry_t)),
     .DEPTH (DEPTH)
   ) u_cp_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (pending[CP]),
     .in_ready  (placed[CP]),
-    .in_data   (job),
+    .in_data   (entry),
     .out_valid (cp_job_valid),
     .out_ready (cp_job_ready),
-    .out_data  (cp_job),
+    .out_data  (cp_entry),
     .count     (fill_cp)
   );
 
   stream_fifo #(
-    .WIDTH ($bits(job_t)),
+    .WIDTH ($bits(entry_t)),
     .DEPTH (RC_DEPTH)
   ) u_rc_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (pending[RC]),
     .in_ready  (placed[RC]),
-    .in_data   (job),
+    .in_data   (entry),
     .out_valid (rc_job_valid),
     .out_ready (rc_job_ready),
-    .out_data  (rc_job),
+    .out_data  (rc_entry),
     .count     (fill_rc)
   );
 
+  // add the frame geometry to each queued job
+  function automatic job_t with_frame(input entry_t queued);
+    job_t full;
+    full.blk          = queued.blk;
+    full.frame_w      = cfg.width;
+    full.frame_h      = cfg.height;
+    full.coded_w      = coded_w;
+    full.coded_h      = coded_h;
+    full.tile         = queued.tile;
+    full.sb_seq       = queued.sb_seq;
+    full.tile_sb_seq0 = queued.tile_sb_seq0;
+    full.avail_up     = queued.avail_up;
+    full.avail_left   = queued.avail_left;
+    return full;
+  endfunction
+
+  assign pb_job = with_frame(pb_entry);
+  assign iw_job = with_frame(iw_entry);
+  assign ir_job = with_frame(ir_entry);
+  assign cp_job = with_frame(cp_entry);
+  assign rc_job = with_frame(rc_entry);
+
+  assign queues_empty = (fill_pb == '0) && (fill_iw == '0) && (fill_ir == '0) && (fill_cp == '0) && (fill_rc == '0);
+
   // Consumers pop the queues on this unit's clock, so the gate stays open
   // while any queue holds a job.
-  assign idle = !busy && (pending == '0) && (fill_pb == '0) && (fill_iw == '0)
-             && (fill_ir == '0) && (fill_cp == '0) && (fill_rc == '0);
+  assign idle = !busy && (pending == '0) && queues_empty;
 
 endmodule

@@ -39,6 +39,8 @@ module desc_in
   logic                       is_cmd;
   logic                       is_pal;
   logic                       is_idx;
+  logic [7:0][9:0]            colors;
+  logic [7:0][2:0]            indices;
 
   input_slice #(
     .WIDTH (131)
@@ -121,27 +123,28 @@ module desc_in
     cmd.blk.cache_mask_u   = data[87:72];
     cmd.blk.bv_row         = data[103:88];
     cmd.blk.bv_col         = data[119:104];
+    cmd.blk.lossless       = data[120];
+  end
+
+  // gather colors and indices
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      colors[i]  = data[16 + 10 * i +: 10];
+      indices[i] = data[24 + 3 * i +: 3];
+    end
   end
 
   // decode PALETTE fields
-  always_comb begin
-    pal.plane = data[1:0];
-    pal.count = data[7:4];
-    for (int i = 0; i < 8; i++) begin
-      pal.colors[i] = data[16 + 10 * i +: 10];
-    end
-  end
+  assign pal.plane  = data[1:0];
+  assign pal.count  = data[7:4];
+  assign pal.colors = colors;
 
   // The beat carries the index count less 1, the stream carries the count.
-  always_comb begin
-    idx.plane_uv = data[0];
-    idx.count    = {1'b0, data[6:4]} + 4'd1;
-    idx.row      = data[13:8];
-    idx.col      = data[21:16];
-    for (int i = 0; i < 8; i++) begin
-      idx.idx[i] = data[24 + 3 * i +: 3];
-    end
-  end
+  assign idx.plane_uv = data[0];
+  assign idx.count    = {1'b0, data[6:4]} + 4'd1;
+  assign idx.row      = data[13:8];
+  assign idx.col      = data[21:16];
+  assign idx.idx      = indices;
 
   assign idle = !port_valid && (fill == '0);
 

@@ -53,6 +53,7 @@ module recon
   logic [LANES-1:0][9:0] pred_q;
   logic [127:0]          resid_q;
   beat_pos_t             pos_q;
+  logic [LANES-1:0][9:0] clipped;
   recon_beat_t           result;
 
   logic                  queue_ready;
@@ -88,7 +89,7 @@ module recon
   assign pred_last   = use_palette ? pp.last : cpp.last;
 
   // join position, prediction and residual
-  assign room       = ({1'b0, staged} + fill) < 2'(DEPTH);
+  assign room       = ({2'd0, staged} + {1'b0, fill}) < 3'(DEPTH);
   assign fire       = beat_valid && res_valid && pred_valid && room;
   assign beat_ready = fire;
   assign res_ready  = fire;
@@ -96,8 +97,11 @@ module recon
   assign cpp_ready  = fire && use_copy;
 
   // check that the prediction ends with the block
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   fire && (use_palette || use_copy) |-> (pred_last == beat.last));
+  always @(posedge clk) begin
+    if (rst_n && fire && (use_palette || use_copy)) begin
+      assert (pred_last == beat.last);
+    end
+  end
 
   // register the operands
   always_ff @(posedge clk) begin
@@ -125,18 +129,20 @@ module recon
   // add the residual and clip to 0..1023
   always_comb begin
     logic [16:0] sum;
-    result.pos = pos_q;
     for (int lane = 0; lane < LANES; lane++) begin
       sum = {7'd0, pred_q[lane]} + {resid_q[16 * lane + 15], resid_q[16 * lane +: 16]};
       if (sum[16]) begin
-        result.data[lane] = 10'd0;
+        clipped[lane] = 10'd0;
       end else if (sum[15:10] != 6'd0) begin
-        result.data[lane] = 10'd1023;
+        clipped[lane] = 10'd1023;
       end else begin
-        result.data[lane] = sum[9:0];
+        clipped[lane] = sum[9:0];
       end
     end
   end
+
+  assign result.pos  = pos_q;
+  assign result.data = clipped;
 
   stream_fifo #(
     .WIDTH ($bits(recon_beat_t)),
@@ -153,8 +159,12 @@ module recon
     .count     (fill)
   );
 
-  // the credit check above keeps the queue from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) staged |-> queue_ready);
+  // check that the credit keeps the queue from overflowing
+  always @(posedge clk) begin
+    if (rst_n && staged) begin
+      assert (queue_ready);
+    end
+  end
 
   // send each beat to the port and to write-back together
   assign queue_taken = sample_room && rb_ready;

@@ -1,10 +1,10 @@
-// Single-port SRAM, 256 words of 128 bits
+// Reference bank SRAM wrapper
 
 module sram_256x128 (
-  input  logic           clk,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [7:0]     addr,
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
   input  logic [127:0] wdata,
   output logic [127:0] rdata
 );

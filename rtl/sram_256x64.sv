@@ -1,10 +1,10 @@
-// Single-port SRAM, 256 words of 64 bits
+// Staging bank SRAM wrapper
 
 module sram_256x64 (
-  input  logic           clk,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [7:0]     addr,
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );

@@ -1,10 +1,10 @@
-// Single-port SRAM, 64 words of 256 bits
+// Palette cache SRAM wrapper
 
 module sram_64x256 (
-  input  logic           clk,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [5:0]     addr,
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
   input  logic [255:0] wdata,
   output logic [255:0] rdata
 );

@@ -35,24 +35,21 @@ module wb_stage
   output logic         ev_staging_stall
 );
 
-  // A group is an 8x4 area of one half of an AXI beat: the left or right eight
-  // luma columns, or the U or V plane of eight chroma columns. Its four slots
-  // each hold one reconstructed beat, 64 bits in a bank word and 16 bits in the
-  // group's side word. The banks have no write mask, so the side bits of an open
-  // group wait in the open table until the group is complete. A complete group
-  // stays in the table after its side word is written, until its entry is needed,
-  // so that the rows read after it find the side word there.
+  // A group is an 8x4 area of one half of the AXI beats: eight luma columns, or
+  // eight columns of one chroma plane. Each of its four beats keeps 64 bits in a
+  // bank word and 16 bits in the group's side word. The banks have no write mask,
+  // so the side bits wait in the open table until the group is complete.
   localparam int OPEN       = 12;
-  localparam int OPEN_W     = 4;
+  localparam int OPEN_BITS     = 4;
   localparam int QUEUE      = 32;
-  localparam int QUEUE_W    = 5;
+  localparam int QUEUE_BITS    = 5;
   localparam int BUFS       = 3;
   localparam int CACHE      = 2;
-  localparam int MAX_WRITES = 16;
+  localparam int MAX_WRITES = 64;
 
-  // An item is one or two rows of AXI beats, made when the second half of the
-  // rows arrives: the right half, the V plane, or the left half when the coded
-  // plane ends at the middle of the beat.
+  // An item is one or two rows of AXI beats. The second half of a row always
+  // arrives last (right after left, V after U), so it makes the item, or the left
+  // half where the coded plane ends in the middle of the beat.
   typedef struct packed {
     logic [7:0]        group;
     logic              pair;
@@ -62,7 +59,7 @@ module wb_stage
     logic [1:0]        tag;
   } item_t;
 
-  // coded plane size
+  // round the frame to the coded size
   logic [13:0] coded_w;
   logic [13:0] coded_h;
 
@@ -71,7 +68,7 @@ module wb_stage
     coded_h <= {cfg.height[13:3] + 11'(|cfg.height[2:0]), 3'b000};
   end
 
-  // input register
+  // register the input beats
   logic        head_valid;
   logic        head_ready;
   recon_beat_t head;
@@ -91,13 +88,13 @@ module wb_stage
 
   // place the head beat in its group
   logic        head_luma;
-  logic [13:0] head_lim_w;
-  logic [13:0] head_lim_h;
+  logic [13:0] head_width;
+  logic [13:0] head_height;
   logic        head_inside;
-  logic [6:0]  head_sbx;
-  logic [6:0]  head_sby;
-  logic [5:2]  head_lx;
-  logic [5:0]  head_ly;
+  logic [6:0]  head_sb_x;
+  logic [6:0]  head_sb_y;
+  logic [5:2]  head_local_x;
+  logic [5:0]  head_local_y;
   logic [79:0] head_bits;
   logic [7:0]  head_group;
   logic [1:0]  head_slot;
@@ -109,36 +106,36 @@ module wb_stage
   logic        head_maker;
 
   assign head_luma   = (head.pos.plane == PLANE_Y);
-  assign head_lim_w  = head_luma ? coded_w : {1'b0, coded_w[13:1]};
-  assign head_lim_h  = head_luma ? coded_h : {1'b0, coded_h[13:1]};
-  assign head_inside = ({1'b0, head.pos.x} < head_lim_w) && ({1'b0, head.pos.y} < head_lim_h);
+  assign head_width  = head_luma ? coded_w : {1'b0, coded_w[13:1]};
+  assign head_height = head_luma ? coded_h : {1'b0, coded_h[13:1]};
+  assign head_inside = ({1'b0, head.pos.x} < head_width) && ({1'b0, head.pos.y} < head_height);
 
-  assign head_sbx  = head_luma ? head.pos.x[12:6] : head.pos.x[11:5];
-  assign head_sby  = head_luma ? head.pos.y[12:6] : head.pos.y[11:5];
-  assign head_lx   = head_luma ? head.pos.x[5:2] : {1'b0, head.pos.x[4:2]};
-  assign head_ly   = head_luma ? head.pos.y[5:0] : {1'b0, head.pos.y[4:0]};
-  assign head_bits = head.data;
+  assign head_sb_x    = head_luma ? head.pos.x[12:6] : head.pos.x[11:5];
+  assign head_sb_y    = head_luma ? head.pos.y[12:6] : head.pos.y[11:5];
+  assign head_local_x = head_luma ? head.pos.x[5:2] : {1'b0, head.pos.x[4:2]};
+  assign head_local_y = head_luma ? head.pos.y[5:0] : {1'b0, head.pos.y[4:0]};
+  assign head_bits    = head.data;
 
   // Bit 0 of a group is its half, and bits 7:1 name the pair of groups that
   // make up the same AXI beats.
-  assign head_group = head_luma ? {1'b0, head_ly[5:2], head_lx[5:3]}
-                                : {2'b10, head_ly[4:2], head_lx[4:3], head.pos.plane == PLANE_V};
-  assign head_slot  = head.pos.quad ? {head_ly[1], head_lx[2]} : head_ly[1:0];
-  assign head_bank  = {head_group[0], head_slot[0] ^ head_group[1]};
-  assign head_addr  = {head_group[7:1], head_slot[1]};
+  assign head_group = head_luma ? {1'b0, head_local_y[5:2], head_local_x[5:3]}
+                                : {2'b10, head_local_y[4:2], head_local_x[4:3], head.pos.plane == PLANE_V};
+  assign head_slot = head.pos.quad ? {head_local_y[1], head_local_x[2]} : head_local_y[1:0];
+  assign head_bank = {head_group[0], head_slot[0] ^ head_group[1]};
+  assign head_addr = {head_group[7:1], head_slot[1]};
 
   // Slots that the coded plane cuts off never arrive, so they count as present.
   assign head_pair_x  = head_luma ? {1'b0, head.pos.x[12:4], 4'b0000} : {1'b0, head.pos.x[12:3], 3'b000};
-  assign head_narrow  = head_luma ? (head_pair_x + 14'd8 >= head_lim_w) : (head_pair_x + 14'd4 >= head_lim_w);
+  assign head_narrow  = head_luma ? (head_pair_x + 14'd8 >= head_width) : (head_pair_x + 14'd4 >= head_width);
   assign head_present = (!head_luma && head_narrow && head.pos.quad) ? 4'b0101 : 4'b1111;
   assign head_maker   = head_group[0] || (head_luma && head_narrow);
 
-  // superblock tracking
+  // superblock slots
   logic             sb_open;
-  logic [6:0]       cur_sbx;
-  logic [6:0]       cur_sby;
-  logic [1:0]       sb_wr;
-  logic [1:0]       sb_rd;
+  logic [6:0]       current_sb_x;
+  logic [6:0]       current_sb_y;
+  logic [1:0]       sb_next;
+  logic [1:0]       sb_first;
   logic [2:0]       sb_count;
   logic             head_new_sb;
   logic [1:0]       head_tag;
@@ -146,62 +143,62 @@ module wb_stage
   logic [3:0][39:0] sb_uv_base;
   logic [3:0][8:0]  sb_left;
 
-  assign head_new_sb = !sb_open || (head_sbx != cur_sbx) || (head_sby != cur_sby);
-  assign head_tag    = head_new_sb ? sb_wr : sb_wr - 2'd1;
+  assign head_new_sb = !sb_open || (head_sb_x != current_sb_x) || (head_sb_y != current_sb_y);
+  assign head_tag    = head_new_sb ? sb_next : sb_next - 2'd1;
 
   // open-group table
-  logic [OPEN-1:0]            ent_valid;
-  logic [OPEN-1:0]            ent_closing;
-  logic [OPEN-1:0]            ent_written;
-  logic [OPEN-1:0][7:0]       ent_group;
-  logic [OPEN-1:0][1:0]       ent_tag;
-  logic [OPEN-1:0][3:0]       ent_mask;
-  logic [OPEN-1:0][3:0][15:0] ent_side;
+  logic [OPEN-1:0]            entry_valid;
+  logic [OPEN-1:0]            entry_closing;
+  logic [OPEN-1:0]            entry_written;
+  logic [OPEN-1:0][7:0]       entry_group;
+  logic [OPEN-1:0][1:0]       entry_tag;
+  logic [OPEN-1:0][3:0]       entry_mask;
+  logic [OPEN-1:0][3:0][15:0] entry_side;
 
-  // shape of each left luma group, which its right half needs to read it back
+  // shape of each left luma group, for its right half
   logic [63:0] left_quad;
 
   // item queue in completion order
-  item_t [QUEUE-1:0]  q_item;
-  logic [QUEUE-1:0]   q_live;
-  logic [QUEUE_W-1:0] q_head;
-  logic [QUEUE_W-1:0] q_tail;
-  logic [QUEUE_W:0]   q_count;
+  item_t [QUEUE-1:0]  queue_item;
+  logic [QUEUE-1:0]   queue_live;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
+  logic [QUEUE_BITS:0]   queue_count;
 
-  // issue window of two items, the older one first
-  logic [1:0]  iss_valid;
-  item_t [1:0] iss;
+  // issue window, the older item first
+  logic [1:0]  issue_valid;
+  item_t [1:0] issue;
 
-  // update stage registers
-  logic              s2_valid;
-  logic [OPEN_W-1:0] s2_entry;
-  logic [7:0]        s2_group;
-  logic [1:0]        s2_slot;
-  logic [1:0]        s2_bank;
-  logic [7:0]        s2_addr;
-  logic              s2_quad;
-  logic [1:0]        s2_tag;
-  logic [3:0]        s2_present;
-  logic              s2_narrow;
-  logic              s2_maker;
-  logic              s2_luma;
-  logic [63:0]       s2_main;
-  logic [15:0]       s2_side;
-  logic              s2_new_sb;
-  logic [6:0]        s2_sbx;
-  logic [19:0]       s2_luma_rows;
-  logic [19:0]       s2_uv_rows;
-  logic [8:0]        s2_beats;
+  // update stage
+  logic              update_valid;
+  logic [OPEN_BITS-1:0] update_entry;
+  logic [7:0]        update_group;
+  logic [1:0]        update_slot;
+  logic [1:0]        update_bank;
+  logic [7:0]        update_addr;
+  logic              update_quad;
+  logic [1:0]        update_tag;
+  logic [3:0]        update_present;
+  logic              update_narrow;
+  logic              update_maker;
+  logic              update_luma;
+  logic [63:0]       update_main;
+  logic [15:0]       update_side;
+  logic              update_new_sb;
+  logic [6:0]        update_sb_x;
+  logic [19:0]       update_luma_rows;
+  logic [19:0]       update_uv_rows;
+  logic [8:0]        update_beats;
 
   // find the group in the open table
   logic              hit_any;
   logic              free_any;
   logic              empty_any;
   logic              stale;
-  logic [OPEN_W-1:0] hit_index;
-  logic [OPEN_W-1:0] free_index;
-  logic [OPEN_W-1:0] empty_index;
-  logic [OPEN_W-1:0] new_index;
+  logic [OPEN_BITS-1:0] hit_index;
+  logic [OPEN_BITS-1:0] free_index;
+  logic [OPEN_BITS-1:0] empty_index;
+  logic [OPEN_BITS-1:0] new_index;
 
   always_comb begin
     hit_any     = 1'b0;
@@ -212,21 +209,21 @@ module wb_stage
     free_index  = '0;
     empty_index = '0;
     for (int e = OPEN - 1; e >= 0; e--) begin
-      if (ent_valid[e] && !ent_written[e] && (ent_group[e] == head_group)) begin
-        if (ent_tag[e] == head_tag) begin
+      if (entry_valid[e] && !entry_written[e] && (entry_group[e] == head_group)) begin
+        if (entry_tag[e] == head_tag) begin
           hit_any   = 1'b1;
-          hit_index = OPEN_W'(e);
+          hit_index = OPEN_BITS'(e);
         end else begin
           stale = 1'b1;
         end
       end
-      if (!ent_valid[e] || ent_written[e]) begin
+      if (!entry_valid[e] || entry_written[e]) begin
         free_any   = 1'b1;
-        free_index = OPEN_W'(e);
+        free_index = OPEN_BITS'(e);
       end
-      if (!ent_valid[e]) begin
+      if (!entry_valid[e]) begin
         empty_any   = 1'b1;
-        empty_index = OPEN_W'(e);
+        empty_index = OPEN_BITS'(e);
       end
     end
   end
@@ -234,18 +231,18 @@ module wb_stage
   // Take an empty entry before one that only keeps a written side word.
   assign new_index = empty_any ? empty_index : free_index;
 
-  // An item of an older superblock owns the words of its pair until they are read.
+  // An item of an older superblock owns the words of its pair until it has read them.
   logic collide;
 
   always_comb begin
-    collide = stale || (s2_valid && (s2_group[7:1] == head_group[7:1]) && (s2_tag != head_tag));
+    collide = stale || (update_valid && (update_group[7:1] == head_group[7:1]) && (update_tag != head_tag));
     for (int k = 0; k < 2; k++) begin
-      if (iss_valid[k] && (iss[k].group[7:1] == head_group[7:1]) && (iss[k].tag != head_tag)) begin
+      if (issue_valid[k] && (issue[k].group[7:1] == head_group[7:1]) && (issue[k].tag != head_tag)) begin
         collide = 1'b1;
       end
     end
     for (int i = 0; i < QUEUE; i++) begin
-      if (q_live[i] && (q_item[i].group[7:1] == head_group[7:1]) && (q_item[i].tag != head_tag)) begin
+      if (queue_live[i] && (queue_item[i].group[7:1] == head_group[7:1]) && (queue_item[i].tag != head_tag)) begin
         collide = 1'b1;
       end
     end
@@ -258,127 +255,127 @@ module wb_stage
   assign stall = collide
               || (!hit_any && !free_any)
               || (head_new_sb && (sb_count == 3'd4))
-              || (q_count > (QUEUE_W + 1)'(QUEUE - 2));
+              || (queue_count > (QUEUE_BITS + 1)'(QUEUE - 2));
   assign head_ready = !head_inside || !stall;
   assign take       = head_valid && head_inside && !stall;
 
-  // size of a new superblock
+  // count the beats of a new superblock
   logic [13:0] sb_rows_left;
   logic [13:0] sb_cols_left;
   logic [6:0]  sb_rows;
   logic [6:0]  sb_cols;
   logic [2:0]  sb_wide;
 
-  assign sb_rows_left = coded_h - {head_sby, 6'd0};
-  assign sb_cols_left = coded_w - {head_sbx, 6'd0};
+  assign sb_rows_left = coded_h - {head_sb_y, 6'd0};
+  assign sb_cols_left = coded_w - {head_sb_x, 6'd0};
   assign sb_rows      = (sb_rows_left >= 14'd64) ? 7'd64 : sb_rows_left[6:0];
   assign sb_cols      = (sb_cols_left >= 14'd64) ? 7'd64 : sb_cols_left[6:0];
   assign sb_wide      = sb_cols[6:4] + 3'(|sb_cols[3:0]);
 
-  // superblock state
+  // open a superblock slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_open <= 1'b0;
-      sb_wr   <= '0;
+      sb_next <= '0;
     end else if (frame_start) begin
       sb_open <= 1'b0;
     end else if (take && head_new_sb) begin
       sb_open <= 1'b1;
-      sb_wr   <= sb_wr + 2'd1;
+      sb_next <= sb_next + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take && head_new_sb) begin
-      cur_sbx <= head_sbx;
-      cur_sby <= head_sby;
+      current_sb_x <= head_sb_x;
+      current_sb_y <= head_sb_y;
     end
   end
 
   // pass the beat to the update stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid  <= 1'b0;
-      s2_new_sb <= 1'b0;
+      update_valid  <= 1'b0;
+      update_new_sb <= 1'b0;
     end else begin
-      s2_valid  <= take;
-      s2_new_sb <= take && head_new_sb;
+      update_valid  <= take;
+      update_new_sb <= take && head_new_sb;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      s2_entry   <= hit_any ? hit_index : new_index;
-      s2_group   <= head_group;
-      s2_slot    <= head_slot;
-      s2_bank    <= head_bank;
-      s2_addr    <= head_addr;
-      s2_quad    <= head.pos.quad;
-      s2_tag     <= head_tag;
-      s2_present <= head_present;
-      s2_narrow  <= head_narrow;
-      s2_maker   <= head_maker;
-      s2_luma    <= head_luma;
-      s2_main    <= head_bits[63:0];
-      s2_side    <= head_bits[79:64];
+      update_entry   <= hit_any ? hit_index : new_index;
+      update_group   <= head_group;
+      update_slot    <= head_slot;
+      update_bank    <= head_bank;
+      update_addr    <= head_addr;
+      update_quad    <= head.pos.quad;
+      update_tag     <= head_tag;
+      update_present <= head_present;
+      update_narrow  <= head_narrow;
+      update_maker   <= head_maker;
+      update_luma    <= head_luma;
+      update_main    <= head_bits[63:0];
+      update_side    <= head_bits[79:64];
     end
     if (take && head_new_sb) begin
-      s2_sbx       <= head_sbx;
-      s2_luma_rows <= 20'(head_sby * cfg.luma_stride[19:7]);
-      s2_uv_rows   <= 20'(head_sby * cfg.uv_stride[19:7]);
-      s2_beats     <= 9'((10'(sb_rows) * 10'(sb_wide) * 10'd3) >> 1);
+      update_sb_x      <= head_sb_x;
+      update_luma_rows <= 20'(head_sb_y * cfg.luma_stride[19:7]);
+      update_uv_rows   <= 20'(head_sb_y * cfg.uv_stride[19:7]);
+      update_beats     <= 9'((10'(sb_rows) * 10'(sb_wide) * 10'd3) >> 1);
     end
   end
 
   // update the group and make an item when rows complete
-  logic [3:0] upd_mask;
-  logic       upd_pair_full;
-  logic       upd_closed;
+  logic [3:0] new_mask;
+  logic       pair_full;
+  logic       closed;
   logic       push;
   item_t      push_item;
 
-  assign upd_mask      = ent_mask[s2_entry] | (4'b0001 << s2_slot);
-  assign upd_pair_full = ((upd_mask[2*s2_slot[1] +: 2] & s2_present[2*s2_slot[1] +: 2]) == s2_present[2*s2_slot[1] +: 2]);
-  assign upd_closed    = ((upd_mask & s2_present) == s2_present);
-  assign push          = s2_valid && s2_maker && (!s2_quad || upd_pair_full);
+  assign new_mask  = entry_mask[update_entry] | (4'b0001 << update_slot);
+  assign pair_full = ((new_mask[2*update_slot[1] +: 2] & update_present[2*update_slot[1] +: 2]) == update_present[2*update_slot[1] +: 2]);
+  assign closed    = ((new_mask & update_present) == update_present);
+  assign push      = update_valid && update_maker && (!update_quad || pair_full);
 
   always_comb begin
-    push_item.group  = s2_group;
-    push_item.pair   = s2_slot[1];
-    push_item.rows   = s2_quad ? 2'b11 : (2'b01 << s2_slot[0]);
-    push_item.quad   = {s2_quad, (s2_luma && s2_group[0]) ? left_quad[s2_group[6:1]] : s2_quad};
-    push_item.narrow = s2_narrow;
-    push_item.tag    = s2_tag;
+    push_item.group  = update_group;
+    push_item.pair   = update_slot[1];
+    push_item.rows   = update_quad ? 2'b11 : (2'b01 << update_slot[0]);
+    push_item.quad   = {update_quad, (update_luma && update_group[0]) ? left_quad[update_group[6:1]] : update_quad};
+    push_item.narrow = update_narrow;
+    push_item.tag    = update_tag;
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_luma && !s2_group[0]) begin
-      left_quad[s2_group[6:1]] <= s2_quad;
+    if (update_valid && update_luma && !update_group[0]) begin
+      left_quad[update_group[6:1]] <= update_quad;
     end
   end
 
   // Pick a complete group a cycle ahead and write its side word above the slot
   // words, so that the choice does not lengthen the read arbitration.
   logic              side_valid;
-  logic [OPEN_W-1:0] side_entry;
+  logic [OPEN_BITS-1:0] side_entry;
   logic [7:0]        done_group;
   logic [63:0]       side_word;
   logic              side_write;
   logic              side_pick_any;
-  logic [OPEN_W-1:0] side_pick;
+  logic [OPEN_BITS-1:0] side_pick;
 
   always_comb begin
     side_pick_any = 1'b0;
     side_pick     = '0;
     for (int e = OPEN - 1; e >= 0; e--) begin
-      if (ent_valid[e] && ent_closing[e] && !ent_written[e] && !(side_valid && (side_entry == OPEN_W'(e)))) begin
+      if (entry_valid[e] && entry_closing[e] && !entry_written[e] && !(side_valid && (side_entry == OPEN_BITS'(e)))) begin
         side_pick_any = 1'b1;
-        side_pick     = OPEN_W'(e);
+        side_pick     = OPEN_BITS'(e);
       end
     end
   end
 
-  assign side_write = side_valid && !(s2_valid && (s2_bank == done_group[1:0]));
+  assign side_write = side_valid && !(update_valid && (update_bank == done_group[1:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -391,64 +388,64 @@ module wb_stage
   always_ff @(posedge clk) begin
     if ((!side_valid || side_write) && side_pick_any) begin
       side_entry <= side_pick;
-      done_group <= ent_group[side_pick];
-      side_word  <= ent_side[side_pick];
+      done_group <= entry_group[side_pick];
+      side_word  <= entry_side[side_pick];
     end
   end
 
-  // open-group table state
-  // A written entry of the superblock slot that a new superblock takes is dropped.
+  // Update the open table. Written entries of the slot that a new superblock
+  // takes are dropped, because their tag now names the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ent_valid   <= '0;
-      ent_closing <= '0;
-      ent_written <= '0;
+      entry_valid   <= '0;
+      entry_closing <= '0;
+      entry_written <= '0;
     end else begin
       if (take && head_new_sb) begin
         for (int e = 0; e < OPEN; e++) begin
-          if (ent_written[e] && (ent_tag[e] == head_tag)) begin
-            ent_valid[e] <= 1'b0;
+          if (entry_written[e] && (entry_tag[e] == head_tag)) begin
+            entry_valid[e] <= 1'b0;
           end
         end
       end
       if (take && !hit_any) begin
-        ent_valid[new_index]   <= 1'b1;
-        ent_closing[new_index] <= 1'b0;
-        ent_written[new_index] <= 1'b0;
+        entry_valid[new_index]   <= 1'b1;
+        entry_closing[new_index] <= 1'b0;
+        entry_written[new_index] <= 1'b0;
       end
-      if (s2_valid && upd_closed) begin
-        ent_closing[s2_entry] <= 1'b1;
+      if (update_valid && closed) begin
+        entry_closing[update_entry] <= 1'b1;
       end
       if (side_write) begin
-        ent_written[side_entry] <= 1'b1;
+        entry_written[side_entry] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take && !hit_any) begin
-      ent_group[new_index] <= head_group;
-      ent_tag[new_index]   <= head_tag;
-      ent_mask[new_index]  <= '0;
+      entry_group[new_index] <= head_group;
+      entry_tag[new_index]   <= head_tag;
+      entry_mask[new_index]  <= '0;
     end
-    if (s2_valid) begin
-      ent_mask[s2_entry]          <= upd_mask;
-      ent_side[s2_entry][s2_slot] <= s2_side;
+    if (update_valid) begin
+      entry_mask[update_entry]              <= new_mask;
+      entry_side[update_entry][update_slot] <= update_side;
     end
   end
 
-  // staging buffers, one slot of 80 bits for each bank word of the item
-  logic [BUFS-1:0]            buf_busy;
-  item_t [BUFS-1:0]           buf_item;
-  logic [BUFS-1:0][5:0]       buf_need;
-  logic [BUFS-1:0][5:0]       buf_got;
-  logic [BUFS-1:0][3:0][79:0] buf_slot;
-  logic [BUFS-1:0][39:0]      buf_addr;
-  logic [BUFS-1:0][1:0]       buf_left;
+  // staging buffers, 80 bits for each bank word of an item
+  logic [BUFS-1:0]            buffer_busy;
+  item_t [BUFS-1:0]           buffer_item;
+  logic [BUFS-1:0][5:0]       buffer_need;
+  logic [BUFS-1:0][5:0]       buffer_got;
+  logic [BUFS-1:0][3:0][79:0] buffer_slot;
+  logic [BUFS-1:0][39:0]      buffer_addr;
+  logic [BUFS-1:0][1:0]       buffer_left;
   logic [1:0]                 fill_sel;
   logic [1:0]                 emit_sel;
 
-  // emission state
+  // beat emission
   logic       emit_ready;
   logic       emit_row;
   logic       aw_sent;
@@ -458,53 +455,53 @@ module wb_stage
   logic       w_fire;
   logic       beat_done;
   logic       beat_last;
-  logic [4:0] inflight;
+  logic [6:0] inflight;
   logic       may_start;
 
-  // side words read back from the banks, kept for the next rows of their groups
-  logic [CACHE-1:0]         sc_valid;
-  logic [CACHE-1:0][7:0]    sc_group;
-  logic [CACHE-1:0][1:0]    sc_tag;
-  logic [CACHE-1:0][63:0]   sc_word;
-  logic [$clog2(CACHE)-1:0] sc_next;
+  // recent side words read back from the banks
+  logic [CACHE-1:0]         cache_valid;
+  logic [CACHE-1:0][7:0]    cache_group;
+  logic [CACHE-1:0][1:0]    cache_tag;
+  logic [CACHE-1:0][63:0]   cache_word;
+  logic [$clog2(CACHE)-1:0] cache_next;
 
-  // issue window state
-  logic [1:0][5:0] iss_done;
-  logic [1:0]      iss_claimed;
-  logic [1:0][1:0] iss_buf;
+  // issue progress
+  logic [1:0][5:0] issue_done;
+  logic [1:0]      issue_claimed;
+  logic [1:0][1:0] issue_buf;
 
   // plan the reads of each item in the window
-  logic [1:0][7:0]      iss_addr;
+  logic [1:0][7:0]      issue_addr;
   logic [1:0][7:0]      side_group;
-  logic [1:0][1:0]      iss_half;
-  logic [1:0][3:0]      iss_need_main;
+  logic [1:0][1:0]      issue_half;
+  logic [1:0][3:0]      issue_need_main;
 
   for (genvar k = 0; k < 2; k++) begin : g_plan
     logic [3:0] need_slot;
 
-    assign iss_addr[k]          = {iss[k].group[7:1], iss[k].pair};
-    assign iss_half[k]          = {!(iss[k].narrow && !iss[k].group[7]), 1'b1};
+    assign issue_addr[k] = {issue[k].group[7:1], issue[k].pair};
+    assign issue_half[k] = {!(issue[k].narrow && !issue[k].group[7]), 1'b1};
 
     // Adjacent pairs swap the banks of their two slot columns, so that the next
     // beat of a row is written to one bank while the item before it reads the other.
     always_comb begin
       for (int l = 0; l < 4; l++) begin
-        if (iss[k].quad[l / 2]) begin
-          need_slot[l] = iss_half[k][l / 2] && !(iss[k].narrow && iss[k].group[7] && (l % 2 == 1));
+        if (issue[k].quad[l / 2]) begin
+          need_slot[l] = issue_half[k][l / 2] && !(issue[k].narrow && issue[k].group[7] && (l % 2 == 1));
         end else begin
-          need_slot[l] = iss_half[k][l / 2] && iss[k].rows[l % 2];
+          need_slot[l] = issue_half[k][l / 2] && issue[k].rows[l % 2];
         end
       end
       for (int b = 0; b < 4; b++) begin
-        iss_need_main[k][b] = need_slot[2'(b) ^ {1'b0, iss[k].group[1]}];
+        issue_need_main[k][b] = need_slot[2'(b) ^ {1'b0, issue[k].group[1]}];
       end
     end
   end
 
-  // Side words still in the open table or the cache come from there. Only the
-  // two parts of the item's pair of rows are taken.
-  assign side_group[0] = {iss[0].group[7:1], 1'b0};
-  assign side_group[1] = {iss[0].group[7:1], 1'b1};
+  // Take the side words of the older item from the open table or the cache when
+  // they are there. Only the two parts of the item's pair of rows are kept.
+  assign side_group[0] = {issue[0].group[7:1], 1'b0};
+  assign side_group[1] = {issue[0].group[7:1], 1'b1};
 
   logic [1:0]       side_found;
   logic [1:0][31:0] side_parts;
@@ -514,15 +511,15 @@ module wb_stage
     side_parts = '0;
     for (int h = 0; h < 2; h++) begin
       for (int c = 0; c < CACHE; c++) begin
-        if (sc_valid[c] && (sc_group[c] == side_group[h]) && (sc_tag[c] == iss[0].tag)) begin
+        if (cache_valid[c] && (cache_group[c] == side_group[h]) && (cache_tag[c] == issue[0].tag)) begin
           side_found[h] = 1'b1;
-          side_parts[h] = sc_word[c][32*int'(iss[0].pair) +: 32];
+          side_parts[h] = cache_word[c][32*int'(issue[0].pair) +: 32];
         end
       end
       for (int e = 0; e < OPEN; e++) begin
-        if (ent_valid[e] && (ent_group[e] == side_group[h]) && (ent_tag[e] == iss[0].tag)) begin
+        if (entry_valid[e] && (entry_group[e] == side_group[h]) && (entry_tag[e] == issue[0].tag)) begin
           side_found[h] = 1'b1;
-          side_parts[h] = {ent_side[e][2*int'(iss[0].pair) + 1], ent_side[e][2*int'(iss[0].pair)]};
+          side_parts[h] = {entry_side[e][2*int'(issue[0].pair) + 1], entry_side[e][2*int'(issue[0].pair)]};
         end
       end
     end
@@ -531,16 +528,16 @@ module wb_stage
   // Items claim buffers in order, the younger one only after the older one. A
   // buffer can be claimed in the cycle that its last beat leaves.
   logic [1:0] claim;
-  logic [1:0] iss_go;
-  logic [1:0] iss_target;
+  logic [1:0] issue_go;
+  logic [1:0] issue_target;
   logic       fill_free;
 
-  assign fill_free  = !buf_busy[fill_sel] || ((fill_sel == emit_sel) && beat_done && beat_last);
-  assign claim[0]   = iss_valid[0] && !iss_claimed[0] && fill_free;
-  assign claim[1]   = iss_valid[1] && !iss_claimed[1] && iss_claimed[0] && fill_free;
-  assign iss_go[0]  = iss_valid[0] && (iss_claimed[0] || claim[0]);
-  assign iss_go[1]  = iss_valid[1] && (iss_claimed[1] || claim[1]);
-  assign iss_target = claim[0] ? fill_sel : iss_buf[0];
+  assign fill_free    = !buffer_busy[fill_sel] || ((fill_sel == emit_sel) && beat_done && beat_last);
+  assign claim[0]     = issue_valid[0] && !issue_claimed[0] && fill_free;
+  assign claim[1]     = issue_valid[1] && !issue_claimed[1] && issue_claimed[0] && fill_free;
+  assign issue_go[0]  = issue_valid[0] && (issue_claimed[0] || claim[0]);
+  assign issue_go[1]  = issue_valid[1] && (issue_claimed[1] || claim[1]);
+  assign issue_target = claim[0] ? fill_sel : issue_buf[0];
 
   // issue reads where the banks are free, the older item first
   logic [3:0]      bank_busy;
@@ -549,116 +546,116 @@ module wb_stage
   logic [3:0]      read_young;
   logic [1:0]      side_now;
   logic [1:0]      read_side;
-  logic [1:0][5:0] iss_done_next;
+  logic [1:0][5:0] issue_done_next;
   logic            retire;
-  logic            iss_load;
+  logic            issue_load;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_busy[b]    = (s2_valid && (s2_bank == 2'(b))) || (side_write && (done_group[1:0] == 2'(b)));
-      read_old[b] = iss_go[0] && iss_need_main[0][b] && !iss_done[0][b] && !bank_busy[b];
+      bank_busy[b] = (update_valid && (update_bank == 2'(b))) || (side_write && (done_group[1:0] == 2'(b)));
+      read_old[b]  = issue_go[0] && issue_need_main[0][b] && !issue_done[0][b] && !bank_busy[b];
     end
   end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      side_now[h]  = iss_go[0] && iss_half[0][h] && !iss_done[0][4 + h] && side_found[h];
-      read_side[h] = iss_go[0] && iss_half[0][h] && !iss_done[0][4 + h] && !side_found[h]
+      side_now[h]  = issue_go[0] && issue_half[0][h] && !issue_done[0][4 + h] && side_found[h];
+      read_side[h] = issue_go[0] && issue_half[0][h] && !issue_done[0][4 + h] && !side_found[h]
                   && !bank_busy[side_group[h][1:0]] && !read_old[side_group[h][1:0]];
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_used[b]    = bank_busy[b] || read_old[b]
-                     || (read_side[0] && (side_group[0][1:0] == 2'(b)))
-                     || (read_side[1] && (side_group[1][1:0] == 2'(b)));
-      read_young[b] = iss_go[1] && iss_need_main[1][b] && !iss_done[1][b] && !bank_used[b];
+      bank_used[b]  = bank_busy[b] || read_old[b]
+                   || (read_side[0] && (side_group[0][1:0] == 2'(b)))
+                   || (read_side[1] && (side_group[1][1:0] == 2'(b)));
+      read_young[b] = issue_go[1] && issue_need_main[1][b] && !issue_done[1][b] && !bank_used[b];
     end
   end
 
   always_comb begin
-    iss_done_next[0] = iss_done[0] | {read_side | side_now, read_old};
-    iss_done_next[1] = iss_done[1] | {2'b00, read_young};
-    retire = iss_go[0] && ((iss_done_next[0] & {iss_half[0], iss_need_main[0]}) == {iss_half[0], iss_need_main[0]});
+    issue_done_next[0] = issue_done[0] | {read_side | side_now, read_old};
+    issue_done_next[1] = issue_done[1] | {2'b00, read_young};
+    retire             = issue_go[0] && ((issue_done_next[0] & {issue_half[0], issue_need_main[0]}) == {issue_half[0], issue_need_main[0]});
   end
 
   // advance the window and take the next item from the queue
-  assign iss_load = (q_count != '0) && (retire || !iss_valid[0] || !iss_valid[1]);
+  assign issue_load = (queue_count != '0) && (retire || !issue_valid[0] || !issue_valid[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      iss_valid   <= '0;
-      iss_done    <= '0;
-      iss_claimed <= '0;
+      issue_valid   <= '0;
+      issue_done    <= '0;
+      issue_claimed <= '0;
     end else if (retire) begin
-      iss_valid[0]   <= iss_valid[1] || iss_load;
-      iss_done[0]    <= iss_valid[1] ? iss_done_next[1] : '0;
-      iss_claimed[0] <= iss_valid[1] && iss_go[1];
-      iss_valid[1]   <= iss_valid[1] && iss_load;
-      iss_done[1]    <= '0;
-      iss_claimed[1] <= 1'b0;
+      issue_valid[0]   <= issue_valid[1] || issue_load;
+      issue_done[0]    <= issue_valid[1] ? issue_done_next[1] : '0;
+      issue_claimed[0] <= issue_valid[1] && issue_go[1];
+      issue_valid[1]   <= issue_valid[1] && issue_load;
+      issue_done[1]    <= '0;
+      issue_claimed[1] <= 1'b0;
     end else begin
-      iss_done[0]    <= iss_done_next[0];
-      iss_claimed[0] <= iss_claimed[0] || claim[0];
-      if (!iss_valid[0]) begin
-        iss_valid[0] <= iss_load;
-      end else if (!iss_valid[1]) begin
-        iss_valid[1] <= iss_load;
+      issue_done[0]    <= issue_done_next[0];
+      issue_claimed[0] <= issue_claimed[0] || claim[0];
+      if (!issue_valid[0]) begin
+        issue_valid[0] <= issue_load;
+      end else if (!issue_valid[1]) begin
+        issue_valid[1] <= issue_load;
       end else begin
-        iss_done[1]    <= iss_done_next[1];
-        iss_claimed[1] <= iss_claimed[1] || claim[1];
+        issue_done[1]    <= issue_done_next[1];
+        issue_claimed[1] <= issue_claimed[1] || claim[1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (retire) begin
-      iss[0]     <= iss_valid[1] ? iss[1] : q_item[q_head];
-      iss_buf[0] <= claim[1] ? fill_sel : iss_buf[1];
-      iss[1]     <= q_item[q_head];
+      issue[0]     <= issue_valid[1] ? issue[1] : queue_item[queue_head];
+      issue_buf[0] <= claim[1] ? fill_sel : issue_buf[1];
+      issue[1]     <= queue_item[queue_head];
     end else begin
       if (claim[0]) begin
-        iss_buf[0] <= fill_sel;
+        issue_buf[0] <= fill_sel;
       end
       if (claim[1]) begin
-        iss_buf[1] <= fill_sel;
+        issue_buf[1] <= fill_sel;
       end
-      if (!iss_valid[0]) begin
-        iss[0] <= q_item[q_head];
-      end else if (!iss_valid[1]) begin
-        iss[1] <= q_item[q_head];
+      if (!issue_valid[0]) begin
+        issue[0] <= queue_item[queue_head];
+      end else if (!issue_valid[1]) begin
+        issue[1] <= queue_item[queue_head];
       end
     end
   end
 
-  // item queue
+  // queue the items
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      q_live  <= '0;
-      q_head  <= '0;
-      q_tail  <= '0;
-      q_count <= '0;
+      queue_live  <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
     end else begin
       if (push) begin
-        q_live[q_tail] <= 1'b1;
-        q_tail         <= q_tail + 1'b1;
+        queue_live[queue_tail] <= 1'b1;
+        queue_tail             <= queue_tail + 1'b1;
       end
-      if (iss_load) begin
-        q_live[q_head] <= 1'b0;
-        q_head         <= q_head + 1'b1;
+      if (issue_load) begin
+        queue_live[queue_head] <= 1'b0;
+        queue_head             <= queue_head + 1'b1;
       end
-      q_count <= q_count + (QUEUE_W + 1)'(push) - (QUEUE_W + 1)'(iss_load);
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(issue_load);
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      q_item[q_tail] <= push_item;
+      queue_item[queue_tail] <= push_item;
     end
   end
 
-  // staging banks
+  // drive the staging banks
   logic [3:0]       bank_ce;
   logic [3:0]       bank_we;
   logic [3:0][7:0]  bank_addr;
@@ -669,12 +666,12 @@ module wb_stage
     for (int b = 0; b < 4; b++) begin
       bank_ce[b]    = 1'b0;
       bank_we[b]    = 1'b0;
-      bank_addr[b]  = iss_addr[0];
-      bank_wdata[b] = s2_main;
-      if (s2_valid && (s2_bank == 2'(b))) begin
+      bank_addr[b]  = issue_addr[0];
+      bank_wdata[b] = update_main;
+      if (update_valid && (update_bank == 2'(b))) begin
         bank_ce[b]   = 1'b1;
         bank_we[b]   = 1'b1;
-        bank_addr[b] = s2_addr;
+        bank_addr[b] = update_addr;
       end else if (side_write && (done_group[1:0] == 2'(b))) begin
         bank_ce[b]    = 1'b1;
         bank_we[b]    = 1'b1;
@@ -690,7 +687,7 @@ module wb_stage
         bank_addr[b] = {2'b11, side_group[1][7:2]};
       end else if (read_young[b]) begin
         bank_ce[b]   = 1'b1;
-        bank_addr[b] = iss_addr[1];
+        bank_addr[b] = issue_addr[1];
       end
     end
   end
@@ -705,77 +702,77 @@ module wb_stage
   );
 
   // remember where each read word goes
-  logic [3:0]      cap_main;
-  logic [3:0][1:0] cap_main_buf;
-  logic [3:0]      cap_swap;
-  logic [1:0]      cap_side;
-  logic [1:0]      cap_side_buf;
-  logic [1:0][1:0] cap_side_bank;
-  logic [1:0][7:0] cap_side_group;
-  logic [1:0]      cap_side_tag;
-  logic            cap_side_pair;
+  logic [3:0]      capture_main;
+  logic [3:0][1:0] capture_main_buf;
+  logic [3:0]      capture_swap;
+  logic [1:0]      capture_side;
+  logic [1:0]      capture_side_buf;
+  logic [1:0][1:0] capture_side_bank;
+  logic [1:0][7:0] capture_side_group;
+  logic [1:0]      capture_side_tag;
+  logic            capture_side_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cap_main <= '0;
-      cap_side <= '0;
+      capture_main <= '0;
+      capture_side <= '0;
     end else begin
-      cap_main <= read_old | read_young;
-      cap_side <= read_side;
+      capture_main <= read_old | read_young;
+      capture_side <= read_side;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      cap_main_buf[b] <= read_old[b] ? iss_target : (claim[1] ? fill_sel : iss_buf[1]);
-      cap_swap[b]     <= read_old[b] ? iss[0].group[1] : iss[1].group[1];
+      capture_main_buf[b] <= read_old[b] ? issue_target : (claim[1] ? fill_sel : issue_buf[1]);
+      capture_swap[b]     <= read_old[b] ? issue[0].group[1] : issue[1].group[1];
     end
-    cap_side_buf     <= iss_target;
-    cap_side_bank[0] <= side_group[0][1:0];
-    cap_side_bank[1] <= side_group[1][1:0];
-    cap_side_group   <= side_group;
-    cap_side_tag     <= iss[0].tag;
-    cap_side_pair    <= iss[0].pair;
+    capture_side_buf     <= issue_target;
+    capture_side_bank[0] <= side_group[0][1:0];
+    capture_side_bank[1] <= side_group[1][1:0];
+    capture_side_group   <= side_group;
+    capture_side_tag     <= issue[0].tag;
+    capture_side_pair    <= issue[0].pair;
   end
 
-  // fill the cache, dropping words of the superblock slot that a new superblock takes
-  logic [1:0][$clog2(CACHE)-1:0] sc_slot;
+  // fill the cache, dropping the slot that a new superblock takes
+  logic [1:0][$clog2(CACHE)-1:0] cache_slot;
 
-  assign sc_slot[0] = sc_next;
-  assign sc_slot[1] = sc_next + $clog2(CACHE)'(cap_side[0]);
+  assign cache_slot[0] = cache_next;
+  assign cache_slot[1] = cache_next + $clog2(CACHE)'(capture_side[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sc_valid <= '0;
-      sc_next  <= '0;
+      cache_valid <= '0;
+      cache_next  <= '0;
     end else begin
       if (take && head_new_sb) begin
         for (int c = 0; c < CACHE; c++) begin
-          if (sc_tag[c] == head_tag) begin
-            sc_valid[c] <= 1'b0;
+          if (cache_tag[c] == head_tag) begin
+            cache_valid[c] <= 1'b0;
           end
         end
       end
       for (int h = 0; h < 2; h++) begin
-        if (cap_side[h]) begin
-          sc_valid[sc_slot[h]] <= 1'b1;
+        if (capture_side[h]) begin
+          cache_valid[cache_slot[h]] <= 1'b1;
         end
       end
-      sc_next <= sc_next + $clog2(CACHE)'(cap_side[0]) + $clog2(CACHE)'(cap_side[1]);
+      cache_next <= cache_next + $clog2(CACHE)'(capture_side[0]) + $clog2(CACHE)'(capture_side[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (cap_side[h]) begin
-        sc_group[sc_slot[h]] <= cap_side_group[h];
-        sc_tag[sc_slot[h]]   <= cap_side_tag;
-        sc_word[sc_slot[h]]  <= bank_rdata[cap_side_bank[h]];
+      if (capture_side[h]) begin
+        cache_group[cache_slot[h]] <= capture_side_group[h];
+        cache_tag[cache_slot[h]]   <= capture_side_tag;
+        cache_word[cache_slot[h]]  <= bank_rdata[capture_side_bank[h]];
       end
     end
   end
 
-  // address of the first row of the buffer claimed in the last cycle
+  // address the first row of the buffer claimed last cycle
   logic        fresh;
   logic [1:0]  fresh_sel;
   logic [7:1]  fresh_group;
@@ -787,9 +784,9 @@ module wb_stage
   logic [19:0] fresh_stride;
   logic [25:0] fresh_offset;
 
-  assign fresh_group  = buf_item[fresh_sel].group[7:1];
-  assign fresh_pair   = buf_item[fresh_sel].pair;
-  assign fresh_tag    = buf_item[fresh_sel].tag;
+  assign fresh_group  = buffer_item[fresh_sel].group[7:1];
+  assign fresh_pair   = buffer_item[fresh_sel].pair;
+  assign fresh_tag    = buffer_item[fresh_sel].tag;
   assign fresh_chroma = fresh_group[7];
   assign fresh_row    = fresh_chroma ? {1'b0, fresh_group[5:3], fresh_pair, 1'b0} : {fresh_group[6:3], fresh_pair, 1'b0};
   assign fresh_base   = fresh_chroma ? sb_uv_base[fresh_tag] : sb_luma_base[fresh_tag];
@@ -797,15 +794,15 @@ module wb_stage
   assign fresh_offset = 26'(fresh_row) * 26'(fresh_stride);
 
   // emit the rows of the oldest buffer
-  assign emit_ready = buf_busy[emit_sel] && (buf_got[emit_sel] == buf_need[emit_sel]) && !(fresh && (fresh_sel == emit_sel));
-  assign emit_row   = !buf_left[emit_sel][0];
-  assign may_start  = beat_started || (inflight != 5'(MAX_WRITES));
+  assign emit_ready = buffer_busy[emit_sel] && (buffer_got[emit_sel] == buffer_need[emit_sel]) && !(fresh && (fresh_sel == emit_sel));
+  assign emit_row   = !buffer_left[emit_sel][0];
+  assign may_start  = beat_started || (inflight != 7'(MAX_WRITES));
   assign aw_valid   = emit_ready && !aw_sent && may_start;
   assign w_valid    = emit_ready && !w_sent && may_start;
   assign aw_fire    = aw_valid && aw_ready;
   assign w_fire     = w_valid && w_ready;
   assign beat_done  = emit_ready && (aw_sent || aw_fire) && (w_sent || w_fire);
-  assign beat_last  = emit_row || (buf_left[emit_sel] == 2'b01);
+  assign beat_last  = emit_row || (buffer_left[emit_sel] == 2'b01);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -823,26 +820,26 @@ module wb_stage
     end
   end
 
-  // buffer control
+  // claim and free buffers
   logic claim_any;
 
   assign claim_any = claim[0] || claim[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buf_busy <= '0;
-      fresh    <= 1'b0;
-      fill_sel <= '0;
-      emit_sel <= '0;
+      buffer_busy <= '0;
+      fresh       <= 1'b0;
+      fill_sel    <= '0;
+      emit_sel    <= '0;
     end else begin
       fresh <= claim_any;
       if (beat_done && beat_last) begin
-        buf_busy[emit_sel] <= 1'b0;
-        emit_sel           <= (emit_sel == 2'(BUFS - 1)) ? 2'd0 : emit_sel + 2'd1;
+        buffer_busy[emit_sel] <= 1'b0;
+        emit_sel              <= (emit_sel == 2'(BUFS - 1)) ? 2'd0 : emit_sel + 2'd1;
       end
       if (claim_any) begin
-        buf_busy[fill_sel] <= 1'b1;
-        fill_sel           <= (fill_sel == 2'(BUFS - 1)) ? 2'd0 : fill_sel + 2'd1;
+        buffer_busy[fill_sel] <= 1'b1;
+        fill_sel              <= (fill_sel == 2'(BUFS - 1)) ? 2'd0 : fill_sel + 2'd1;
       end
     end
   end
@@ -853,40 +850,40 @@ module wb_stage
 
   always_ff @(posedge clk) begin
     if (claim_any) begin
-      buf_item[fill_sel] <= claim[0] ? iss[0] : iss[1];
-      buf_need[fill_sel] <= claim[0] ? {iss_half[0], iss_need_main[0]} : {iss_half[1], iss_need_main[1]};
-      buf_left[fill_sel] <= claim[0] ? iss[0].rows : iss[1].rows;
-      buf_got[fill_sel]  <= {claim[0] ? side_now : 2'b00, 4'b0000};
+      buffer_item[fill_sel] <= claim[0] ? issue[0] : issue[1];
+      buffer_need[fill_sel] <= claim[0] ? {issue_half[0], issue_need_main[0]} : {issue_half[1], issue_need_main[1]};
+      buffer_left[fill_sel] <= claim[0] ? issue[0].rows : issue[1].rows;
+      buffer_got[fill_sel]  <= {claim[0] ? side_now : 2'b00, 4'b0000};
     end
     if (fresh) begin
-      buf_addr[fresh_sel] <= fresh_base + {14'd0, fresh_offset} + {33'd0, fresh_group[2:1], 5'd0};
+      buffer_addr[fresh_sel] <= fresh_base + {14'd0, fresh_offset} + {33'd0, fresh_group[2:1], 5'd0};
     end
     for (int h = 0; h < 2; h++) begin
       if (side_now[h]) begin
         if (!claim[0]) begin
-          buf_got[iss_target][4 + h] <= 1'b1;
+          buffer_got[issue_target][4 + h] <= 1'b1;
         end
-        buf_slot[iss_target][2*h][79:64]     <= side_parts[h][15:0];
-        buf_slot[iss_target][2*h + 1][79:64] <= side_parts[h][31:16];
+        buffer_slot[issue_target][2*h][79:64]     <= side_parts[h][15:0];
+        buffer_slot[issue_target][2*h + 1][79:64] <= side_parts[h][31:16];
       end
     end
     for (int n = 0; n < BUFS; n++) begin
       for (int b = 0; b < 4; b++) begin
-        if (cap_main[b] && (cap_main_buf[b] == 2'(n))) begin
-          buf_got[n][b]                                   <= 1'b1;
-          buf_slot[n][2'(b) ^ {1'b0, cap_swap[b]}][63:0] <= bank_rdata[b];
+        if (capture_main[b] && (capture_main_buf[b] == 2'(n))) begin
+          buffer_got[n][b]                                      <= 1'b1;
+          buffer_slot[n][2'(b) ^ {1'b0, capture_swap[b]}][63:0] <= bank_rdata[b];
         end
       end
       for (int h = 0; h < 2; h++) begin
-        if (cap_side[h] && (cap_side_buf == 2'(n))) begin
-          buf_got[n][4 + h]             <= 1'b1;
-          buf_slot[n][2*h][79:64]     <= bank_rdata[cap_side_bank[h]][32*int'(cap_side_pair) +: 16];
-          buf_slot[n][2*h + 1][79:64] <= bank_rdata[cap_side_bank[h]][32*int'(cap_side_pair) + 16 +: 16];
+        if (capture_side[h] && (capture_side_buf == 2'(n))) begin
+          buffer_got[n][4 + h]           <= 1'b1;
+          buffer_slot[n][2*h][79:64]     <= bank_rdata[capture_side_bank[h]][32*int'(capture_side_pair) +: 16];
+          buffer_slot[n][2*h + 1][79:64] <= bank_rdata[capture_side_bank[h]][32*int'(capture_side_pair) + 16 +: 16];
         end
       end
     end
     if (beat_done && !beat_last) begin
-      buf_left[emit_sel] <= 2'b10;
+      buffer_left[emit_sel] <= 2'b10;
     end
   end
 
@@ -897,10 +894,10 @@ module wb_stage
   logic [3:0][79:0]     slot_data;
   logic [1:0][7:0][9:0] half_samples;
 
-  assign emit_chroma = buf_item[emit_sel].group[7];
-  assign emit_quad   = buf_item[emit_sel].quad;
-  assign emit_narrow = buf_item[emit_sel].narrow;
-  assign slot_data   = buf_slot[emit_sel];
+  assign emit_chroma = buffer_item[emit_sel].group[7];
+  assign emit_quad   = buffer_item[emit_sel].quad;
+  assign emit_narrow = buffer_item[emit_sel].narrow;
+  assign slot_data   = buffer_slot[emit_sel];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -930,19 +927,19 @@ module wb_stage
     w_strb = emit_narrow ? 32'h0000_ffff : 32'hffff_ffff;
   end
 
-  assign aw_addr = buf_addr[emit_sel] + (emit_row ? (emit_chroma ? {20'd0, cfg.uv_stride} : {20'd0, cfg.luma_stride}) : 40'd0);
+  assign aw_addr = buffer_addr[emit_sel] + (emit_row ? (emit_chroma ? {20'd0, cfg.uv_stride} : {20'd0, cfg.luma_stride}) : 40'd0);
 
-  // superblocks in flight
+  // retire superblocks in order
   logic b_fire;
   logic sb_retire;
 
   assign b_fire    = b_valid && b_ready;
-  assign sb_retire = b_fire && (sb_left[sb_rd] == 9'd1);
+  assign sb_retire = b_fire && (sb_left[sb_first] == 9'd1);
 
   always_ff @(posedge clk) begin
-    if (s2_new_sb) begin
-      sb_luma_base[s2_tag] <= cfg.luma_base + {7'd0, s2_luma_rows, 13'd0} + {26'd0, s2_sbx, 7'd0};
-      sb_uv_base[s2_tag]   <= cfg.uv_base + {8'd0, s2_uv_rows, 12'd0} + {26'd0, s2_sbx, 7'd0};
+    if (update_new_sb) begin
+      sb_luma_base[update_tag] <= cfg.luma_base + {7'd0, update_luma_rows, 13'd0} + {26'd0, update_sb_x, 7'd0};
+      sb_uv_base[update_tag]   <= cfg.uv_base + {8'd0, update_uv_rows, 12'd0} + {26'd0, update_sb_x, 7'd0};
     end
   end
 
@@ -950,37 +947,37 @@ module wb_stage
     if (!rst_n) begin
       sb_left <= '0;
     end else begin
-      if (s2_new_sb) begin
-        sb_left[s2_tag] <= s2_beats;
+      if (update_new_sb) begin
+        sb_left[update_tag] <= update_beats;
       end
       if (b_fire) begin
-        sb_left[sb_rd] <= sb_left[sb_rd] - 9'd1;
+        sb_left[sb_first] <= sb_left[sb_first] - 9'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sb_rd    <= '0;
+      sb_first <= '0;
       sb_count <= '0;
     end else begin
       if (sb_retire) begin
-        sb_rd <= sb_rd + 2'd1;
+        sb_first <= sb_first + 2'd1;
       end
       sb_count <= sb_count + 3'(take && head_new_sb) - 3'(sb_retire);
     end
   end
 
-  // writes in flight
+  // count writes in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inflight <= '0;
     end else begin
-      inflight <= inflight + 5'((aw_fire || w_fire) && !beat_started) - 5'(b_fire);
+      inflight <= inflight + 7'((aw_fire || w_fire) && !beat_started) - 7'(b_fire);
     end
   end
 
-  // write-back pointer and events
+  // advance the pointer and raise events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_ready          <= 1'b0;
@@ -1007,9 +1004,9 @@ module wb_stage
     end
   end
 
-  // The event registers must fall before the clock gate closes.
-  assign idle = !head_valid && !s2_valid && ((ent_valid & ~ent_written) == '0) && (q_count == '0) && (iss_valid == '0)
-             && (buf_busy == '0) && !side_valid && (inflight == '0) && (cap_main == '0) && (cap_side == '0)
+  // Stay busy while an event is raised, so that it falls before the clock gate closes.
+  assign idle = !head_valid && !update_valid && ((entry_valid & ~entry_written) == '0) && (queue_count == '0) && (issue_valid == '0)
+             && (buffer_busy == '0) && !side_valid && (inflight == '0) && (capture_main == '0) && (capture_side == '0)
              && !ev_frame_done && !ev_axi_error && !ev_staging_stall;
 
 endmodule

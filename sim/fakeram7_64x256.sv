@@ -1,23 +1,24 @@
 // Simulation model of fakeram7_64x256
 
 module fakeram7_64x256 (
-  input  logic           clk,
-  input  logic           ce_in,
-  input  logic           we_in,
-  input  logic [5:0]     addr_in,
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
   input  logic [255:0] wd_in,
   output logic [255:0] rd_out
 );
 
-  logic [255:0] memory [64];
+  logic [255:0] mem [64];
 
-  // write replaces the word, a read returns the old word
+  // A write cycle also reads, so rd_out takes the old word. rd_out holds
+  // while ce_in is 0.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        memory[addr_in] <= wd_in;
+        mem[addr_in] <= wd_in;
       end
-      rd_out <= memory[addr_in];
+      rd_out <= mem[addr_in];
     end
   end
 

@@ -12,19 +12,19 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
-  logic [63:0] memory [128];
+  logic [63:0] mem [128];
 
-  // write the masked bits
+  // write the bits whose mask is 1
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
 
-  // read the word as it was before the edge
+  // A read in the cycle of a write to the same word returns the old word.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= mem[raddr_in];
     end
   end
 

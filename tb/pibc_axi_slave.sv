@@ -45,6 +45,7 @@ module pibc_axi_slave (
 );
 
   localparam int         MAX_OUTSTANDING = 16;
+  localparam int         MAX_WRITES      = 64;
   localparam int         MAX_FRAMES      = 256;
   localparam logic [3:0] READ_ID         = 4'd0;
   localparam logic [3:0] WRITE_ID        = 4'd1;
@@ -452,8 +453,8 @@ module pibc_axi_slave (
         fail($sformatf("AW address %h not 32-byte aligned", m_axi_awaddr));
       end
       aw_accepted++;
-      if (aw_accepted - b_done > MAX_OUTSTANDING) begin
-        fail("more than 16 writes outstanding on AW");
+      if (aw_accepted - b_done > MAX_WRITES) begin
+        fail("more than 64 writes outstanding on AW");
       end
       aw_queue.push_back(m_axi_awaddr);
     end
@@ -464,8 +465,8 @@ module pibc_axi_slave (
         fail("W beat without wlast");
       end
       w_accepted++;
-      if (w_accepted - b_done > MAX_OUTSTANDING) begin
-        fail("more than 16 writes outstanding on W");
+      if (w_accepted - b_done > MAX_WRITES) begin
+        fail("more than 64 writes outstanding on W");
       end
       w_entry.data = m_axi_wdata;
       w_entry.strb = m_axi_wstrb;
