@@ -35,8 +35,9 @@ module recon
 );
 
   // The queue holds every beat that has left the operand stage, so a beat
-  // enters only when the queue and that stage together have a free entry.
-  localparam int DEPTH = 3;
+  // enters only when the queue and the two stages before it together have a
+  // free entry.
+  localparam int DEPTH = 4;
 
   logic                  beat_valid;
   logic                  beat_ready;
@@ -50,6 +51,9 @@ module recon
   logic                  fire;
 
   logic                  staged;
+  logic                  summed;
+  logic [LANES-1:0][16:0] sum_q;
+  beat_pos_t             sum_pos;
   logic [LANES-1:0][9:0] pred_q;
   logic [127:0]          resid_q;
   beat_pos_t             pos_q;
@@ -60,7 +64,7 @@ module recon
   logic                  queue_valid;
   logic                  queue_taken;
   recon_beat_t           queue_beat;
-  logic [1:0]            fill;
+  logic [2:0]            fill;
   logic                  sample_room;
 
   tx_walk u_walk (
@@ -89,7 +93,7 @@ module recon
   assign pred_last   = use_palette ? pp.last : cpp.last;
 
   // join position, prediction and residual
-  assign room       = ({2'd0, staged} + {1'b0, fill}) < 3'(DEPTH);
+  assign room       = ({2'd0, staged} + {2'd0, summed} + fill) < 3'(DEPTH);
   assign fire       = beat_valid && res_valid && pred_valid && room;
   assign beat_ready = fire;
   assign res_ready  = fire;
@@ -107,8 +111,10 @@ module recon
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged <= 1'b0;
+      summed <= 1'b0;
     end else begin
       staged <= fire;
+      summed <= staged;
     end
   end
 
@@ -126,22 +132,30 @@ module recon
     end
   end
 
-  // add the residual and clip to 0..1023
+  // add the residual
+  always_ff @(posedge clk) begin
+    if (staged) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        sum_q[lane] <= {7'd0, pred_q[lane]} + {resid_q[16 * lane + 15], resid_q[16 * lane +: 16]};
+      end
+      sum_pos <= pos_q;
+    end
+  end
+
+  // clip to 0..1023
   always_comb begin
-    logic [16:0] sum;
     for (int lane = 0; lane < LANES; lane++) begin
-      sum = {7'd0, pred_q[lane]} + {resid_q[16 * lane + 15], resid_q[16 * lane +: 16]};
-      if (sum[16]) begin
+      if (sum_q[lane][16]) begin
         clipped[lane] = 10'd0;
-      end else if (sum[15:10] != 6'd0) begin
+      end else if (sum_q[lane][15:10] != 6'd0) begin
         clipped[lane] = 10'd1023;
       end else begin
-        clipped[lane] = sum[9:0];
+        clipped[lane] = sum_q[lane][9:0];
       end
     end
   end
 
-  assign result.pos  = pos_q;
+  assign result.pos  = sum_pos;
   assign result.data = clipped;
 
   stream_fifo #(
@@ -150,7 +164,7 @@ module recon
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (staged),
+    .in_valid  (summed),
     .in_ready  (queue_ready),
     .in_data   (result),
     .out_valid (queue_valid),
@@ -161,7 +175,7 @@ module recon
 
   // check that the credit keeps the queue from overflowing
   always @(posedge clk) begin
-    if (rst_n && staged) begin
+    if (rst_n && summed) begin
       assert (queue_ready);
     end
   end
@@ -184,6 +198,6 @@ module recon
     .out_data  ({sample_plane, sample_last, sample_data})
   );
 
-  assign idle = rc_job_ready && !staged && (fill == '0) && !sample_valid;
+  assign idle = rc_job_ready && !staged && !summed && (fill == '0) && !sample_valid;
 
 endmodule

@@ -98,37 +98,28 @@ module tx_walk
     return result;
   endfunction
 
-  // bits of the tree order that select a column, lowest first
+  // Bits of the tree order that select a column, lowest first. Halving makes
+  // the block square first, so the top bits split the longer side and the
+  // low bits alternate column and row, column lowest.
   function automatic logic [7:0] tree_split(
     input logic [2:0] block_w_log,
     input logic [2:0] block_h_log,
     input logic [2:0] txw_log,
     input logic [2:0] txh_log
   );
-    logic [2:0] region_w;
-    logic [2:0] region_h;
-    logic [3:0] remaining;
+    logic [2:0] steps_w;
+    logic [2:0] steps_h;
+    logic [2:0] paired;
     logic [7:0] split;
 
-    region_w  = block_w_log;
-    region_h  = block_h_log;
-    remaining = 4'(block_w_log - txw_log) + 4'(block_h_log - txh_log);
-    split     = '0;
-    for (int step = 0; step < 8; step++) begin
-      if ((region_w > txw_log) || (region_h > txh_log)) begin
-        if (region_w > region_h) begin
-          split[3'(remaining - 4'd1)] = 1'b1;
-          remaining = remaining - 4'd1;
-          region_w  = region_w - 3'd1;
-        end else if (region_w < region_h) begin
-          remaining = remaining - 4'd1;
-          region_h  = region_h - 3'd1;
-        end else begin
-          split[3'(remaining - 4'd2)] = 1'b1;
-          remaining = remaining - 4'd2;
-          region_w  = region_w - 3'd1;
-          region_h  = region_h - 3'd1;
-        end
+    steps_w = block_w_log - txw_log;
+    steps_h = block_h_log - txh_log;
+    paired  = (steps_w < steps_h) ? steps_w : steps_h;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (bit_index < 2 * paired) begin
+        split[bit_index] = (bit_index % 2 == 0);
+      end else begin
+        split[bit_index] = (steps_w > steps_h);
       end
     end
     return split;
