@@ -1,10 +1,10 @@
 pibc design review
 ==================
 
-The plan was reviewed before design work by reviewers who had no part in it.
-Each finding below was shown on a concrete case, and the plan was changed
-before any RTL was written. DR-14 to DR-18 come from a second review of the
-changed plan. A test or run that has not landed yet is marked planned.
+The plan was reviewed before design work. Each finding below was shown on a
+concrete case, and the plan was changed before any RTL was written. DR-14 to
+DR-18 come from a second review of the changed plan. A test or run that has
+not landed yet is marked planned.
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,8 @@ module bv_check
   logic [6:0]  ref_sb_col;
   logic [6:0]  own_sb_row;
   logic [6:0]  own_sb_col;
-  logic [6:0]  tile_sb_row0;
+  logic [6:0]  ref_tile_row;
+  logic [6:0]  own_tile_row;
   logic [6:0]  tile_sb_col0;
   logic [7:0]  tile_sb_cols;
 
@@ -77,8 +78,6 @@ module bv_check
   logic        armed;
 
   logic [6:0]  row_gap;
-  logic [6:0]  ref_tile_row;
-  logic [6:0]  own_tile_row;
   logic [10:0] wave_limit;
   logic [15:0] ref_index;
   logic [15:0] own_index;
@@ -130,8 +129,9 @@ module bv_check
     tile_bottom = $signed({3'b000, held.tile.row_end, 2'b00});
   end
 
-  // The standard also bounds each vector component below 2048 samples
-  // (1 << 14 in eighth samples), so larger vectors are rejected.
+  // Test the tile edges and find the superblocks. The standard also bounds
+  // each vector component below 2048 samples (1 << 14 in eighth samples),
+  // so a larger vector is rejected as well.
   always_ff @(posedge clk) begin
     if (step == STEP_EDGES) begin
       in_tile      <= (ref_left >= tile_left) && (ref_top >= tile_top) &&
@@ -142,16 +142,15 @@ module bv_check
       ref_sb_col   <= ref_right_last[12:6];
       own_sb_row   <= held.blk.mi_row[10:4];
       own_sb_col   <= held.blk.mi_col[10:4];
-      tile_sb_row0 <= held.tile.row_start[10:4];
+      ref_tile_row <= ref_bottom_last[12:6] - held.tile.row_start[10:4];
+      own_tile_row <= held.blk.mi_row[10:4] - held.tile.row_start[10:4];
       tile_sb_col0 <= held.tile.col_start[10:4];
       tile_sb_cols <= 8'((held.tile.col_end - held.tile.col_start + 12'd15) >> 4);
     end
   end
 
   // multiply superblock rows by the tile width, and apply the wavefront rule
-  assign row_gap      = own_sb_row - ref_sb_row;
-  assign ref_tile_row = ref_sb_row - tile_sb_row0;
-  assign own_tile_row = own_sb_row - tile_sb_row0;
+  assign row_gap    = own_sb_row - ref_sb_row;
   assign wave_limit = {4'd0, own_sb_col} + {2'b00, row_gap, 2'b00} + {4'd0, row_gap};
 
   always_ff @(posedge clk) begin
@@ -173,8 +172,15 @@ module bv_check
   assign own_index = 16'(own_row_part) + {9'd0, own_col_part};
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reject <= 1'b0;
+    end else if (step == STEP_DECIDE) begin
+      reject <= !(edges_ok && wavefront_ok && (ref_index + 16'd4 < own_index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (step == STEP_DECIDE) begin
-      reject  <= !(edges_ok && wavefront_ok && (ref_index + 16'd4 < own_index));
       last_sb <= held.tile_sb_seq0 + ref_index;
     end
   end

@@ -181,6 +181,7 @@ module pibc
   logic [6:0]       fill_slot;
   logic [1:0]       fill_mask;
   logic [1:0][3:0]  fill_index;
+  logic [1:0][1:0]  fill_bank;
   logic [1:0][79:0] fill_data;
   logic             fill_row_last;
   logic [6:0]       ring_tail;
@@ -474,6 +475,7 @@ module pibc
     .fill_slot       (fill_slot),
     .fill_mask       (fill_mask),
     .fill_index      (fill_index),
+    .fill_bank       (fill_bank),
     .fill_data       (fill_data),
     .fill_row_last   (fill_row_last),
     .ring_tail       (ring_tail),
@@ -494,6 +496,7 @@ module pibc
     .fill_slot       (fill_slot),
     .fill_mask       (fill_mask),
     .fill_index      (fill_index),
+    .fill_bank       (fill_bank),
     .fill_data       (fill_data),
     .fill_row_last   (fill_row_last),
     .ring_tail       (ring_tail),

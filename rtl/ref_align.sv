@@ -18,6 +18,7 @@ module ref_align
   input  logic [6:0]       fill_slot,
   input  logic [1:0]       fill_mask,
   input  logic [1:0][3:0]  fill_index,
+  input  logic [1:0][1:0]  fill_bank,
   input  logic [1:0][79:0] fill_data,
   input  logic             fill_row_last,
 
@@ -34,39 +35,48 @@ module ref_align
   localparam logic [3:0] V_OFFSET    = 4'd6;
   localparam int         QUEUE_DEPTH = 3;
   localparam int         OUT_DEPTH   = 6;
-  localparam int         CTX_DEPTH   = 3;
+  localparam int         CTX_DEPTH   = 2;
+  localparam int         JOB_DEPTH   = 1;
 
   // word sources of the funnel registers
-  localparam logic [2:0] SRC_HOLD  = 3'd0;
-  localparam logic [2:0] SRC_BANK  = 3'd1;
-  localparam logic [2:0] SRC_ALONG = 3'd2;
-  localparam logic [2:0] SRC_DOWN  = 3'd3;
-  localparam logic [2:0] SRC_DOWN2 = 3'd4;
-  localparam logic [2:0] SRC_UP2   = 3'd5;
+  localparam logic [2:0] SRC_HOLD      = 3'd0;
+  localparam logic [2:0] SRC_BANK      = 3'd1;
+  localparam logic [2:0] SRC_ALONG     = 3'd2;
+  localparam logic [2:0] SRC_DOWN      = 3'd3;
+  localparam logic [2:0] SRC_DOWN2     = 3'd4;
+  localparam logic [2:0] SRC_UP2       = 3'd5;
   localparam logic [2:0] SRC_UP2_ALONG = 3'd6;
 
   // roles are row 0 low, row 0 high, row 1 low, row 1 high, row 2 low, row 2 high
-  localparam int ALONG_FROM [6] = '{1, 1, 3, 3, 5, 5};
-  localparam int DOWN_FROM  [6] = '{2, 3, 4, 5, 4, 5};
-  localparam int DOWN2_FROM [6] = '{4, 5, 4, 5, 4, 5};
-  localparam int UP2_FROM   [6] = '{0, 1, 2, 3, 0, 1};
+  localparam int ALONG_FROM     [6] = '{1, 1, 3, 3, 5, 5};
+  localparam int DOWN_FROM      [6] = '{2, 3, 4, 5, 4, 5};
+  localparam int DOWN2_FROM     [6] = '{4, 5, 4, 5, 4, 5};
+  localparam int UP2_FROM       [6] = '{0, 1, 2, 3, 0, 1};
   localparam int UP2_ALONG_FROM [6] = '{1, 1, 3, 3, 1, 1};
 
   localparam int QUEUE_WIDTH = 7 + 2 + 80;
 
   typedef logic [7:0][9:0] word_t;
 
-  // geometry of one plane of a job
+  // geometry of one plane of a job, with offsets that turn a beat position
+  // into a ring slot and a column from the first fetched word by one add
   typedef struct packed {
     logic [5:0] origin_x;
-    logic [5:0] origin_y;
-    logic [6:0] base;
-    logic [2:0] phase;
+    logic [6:0] column_offset;
+    logic [6:0] slot_offset;
     logic [3:0] edge_word;
     logic [2:0] edge_pos;
     logic [2:0] tx_w_log;
     logic [6:0] limit_w;
   } plane_ctx_t;
+
+  // reference columns and room of a job, worked out as it is queued
+  typedef struct packed {
+    logic [12:0] luma_ref_x;
+    logic [11:0] chroma_ref_x;
+    logic [13:0] luma_room;
+    logic [13:0] chroma_room;
+  } job_reach_t;
 
   // what the walk of one job needs besides its beat positions
   typedef struct packed {
@@ -74,6 +84,7 @@ module ref_align
     logic          half_x;
     logic          half_y;
     logic [6:0]    end_slot;
+    logic [6:0]    chroma_base;
     plane_ctx_t    luma;
     plane_ctx_t    chroma;
   } job_ctx_t;
@@ -100,26 +111,54 @@ module ref_align
     logic       release_en;
   } beat_job_t;
 
-  // word choice of one read for funnel stage 1
+  // one beat with its rows, words, banks and addresses worked out
+  typedef struct packed {
+    logic            zero;
+    logic            last;
+    logic            quad;
+    logic            first;
+    logic            half_x;
+    logic            half_y;
+    logic [2:0]      phase;
+    logic [5:0]      need;
+    logic [2:0][5:0] row_slot;
+    logic [6:0]      top_slot;
+    logic [3:0]      word_low;
+    logic [3:0]      word_high;
+    logic [5:0][1:0] bank;
+    logic [5:0][3:0] bank_select;
+    logic [5:0][7:0] addr;
+    logic [5:0]      edge_word;
+    logic [2:0]      edge_pos;
+    logic [6:0]      release_slot;
+    logic            release_en;
+  } issue_t;
+
+  // word choice, phase and rejection of one read for funnel stage 1
   typedef struct packed {
     logic [5:0][2:0] source;
     logic [5:0][1:0] bank;
-    logic [5:0]      edge_word;
-    logic [2:0]      edge_pos;
+    logic [2:0]      phase;
+    logic            zero;
   } pick_t;
 
-  // shift and average of one beat for funnel stage 2
+  // taps and average of one beat for funnel stage 2
   typedef struct packed {
     logic            main;
-    logic            zero;
     logic            last;
     logic            quad;
     logic            half_x;
     logic            half_y;
-    logic [2:0]      phase;
   } blend_t;
 
   // walker and job contexts
+  logic                      queue_valid;
+  logic [$bits(job_t)+$bits(job_reach_t)+7:0] queue_data;
+  job_reach_t                reach_in;
+  job_reach_t                reach;
+  job_t                      queue_job;
+  logic                      queue_reject;
+  logic [6:0]                queue_slot;
   logic                      walk_ready;
   logic                      take_job;
   logic                      ctx_in_ready;
@@ -134,21 +173,20 @@ module ref_align
   logic                      job_start;
   logic [1:0]                last_plane;
 
-  // context of an offered job
-  logic [12:0]               luma_x;
-  logic [12:0]               luma_ref_x;
+  // context of the queued job
+  logic [12:0]               offer_x;
+  logic [11:0]               offer_chroma_x;
   logic [12:0]               luma_last_x;
-  logic [13:0]               luma_room;
   logic [6:0]                luma_w;
   logic [6:0]                luma_h;
-  logic [11:0]               chroma_x;
-  logic [5:0]                chroma_y;
-  logic [11:0]               chroma_ref_x;
+  logic [6:0]                luma_y;
+  logic [6:0]                chroma_x;
+  logic [6:0]                chroma_y;
   logic [12:0]               chroma_width;
   logic [11:0]               chroma_last_x;
-  logic [13:0]               chroma_room;
   logic [6:0]                chroma_w;
   logic [6:0]                chroma_h;
+  logic [6:0]                chroma_base;
   logic [10:0]               luma_edge_gap;
   logic [9:0]                chroma_edge_gap;
 
@@ -162,7 +200,7 @@ module ref_align
 
   logic                      plane_c;
   logic [5:0]                rel_x;
-  logic [5:0]                rel_y;
+  logic [6:0]                row_slot_in;
   logic [6:0]                column;
   logic [6:0]                tx_w_mask;
   logic [6:0]                tx_right;
@@ -171,17 +209,18 @@ module ref_align
 
   // stage B: reuse, bank reads and issue
   logic [2:0][6:0]           row_slot;
+  logic [5:0][3:0]           bank_word;
+  issue_t                    ready_in;
+  issue_t                    ready_beat;
+  logic                      ready_valid;
+  logic                      ready_load;
   logic [5:0][5:0]           want_slot;
   logic [5:0][3:0]           want_word;
-  logic [5:0][3:0]           bank_word;
   logic [5:0]                need;
   logic [5:0][2:0]           source;
   logic [5:0][2:0]           use_source;
   logic [5:0]                read;
-  logic [5:0][1:0]           role_bank;
-  logic [5:0][7:0]           role_addr;
   logic                      conflict;
-  logic [6:0]                top_slot;
   logic                      filled_ok;
   logic                      credit_ok;
   logic                      issue_main;
@@ -199,14 +238,18 @@ module ref_align
   // banks and write queues
   logic [3:0]                bank_read;
   logic [3:0][7:0]           read_addr;
+  logic [3:0]                bank_edge;
   logic [3:0]                read_request;
   logic [3:0][7:0]           request_addr;
+  logic [3:0]                request_edge;
+  logic [2:0]                request_edge_pos;
+  logic [3:0]                edge_q;
+  logic [2:0]                edge_pos_q;
   logic [3:0]                bank_ce;
   logic [3:0]                bank_we;
   logic [3:0][7:0]           bank_addr;
   logic [3:0][127:0]         bank_wdata;
   logic [3:0][127:0]         bank_rdata;
-  logic [1:0][1:0]           fill_bank;
   logic [3:0]                queue_in_valid;
   logic [3:0]                queue_in_ready;
   logic [3:0][QUEUE_WIDTH-1:0] queue_in_data;
@@ -216,8 +259,12 @@ module ref_align
   logic [3:0][1:0]           queue_offset;
   logic [3:0][79:0]          queue_word;
   logic [3:0][6:0]           bank_lag;
+  logic [3:0][6:0]           bank_lag_q;
+  logic [1:0][6:0]           pair_lag;
   logic [6:0]                most_lag;
   logic [6:0]                pushed;
+  logic [6:0]                pushed_q;
+  logic [6:0]                pushed_qq;
   logic [6:0]                filled;
   logic                      fill_take;
 
@@ -242,72 +289,100 @@ module ref_align
   logic [2:0][15:0][9:0]     window;
   logic [2:0][15:0][9:0]     shift1;
   logic [2:0][15:0][9:0]     shift2;
-  logic [2:0][15:0][9:0]     shifted;
+  logic [2:0][15:0][9:0]     shift_next;
+  logic [2:0][8:0][9:0]      shifted;
   logic [7:0][9:0]           lane;
   logic [$clog2(OUT_DEPTH+1)-1:0] out_count;
 
+  // The walker takes a job only when its previous walk is over, so a queue
+  // in front of it lets the fetch take and fill the next job meanwhile.
+  stream_fifo #(
+    .WIDTH ($bits(job_reach_t) + $bits(job_t) + 8),
+    .DEPTH (JOB_DEPTH)
+  ) u_job_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (align_job_valid),
+    .in_ready  (align_job_ready),
+    .in_data   ({reach_in, align_job, align_reject, align_slot}),
+    .out_valid (queue_valid),
+    .out_ready (take_job),
+    .out_data  (queue_data),
+    .count     ()
+  );
+
+  assign reach        = queue_data[$bits(job_t)+$bits(job_reach_t)+7:$bits(job_t)+8];
+  assign queue_job    = queue_data[$bits(job_t)+7:8];
+  assign queue_reject = queue_data[7];
+  assign queue_slot   = queue_data[6:0];
+
+  // find the reference columns and the room in the coded plane of an offered job
+  always_comb begin
+    offer_x               = {align_job.blk.mi_col[10:0], 2'b00};
+    offer_chroma_x        = (align_job.blk.w_log == 3'd0) ? {align_job.blk.mi_col[10:0], 1'b0} - 12'd2
+                                                          : {align_job.blk.mi_col[10:0], 1'b0};
+    reach_in.luma_ref_x   = offer_x + align_job.blk.bv_col[12:0];
+    reach_in.chroma_ref_x = offer_chroma_x + align_job.blk.bv_col[12:1];
+    reach_in.luma_room    = align_job.coded_w - {1'b0, offer_x};
+    reach_in.chroma_room  = {1'b0, align_job.coded_w[13:1]} - {2'b00, offer_chroma_x};
+  end
+
   // Every job gives at least one beat, since its first transform block
   // starts at the block origin, so a context leaves with the job's last beat.
-  assign align_job_ready = walk_ready && ctx_in_ready;
-  assign take_job        = align_job_valid && align_job_ready;
+  assign take_job = queue_valid && walk_ready && ctx_in_ready;
 
   tx_walk u_walk (
     .clk        (clk),
     .rst_n      (rst_n),
-    .job_valid  (align_job_valid && ctx_in_ready),
+    .job_valid  (queue_valid && ctx_in_ready),
     .job_ready  (walk_ready),
-    .job        (align_job),
+    .job        (queue_job),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
     .beat       (beat)
   );
 
-  // find the plane origins, vector phases and clamp columns of an offered job
+  // find the plane origins, vector phases and clamp columns of the queued job
   always_comb begin
-    luma_w      = 7'd4 << align_job.blk.w_log;
-    luma_h      = 7'd4 << align_job.blk.h_log;
-    luma_x      = {align_job.blk.mi_col[10:0], 2'b00};
-    luma_ref_x  = luma_x + align_job.blk.bv_col[12:0];
-    luma_last_x = align_job.frame_w[12:0] - 13'd1;
-    luma_room   = align_job.coded_w - {1'b0, luma_x};
-
-    chroma_w      = (align_job.blk.w_log == 3'd0) ? 7'd4 : (7'd2 << align_job.blk.w_log);
-    chroma_h      = (align_job.blk.h_log == 3'd0) ? 7'd4 : (7'd2 << align_job.blk.h_log);
-    chroma_x      = (align_job.blk.w_log == 3'd0) ? {align_job.blk.mi_col[10:0], 1'b0} - 12'd2 : {align_job.blk.mi_col[10:0], 1'b0};
-    chroma_y      = (align_job.blk.h_log == 3'd0) ? {align_job.blk.mi_row[4:0], 1'b0} - 6'd2 : {align_job.blk.mi_row[4:0], 1'b0};
-    chroma_ref_x  = chroma_x + align_job.blk.bv_col[12:1];
-    chroma_width  = align_job.frame_w[13:1] + {12'd0, align_job.frame_w[0]};
+    luma_w        = 7'd4 << queue_job.blk.w_log;
+    luma_h        = 7'd4 << queue_job.blk.h_log;
+    luma_y        = {queue_job.blk.mi_row[4:0], 2'b00};
+    luma_last_x   = queue_job.frame_w[12:0] - 13'd1;
+    chroma_w      = (queue_job.blk.w_log == 3'd0) ? 7'd4 : (7'd2 << queue_job.blk.w_log);
+    chroma_h      = (queue_job.blk.h_log == 3'd0) ? 7'd4 : (7'd2 << queue_job.blk.h_log);
+    chroma_x      = (queue_job.blk.w_log == 3'd0) ? {queue_job.blk.mi_col[5:0], 1'b0} - 7'd2 : {queue_job.blk.mi_col[5:0], 1'b0};
+    chroma_y      = (queue_job.blk.h_log == 3'd0) ? {queue_job.blk.mi_row[5:0], 1'b0} - 7'd2 : {queue_job.blk.mi_row[5:0], 1'b0};
+    chroma_width  = queue_job.frame_w[13:1] + {12'd0, queue_job.frame_w[0]};
     chroma_last_x = 12'(chroma_width - 13'd1);
-    chroma_room   = {1'b0, align_job.coded_w[13:1]} - {2'b00, chroma_x};
+    chroma_base   = queue_slot + luma_h;
 
-    luma_edge_gap   = {1'b0, luma_last_x[12:3]} - {1'b0, luma_ref_x[12:3]};
-    chroma_edge_gap = {1'b0, chroma_last_x[11:3]} - {1'b0, chroma_ref_x[11:3]};
+    luma_edge_gap   = {1'b0, luma_last_x[12:3]} - {1'b0, reach.luma_ref_x[12:3]};
+    chroma_edge_gap = {1'b0, chroma_last_x[11:3]} - {1'b0, reach.chroma_ref_x[11:3]};
   end
 
   // Samples right of the last frame column are copies of it. Only the word
   // that holds that column is patched, since valid vectors never reach a
   // further word.
   always_comb begin
-    ctx_in.reject           = align_reject;
-    ctx_in.half_x           = align_job.blk.bv_col[0];
-    ctx_in.half_y           = align_job.blk.bv_row[0];
-    ctx_in.end_slot         = align_slot + luma_h + (align_job.blk.has_chroma ? chroma_h + {6'd0, align_job.blk.bv_row[0]} : 7'd0);
-    ctx_in.luma.origin_x    = luma_x[5:0];
-    ctx_in.luma.origin_y    = {align_job.blk.mi_row[3:0], 2'b00};
-    ctx_in.luma.base        = align_slot;
-    ctx_in.luma.phase       = luma_ref_x[2:0];
-    ctx_in.luma.edge_word   = (luma_edge_gap > 11'd15) ? 4'd15 : luma_edge_gap[3:0];
-    ctx_in.luma.edge_pos    = luma_last_x[2:0];
-    ctx_in.luma.tx_w_log    = align_job.blk.txw_log;
-    ctx_in.luma.limit_w     = (luma_room < {7'd0, luma_w}) ? luma_room[6:0] : luma_w;
-    ctx_in.chroma.origin_x  = chroma_x[5:0];
-    ctx_in.chroma.origin_y  = chroma_y;
-    ctx_in.chroma.base      = align_slot + luma_h;
-    ctx_in.chroma.phase     = chroma_ref_x[2:0];
-    ctx_in.chroma.edge_word = (chroma_edge_gap > 10'd15) ? 4'd15 : chroma_edge_gap[3:0];
-    ctx_in.chroma.edge_pos  = chroma_last_x[2:0];
-    ctx_in.chroma.tx_w_log  = align_job.blk.ctxw_log;
-    ctx_in.chroma.limit_w   = (chroma_room < {7'd0, chroma_w}) ? chroma_room[6:0] : chroma_w;
+    ctx_in.reject               = queue_reject;
+    ctx_in.half_x               = queue_job.blk.bv_col[0];
+    ctx_in.half_y               = queue_job.blk.bv_row[0];
+    ctx_in.end_slot             = chroma_base + (queue_job.blk.has_chroma ? chroma_h + {6'd0, queue_job.blk.bv_row[0]} : 7'd0);
+    ctx_in.chroma_base          = chroma_base;
+    ctx_in.luma.origin_x        = {queue_job.blk.mi_col[3:0], 2'b00};
+    ctx_in.luma.column_offset   = {4'd0, reach.luma_ref_x[2:0]} - {queue_job.blk.mi_col[4:0], 2'b00};
+    ctx_in.luma.slot_offset     = queue_slot - luma_y;
+    ctx_in.luma.edge_word       = (luma_edge_gap > 11'd15) ? 4'd15 : luma_edge_gap[3:0];
+    ctx_in.luma.edge_pos        = luma_last_x[2:0];
+    ctx_in.luma.tx_w_log        = queue_job.blk.txw_log;
+    ctx_in.luma.limit_w         = (reach.luma_room < {7'd0, luma_w}) ? reach.luma_room[6:0] : luma_w;
+    ctx_in.chroma.origin_x      = chroma_x[5:0];
+    ctx_in.chroma.column_offset = {4'd0, reach.chroma_ref_x[2:0]} - chroma_x;
+    ctx_in.chroma.slot_offset   = chroma_base - chroma_y;
+    ctx_in.chroma.edge_word     = (chroma_edge_gap > 10'd15) ? 4'd15 : chroma_edge_gap[3:0];
+    ctx_in.chroma.edge_pos      = chroma_last_x[2:0];
+    ctx_in.chroma.tx_w_log      = queue_job.blk.ctxw_log;
+    ctx_in.chroma.limit_w       = (reach.chroma_room < {7'd0, chroma_w}) ? reach.chroma_room[6:0] : chroma_w;
   end
 
   stream_fifo #(
@@ -339,8 +414,8 @@ module ref_align
     beat_half_x = plane_c && ctx.half_x;
     beat_half_y = plane_c && ctx.half_y;
     rel_x       = beat.x[5:0] - plane_ctx.origin_x;
-    rel_y       = beat.y[5:0] - plane_ctx.origin_y;
-    column      = {1'b0, rel_x} + {4'd0, plane_ctx.phase};
+    row_slot_in = beat.y[6:0] + plane_ctx.slot_offset;
+    column      = beat.x[6:0] + plane_ctx.column_offset;
     tx_w_mask   = 7'((8'd4 << plane_ctx.tx_w_log) - 8'd1);
     tx_right    = ({1'b0, rel_x} | tx_w_mask) + 7'd1;
   end
@@ -356,11 +431,11 @@ module ref_align
     placed_in.v_plane      = (beat.plane == PLANE_V);
     placed_in.half_x       = beat_half_x;
     placed_in.half_y       = beat_half_y;
-    placed_in.slot         = plane_ctx.base + {1'b0, rel_y};
+    placed_in.slot         = row_slot_in;
     placed_in.word         = column[6:3];
     placed_in.phase        = column[2:0];
     placed_in.need_high    = beat.quad ? ({1'b0, column[2:0]} + {3'd0, beat_half_x} > 4'd4)
-                                  : ((column[2:0] != 3'd0) || beat_half_x);
+                                       : ((column[2:0] != 3'd0) || beat_half_x);
     placed_in.two_rows     = beat_half_y || beat.quad;
     placed_in.three_rows   = beat_half_y && beat.quad;
     placed_in.edge_low     = (column[6:3] == plane_ctx.edge_word);
@@ -370,9 +445,9 @@ module ref_align
     if (beat.last) begin
       placed_in.release_slot = ctx.end_slot;
     end else if (beat.plane == PLANE_U) begin
-      placed_in.release_slot = ctx.chroma.base;
+      placed_in.release_slot = ctx.chroma_base;
     end else begin
-      placed_in.release_slot = plane_ctx.base + {1'b0, rel_y};
+      placed_in.release_slot = row_slot_in;
     end
   end
 
@@ -396,7 +471,7 @@ module ref_align
     .in_ready  (placed_ready),
     .in_data   (placed_in),
     .out_valid (placed_valid),
-    .out_ready (issue_main),
+    .out_ready (ready_load),
     .out_data  (placed)
   );
 
@@ -413,25 +488,68 @@ module ref_align
     end
   end
 
-  assign first_use = placed.first && !pre_done;
+  assign first_use = ready_beat.first && !pre_done;
 
-  // name the words each role needs: rows 0 to 2, low and high word
+  // name the rows, words, banks and addresses of each role (rows 0 to 2, low and high word)
   always_comb begin
     row_slot[0] = placed.slot;
     row_slot[1] = placed.slot + 7'd1;
     row_slot[2] = placed.slot + 7'd2;
-    need[0] = !placed.zero;
-    need[1] = !placed.zero && placed.need_high;
-    need[2] = !placed.zero && placed.two_rows;
-    need[3] = !placed.zero && placed.two_rows && placed.need_high;
-    need[4] = !placed.zero && placed.three_rows;
-    need[5] = !placed.zero && placed.three_rows && placed.need_high;
+    ready_in.zero         = placed.zero;
+    ready_in.last         = placed.last;
+    ready_in.quad         = placed.quad;
+    ready_in.first        = placed.first;
+    ready_in.half_x       = placed.half_x;
+    ready_in.half_y       = placed.half_y;
+    ready_in.phase        = placed.phase;
+    ready_in.need[0]      = !placed.zero;
+    ready_in.need[1]      = !placed.zero && placed.need_high;
+    ready_in.need[2]      = !placed.zero && placed.two_rows;
+    ready_in.need[3]      = !placed.zero && placed.two_rows && placed.need_high;
+    ready_in.need[4]      = !placed.zero && placed.three_rows;
+    ready_in.need[5]      = !placed.zero && placed.three_rows && placed.need_high;
+    ready_in.top_slot     = placed.three_rows ? row_slot[2] : (placed.two_rows ? row_slot[1] : row_slot[0]);
+    ready_in.word_low     = placed.word;
+    ready_in.word_high    = placed.word + 4'd1;
+    ready_in.edge_word    = {placed.edge_high, placed.edge_low, placed.edge_high, placed.edge_low,
+                             placed.edge_high, placed.edge_low};
+    ready_in.edge_pos     = placed.edge_pos;
+    ready_in.release_slot = placed.release_slot;
+    ready_in.release_en   = placed.release_en;
+    for (int k = 0; k < 3; k++) begin
+      ready_in.row_slot[k] = row_slot[k][5:0];
+    end
     for (int r = 0; r < 6; r++) begin
-      want_slot[r] = row_slot[r / 2][5:0];
-      want_word[r] = placed.word + 4'(r % 2);
-      bank_word[r] = want_word[r] + (placed.v_plane ? V_OFFSET : 4'd0);
-      role_bank[r] = bank_word[r][1:0] + {row_slot[r / 2][0], 1'b0};
-      role_addr[r] = {want_slot[r], bank_word[r][3:2]};
+      bank_word[r]            = placed.word + 4'(r % 2) + (placed.v_plane ? V_OFFSET : 4'd0);
+      ready_in.bank[r]        = bank_word[r][1:0] + {row_slot[r / 2][0], 1'b0};
+      ready_in.bank_select[r] = 4'b0001 << ready_in.bank[r];
+      ready_in.addr[r]        = {row_slot[r / 2][5:0], bank_word[r][3:2]};
+    end
+  end
+
+  // The issue register holds the beat whose reads are being decided, so
+  // that decision starts from registers.
+  assign ready_load = !ready_valid || issue_main;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+    end else if (ready_load) begin
+      ready_valid <= placed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_load) begin
+      ready_beat <= ready_in;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 6; r++) begin
+      need[r]      = ready_beat.need[r];
+      want_slot[r] = ready_beat.row_slot[r / 2];
+      want_word[r] = (r % 2 == 1) ? ready_beat.word_high : ready_beat.word_low;
     end
   end
 
@@ -464,11 +582,10 @@ module ref_align
   end
 
   // wait for the rows to be filled and for room at the output
-  assign top_slot   = placed.three_rows ? row_slot[2] : (placed.two_rows ? row_slot[1] : row_slot[0]);
-  assign filled_ok  = placed.zero || ((filled - 7'd1 - top_slot) < 7'd64);
+  assign filled_ok  = ready_beat.zero || ((filled - 7'd1 - ready_beat.top_slot) < 7'd64);
   assign credit_ok  = (pending < 3'(OUT_DEPTH));
-  assign issue_main = placed_valid && filled_ok && !conflict && credit_ok;
-  assign issue_pre  = placed_valid && filled_ok && conflict;
+  assign issue_main = ready_valid && filled_ok && !conflict && credit_ok;
+  assign issue_pre  = ready_valid && filled_ok && conflict;
   assign issue      = issue_main || issue_pre;
 
   // track the words the funnel registers will hold
@@ -526,13 +643,13 @@ module ref_align
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending       <= '0;
       release_point <= '0;
-      tail    <= '0;
+      tail          <= '0;
     end else begin
       pending <= pending + {2'b00, issue_main} - {2'b00, cpp_valid && cpp_ready};
-      if (issue_main && !placed.zero && placed.release_en) begin
-        release_point <= placed.release_slot;
+      if (issue_main && !ready_beat.zero && ready_beat.release_en) begin
+        release_point <= ready_beat.release_slot;
       end
       tail <= (release_gap > filled_gap) ? filled : release_point;
     end
@@ -544,7 +661,7 @@ module ref_align
     if (!rst_n) begin
       ev_fill_stall <= 1'b0;
     end else begin
-      ev_fill_stall <= placed_valid && !filled_ok && credit_ok;
+      ev_fill_stall <= ready_valid && !filled_ok && credit_ok;
     end
   end
 
@@ -552,11 +669,13 @@ module ref_align
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_read[b] = 1'b0;
+      bank_edge[b] = 1'b0;
       read_addr[b] = '0;
       for (int r = 0; r < 6; r++) begin
-        if (issue && read[r] && (role_bank[r] == 2'(b))) begin
+        if (issue && read[r] && ready_beat.bank_select[r][b]) begin
           bank_read[b] = 1'b1;
-          read_addr[b] = read_addr[b] | role_addr[r];
+          bank_edge[b] = bank_edge[b] | ready_beat.edge_word[r];
+          read_addr[b] = read_addr[b] | ready_beat.addr[r];
         end
       end
     end
@@ -573,14 +692,13 @@ module ref_align
   end
 
   always_ff @(posedge clk) begin
-    request_addr <= read_addr;
+    request_addr     <= read_addr;
+    request_edge     <= bank_edge;
+    request_edge_pos <= ready_beat.edge_pos;
   end
 
   // queue fill words by bank
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      fill_bank[k] = fill_index[k][1:0] + {fill_slot[0], 1'b0};
-    end
     fill_ready = (!fill_mask[0] || queue_in_ready[fill_bank[0]]) &&
                  (!fill_mask[1] || queue_in_ready[fill_bank[1]]);
     fill_take  = fill_valid && fill_ready;
@@ -638,41 +756,43 @@ module ref_align
   );
 
   // A row is complete once every queue has written past it. A queue head
-  // names the oldest row that still waits in that bank.
-  always_comb begin
-    most_lag = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (bank_lag[b] > most_lag) begin
-        most_lag = bank_lag[b];
-      end
-    end
-  end
+  // names the oldest row that still waits in that bank. The lags are
+  // registered with their own copy of the pushed count, so the filled
+  // pointer is three cycles late, which only delays a read.
+  assign pair_lag[0] = (bank_lag_q[0] > bank_lag_q[1]) ? bank_lag_q[0] : bank_lag_q[1];
+  assign pair_lag[1] = (bank_lag_q[2] > bank_lag_q[3]) ? bank_lag_q[2] : bank_lag_q[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pushed <= '0;
-      filled <= '0;
+      pushed     <= '0;
+      pushed_q   <= '0;
+      pushed_qq  <= '0;
+      bank_lag_q <= '0;
+      most_lag   <= '0;
+      filled     <= '0;
     end else begin
       if (fill_take && fill_row_last) begin
         pushed <= fill_slot + 7'd1;
       end
-      filled <= pushed - most_lag;
+      pushed_q   <= pushed;
+      pushed_qq  <= pushed_q;
+      bank_lag_q <= bank_lag;
+      most_lag   <= (pair_lag[0] > pair_lag[1]) ? pair_lag[0] : pair_lag[1];
+      filled     <= pushed_qq - most_lag;
     end
   end
 
   // carry the control of each read down the funnel
   always_comb begin
     pick0.source    = use_source;
-    pick0.bank      = role_bank;
-    pick0.edge_word = {placed.edge_high, placed.edge_low, placed.edge_high, placed.edge_low, placed.edge_high, placed.edge_low};
-    pick0.edge_pos  = placed.edge_pos;
+    pick0.bank      = ready_beat.bank;
+    pick0.phase     = ready_beat.phase;
+    pick0.zero      = ready_beat.zero;
     blend0.main     = issue_main;
-    blend0.zero     = placed.zero;
-    blend0.last     = placed.last;
-    blend0.quad     = placed.quad;
-    blend0.half_x   = placed.half_x;
-    blend0.half_y   = placed.half_y;
-    blend0.phase    = placed.phase;
+    blend0.last     = ready_beat.last;
+    blend0.quad     = ready_beat.quad;
+    blend0.half_x   = ready_beat.half_x;
+    blend0.half_y   = ready_beat.half_y;
   end
 
   always_ff @(posedge clk) begin
@@ -690,72 +810,81 @@ module ref_align
   end
 
   always_ff @(posedge clk) begin
-    pickq  <= pick0;
-    pick1  <= pickq;
-    pick2  <= pick1;
-    blendq <= blend0;
-    blend1 <= blendq;
-    blend2 <= blend1;
-    blend3 <= blend2;
-    read_q <= read_request;
+    pickq      <= pick0;
+    pick1      <= pickq;
+    pick2      <= pick1;
+    blendq     <= blend0;
+    blend1     <= blendq;
+    blend2     <= blend1;
+    blend3     <= blend2;
+    read_q     <= read_request;
+    edge_q     <= request_edge;
+    edge_pos_q <= request_edge_pos;
   end
 
-  // register the read data
+  // register the read data, copying the edge sample rightward in the word
+  // that holds the last frame column
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (read_q[b]) begin
         for (int s = 0; s < 8; s++) begin
-          bank_word_q[b][s] <= bank_rdata[b][16*s +: 10];
+          if (edge_q[b] && (3'(s) > edge_pos_q)) begin
+            bank_word_q[b][s] <= bank_rdata[b][16 * edge_pos_q +: 10];
+          end else begin
+            bank_word_q[b][s] <= bank_rdata[b][16 * s +: 10];
+          end
         end
       end
     end
   end
 
-  // funnel stage 1: pick each role's word and copy the edge sample rightward
+  // funnel stage 1: pick each role's word
   always_comb begin
     for (int r = 0; r < 6; r++) begin
       case (pick2.source[r])
-        SRC_BANK: begin
-          role_next[r] = bank_word_q[pick2.bank[r]];
-          if (pick2.edge_word[r]) begin
-            for (int s = 0; s < 8; s++) begin
-              if (3'(s) > pick2.edge_pos) begin
-                role_next[r][s] = bank_word_q[pick2.bank[r]][pick2.edge_pos];
-              end
-            end
-          end
-        end
-        SRC_ALONG: role_next[r] = role_word[ALONG_FROM[r]];
-        SRC_DOWN:  role_next[r] = role_word[DOWN_FROM[r]];
-        SRC_DOWN2: role_next[r] = role_word[DOWN2_FROM[r]];
-        SRC_UP2:   role_next[r] = role_word[UP2_FROM[r]];
+        SRC_BANK:      role_next[r] = bank_word_q[pick2.bank[r]];
+        SRC_ALONG:     role_next[r] = role_word[ALONG_FROM[r]];
+        SRC_DOWN:      role_next[r] = role_word[DOWN_FROM[r]];
+        SRC_DOWN2:     role_next[r] = role_word[DOWN2_FROM[r]];
+        SRC_UP2:       role_next[r] = role_word[UP2_FROM[r]];
         SRC_UP2_ALONG: role_next[r] = role_word[UP2_ALONG_FROM[r]];
-        default:   role_next[r] = role_word[r];
+        default:       role_next[r] = role_word[r];
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c2_valid) begin
-      role_word <= role_next;
+  // shift each row's two words to the vector's phase
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      window[k]     = {role_next[2 * k + 1], role_next[2 * k]};
+      shift1[k]     = pick2.phase[0] ? (window[k] >> 10) : window[k];
+      shift2[k]     = pick2.phase[1] ? (shift1[k] >> 20) : shift1[k];
+      shift_next[k] = pick2.phase[2] ? (shift2[k] >> 40) : shift2[k];
     end
   end
 
-  // funnel stage 2: shift to the vector's phase and average for chroma
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      window[k]  = {role_word[2 * k + 1], role_word[2 * k]};
-      shift1[k]  = blend3.phase[0] ? (window[k] >> 10) : window[k];
-      shift2[k]  = blend3.phase[1] ? (shift1[k] >> 20) : shift1[k];
-      shifted[k] = blend3.phase[2] ? (shift2[k] >> 40) : shift2[k];
+  // A rejected beat clears the shifted rows only, so that the rounding sum
+  // gives zero without a mux at the output. The held words are not reused
+  // after it, because the next job starts with no words held.
+  always_ff @(posedge clk) begin
+    if (c2_valid) begin
+      role_word <= role_next;
+      for (int k = 0; k < 3; k++) begin
+        shifted[k] <= pick2.zero ? '0 : shift_next[k][8:0];
+      end
     end
+  end
+
+  // funnel stage 2: pick the taps and average for chroma
+  always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [9:0]  top_left;
       logic [9:0]  top_right;
       logic [9:0]  bottom_left;
       logic [9:0]  bottom_right;
-      logic [10:0] upper;
-      logic [10:0] lower;
+      logic [9:0]  second_tap;
+      logic [9:0]  third_tap;
+      logic [9:0]  fourth_tap;
       logic [11:0] total;
       if (blend3.quad && (i >= 4)) begin
         top_left     = shifted[1][i % 4];
@@ -768,11 +897,13 @@ module ref_align
         bottom_left  = shifted[1][i];
         bottom_right = shifted[1][i + 1];
       end
-      upper   = blend3.half_x ? ({1'b0, top_left} + {1'b0, top_right}) : {top_left, 1'b0};
-      lower   = blend3.half_x ? ({1'b0, bottom_left} + {1'b0, bottom_right}) : {bottom_left, 1'b0};
-      total   = blend3.half_y ? ({1'b0, upper} + {1'b0, lower}) : {upper, 1'b0};
-      total   = total + 12'd2;
-      lane[i] = blend3.zero ? 10'd0 : total[11:2];
+      // stand in the left or upper sample for an unused tap, so that one
+      // four-input sum with rounding serves every phase
+      second_tap = blend3.half_x ? top_right : top_left;
+      third_tap  = blend3.half_y ? bottom_left : top_left;
+      fourth_tap = blend3.half_y ? (blend3.half_x ? bottom_right : bottom_left) : second_tap;
+      total      = {2'b00, top_left} + {2'b00, second_tap} + {2'b00, third_tap} + {2'b00, fourth_tap} + 12'd2;
+      lane[i]    = 10'(total >> 2);
     end
   end
 
@@ -791,9 +922,11 @@ module ref_align
     .count     (out_count)
   );
 
-  // stay awake until the ring pointers have caught up and the event has fallen
-  assign idle = (ctx_count == '0) && !placed_valid && !cq_valid && !c1_valid && !c2_valid && !c3_valid &&
-                (out_count == '0) && (queue_out_valid == 4'd0) && (filled == pushed) &&
-                (tail == release_point) && !ev_fill_stall;
+  // Stay awake until the ring pointers have caught up. A stall event falls
+  // while its beat still waits, so idle needs no term for it.
+  assign idle = !queue_valid && (ctx_count == '0) && !placed_valid && !ready_valid &&
+                !cq_valid && !c1_valid && !c2_valid && !c3_valid && (out_count == '0) &&
+                (queue_out_valid == 4'd0) && (pushed_q == pushed) && (pushed_qq == pushed) &&
+                (filled == pushed) && (tail == release_point);
 
 endmodule
