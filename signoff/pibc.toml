@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/pibc/results/asap7/pibc/base/1_synth.v"
+synth = "build/pibc/results/asap7/pibc/base/1_2_yosys.v"
 odb = "build/pibc/results/asap7/pibc/base/6_final.odb"
 gds = "build/pibc/results/asap7/pibc/base/6_final.gds"
 

@@ -1,0 +1,165 @@
+# pibc build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+PYTHON_EXE ?= python3
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+
+# RTL files from design.json, or RTL_FILES on the command line
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INC := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+endif
+endif
+RTL_PATHS := $(foreach file,$(RTL_FILES),$(abspath $(file)))
+RTL_INC_PATHS := $(foreach dir,$(RTL_INC),$(abspath $(dir)))
+
+# Seven-metal platform
+PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM_STAMP := $(PLATFORM_DIR)/.derived
+
+# Flow work area and stage databases
+WORK := $(BUILD)/pibc
+RESULTS := $(WORK)/results/asap7/pibc/base
+OBJECTS := $(WORK)/objects/asap7/pibc/base
+REPORTS := $(WORK)/reports/asap7/pibc/base
+LOGS := $(WORK)/logs/asap7/pibc/base
+SYNTH_DB := $(RESULTS)/1_synth.odb
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+GLOBAL_PLACE_DB := $(RESULTS)/3_3_place_gp.odb
+PLACE_DB := $(RESULTS)/3_place.odb
+UNITS_REPORT := $(LOGS)/1_3_units.log
+PLACE_REPORT := $(LOGS)/3_6_report.log
+
+# Flow stages take 8 threads, reports and checks 2. The platform overwrites
+# DONT_USE_CELLS, so the list goes on the command line: DFFHQx4 and DFFLQx4
+# have no scan twin.
+FLOW_THREADS := 8
+CHECK_THREADS := 2
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export PIBC_ROOT := $(ROOT)
+export PIBC_PLATFORM := $(PLATFORM_DIR)
+export PIBC_RTL := $(RTL_PATHS)
+export PIBC_INC := $(RTL_INC_PATHS)
+export SIGNOFF_SDC_TCL := $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
+FLOW := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+  OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
+  DONT_USE_CELLS="$(DONT_USE)"
+ORFS := $(FLOW) NUM_CORES=$(FLOW_THREADS)
+ORFS_RUN := $(FLOW) NUM_CORES=$(CHECK_THREADS) run
+
+SETUP := flow/config.mk
+FLOORPLAN_SCRIPTS := flow/floorplan.mk flow/size.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/rc.tcl
+
+.PHONY: platform synth floorplan place ci-flow check-flow-bad check-floorplan check-floorplan-bad check-gds check-gds-bad clean-flow
+
+# Platform
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): scripts/derive_platform
+	scripts/derive_platform $(PLATFORM_DIR)
+	touch $@
+
+# Synthesis, then cells and area by unit
+synth: $(SYNTH_DB) $(UNITS_REPORT)
+
+$(SYNTH_DB): $(PLATFORM_STAMP) $(RTL_PATHS) constraints/func.sdc $(SETUP) flow/synth.mk flow/synth_keep.tcl
+	@if [ -z "$(RTL_FILES)" ]; then echo "synth: no RTL, neither design.json nor RTL_FILES"; exit 1; fi
+	@test -f "$(SIGNOFF_SDC_TCL)" || { echo "synth: no sdc.tcl beside the signoff command"; exit 1; }
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(UNITS_REPORT): $(SYNTH_DB) flow/report_units.tcl
+	$(ORFS_RUN) RUN_SCRIPT=$(ROOT)/flow/report_units.tcl RUN_LOG_NAME_STEM=1_3_units
+
+# Floorplan, macros, taps and power grid
+floorplan: $(UNITS_REPORT) $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_DB) $(SETUP) $(FLOORPLAN_SCRIPTS)
+	$(ORFS_RUN) RUN_SCRIPT=$(ROOT)/flow/size.tcl RUN_LOG_NAME_STEM=2_0_size
+	$(ORFS) do-floorplan \
+	  DIE_AREA="$$(sed -n 1p $(OBJECTS)/core_area.txt)" \
+	  CORE_AREA="$$(sed -n 2p $(OBJECTS)/core_area.txt)"
+
+# Global and detailed placement, then the timing report
+place: $(UNITS_REPORT) $(PLACE_DB) $(PLACE_REPORT)
+
+$(PLACE_DB): $(FLOORPLAN_DB) $(SETUP) flow/place.mk flow/rc.tcl
+	$(ORFS) do-place
+
+$(PLACE_REPORT): $(PLACE_DB) flow/report_place.tcl
+	$(ORFS_RUN) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report
+
+# CI: synthesis through global placement, then the checks
+ci-flow: $(FLOORPLAN_DB)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	PIBC_CHECK_DB=$(GLOBAL_PLACE_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_flow RUN_LOG_NAME_STEM=3_3_check_flow
+	PIBC_CHECK_DB=$(GLOBAL_PLACE_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan RUN_LOG_NAME_STEM=3_3_check_floorplan
+
+# The flow check must fail on a spoiled copy of the globally placed design,
+# with each fault found
+check-flow-bad: $(FLOORPLAN_DB)
+	test -f $(GLOBAL_PLACE_DB) || $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	PIBC_CHECK_DB=$(GLOBAL_PLACE_DB) PIBC_BAD_DB=$(BUILD)/tests/flow_bad/bad.odb PIBC_BAD_SDC=$(BUILD)/tests/flow_bad/bad.sdc \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/tests/cases/flow_bad/make_bad_flow.tcl RUN_LOG_NAME_STEM=test_make_bad_flow
+	! PIBC_CHECK_DB=$(BUILD)/tests/flow_bad/bad.odb PIBC_CHECK_SDC=$(BUILD)/tests/flow_bad/bad.sdc \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_flow RUN_LOG_NAME_STEM=test_check_flow_bad
+	scripts/expect_findings $(LOGS)/test_check_flow_bad.log "matches nothing" "unconstrained endpoints" \
+	  "turned R90" "overlap" "power grid of VSS"
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DB)
+	PIBC_CHECK_DB=$(PLACE_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan RUN_LOG_NAME_STEM=3_7_check_floorplan
+
+# The floorplan check must fail on a spoiled copy of the placed design, with
+# each fault found
+check-floorplan-bad: $(PLACE_DB)
+	PIBC_BAD_DB=$(BUILD)/tests/floorplan_bad/bad.odb PIBC_CHECK_DB=$(PLACE_DB) \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/tests/cases/floorplan_bad/make_bad_floorplan.tcl RUN_LOG_NAME_STEM=test_make_bad_floorplan
+	! PIBC_CHECK_DB=$(BUILD)/tests/floorplan_bad/bad.odb \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan RUN_LOG_NAME_STEM=test_check_floorplan_bad
+	scripts/expect_findings $(LOGS)/test_check_floorplan_bad.log "from the west core edge" \
+	  "turned R90" "no 2 um halo" "port clk is on the north edge" "is not a scan flop"
+
+# No shape on M8, M9, V7 or V8 in a GDS (GDS=path)
+check-gds:
+	@test -n "$(GDS)" || { echo "check-gds: give GDS=path"; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds_layers $(GDS)
+
+# The GDS check must fail on a layout with a V7 cut and an M8 strap
+check-gds-bad:
+	$(PYTHON_EXE) tests/cases/gds_bad/make_bad_gds.py $(BUILD)/tests/gds_bad/bad.gds
+	! $(PYTHON_EXE) scripts/check_gds_layers $(BUILD)/tests/gds_bad/bad.gds | tee $(BUILD)/tests/gds_bad/check.log
+	scripts/expect_findings $(BUILD)/tests/gds_bad/check.log "shapes on V7" "shapes on M8"
+
+clean-flow:
+	rm -rf $(WORK)
+
+# Murphi models of the write-back ordering, outside CI
+.PHONY: model ci ci-function ci-early
+model:
+	$(MAKE) -C model/murphi model BUILD=$(BUILD)/murphi
+
+# Reference model, committed cases, bench and mutants
+ci-function:
+	python3 -m pytest model -q -p no:cacheprovider
+	python3 model/gen_cases.py --check
+	signoff run signoff/pibc.toml --only lock,design,bench,mutants,goals -j 8 --out $(BUILD)/signoff/ci-function
+
+# Constraints and taps on the globally placed design
+ci-early: ci-flow
+	signoff run signoff/pibc.toml --early $(GLOBAL_PLACE_DB) -j 8 --out $(BUILD)/signoff/ci-early
+
+# The test command of the README
+ci: ci-function ci-early check-gds-bad
+	@echo "ci: 4 passed, 0 failed"

@@ -1,0 +1,36 @@
+# pibc power grid
+
+# Connect the supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard cell grid. M1 and M2 carry the rails, M5 and M7 run
+# north to south and M6 east to west. The SoC has no M8 or M9 above the block
+# and feeds it from the north and south edges, so the M7 straps reach the die
+# edge, where supply_pins.tcl puts the block's pins on their ends.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
+
+# Join the layers
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's V6 arrays stand 34 nm apart, and the deck's V6 spacing is 45 nm.
+# Cuts 32 nm wide at a 78 nm pitch leave 46 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Build the SRAM grids, with M5 straps across each macro's M4 supply pins,
+# joined to the M6 straps above
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128 fakeram_256x64} \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.72 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

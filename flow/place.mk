@@ -1,0 +1,14 @@
+# pibc placement settings
+
+# Pins are placed after the first global placement, on the edges that
+# pins.tcl sets. The AXI field holds about 680 pins, so pins may take
+# neighbouring tracks.
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -corner_avoidance 1 -min_distance 1 -min_distance_in_tracks
+
+# Spread cells to 60% where macros leave room
+export PLACE_DENSITY = 0.60
+
+# Scan chains are stitched by location after global placement, as the
+# POST_GLOBAL_PLACE_TCL hook.

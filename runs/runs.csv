@@ -1,0 +1,3 @@
+run,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+first_placement (scan_en held),place,-4.6,-4.6,29.8,,,17775.2
+first_placement (scan_en free in the flow),place,-160.1,-42114.6,29.4,0.30%,,17831.2
