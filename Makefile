@@ -163,3 +163,11 @@ ci-early: ci-flow
 # The test command of the README
 ci: ci-function ci-early check-gds-bad
 	@echo "ci: 4 passed, 0 failed"
+
+# Picture of the placed design for the README, made by scripts/draw_layout
+.PHONY: picture
+picture: $(PLACE_DB)
+	mkdir -p $(BUILD)/picture
+	PIBC_PICTURE_DB=$(PLACE_DB) PIBC_PICTURE_BOXES=$(BUILD)/picture/boxes.txt \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/dump_layout.tcl RUN_LOG_NAME_STEM=3_8_picture
+	python3 scripts/draw_layout $(BUILD)/picture/boxes.txt doc/pibc_placed.png

@@ -24,8 +24,7 @@ not landed yet is marked planned.
      - U and V are split into separate words at fill, one more chroma row and
        column is fetched, and funnel stage 2 averages, keeping a row of pair
        sums for the vertical tap.
-     - reference model and the ``copy`` case, vectors odd in x, in y and in
-       both (planned)
+     - ``copy`` run (vectors odd in x, in y and in both) passes at e8f958c
    * - DR-02
      - An R beat filled bank pair {0,1} or {2,3} while the aligner's pair
        walked all four, so a fill found its pair free one cycle in four (0.25
@@ -34,8 +33,8 @@ not landed yet is marked planned.
      - high
      - The aligner keeps its last word and reads one new bank a cycle, and
        each bank has a write queue.
-     - ``workload`` run's ``sb_cycles`` with back-to-back unaligned copy
-       superblocks, and FILL_STALLS (planned)
+     - ``workload`` run at e8f958c: 54 fill-stall cycles over 16 superblocks,
+       ``sb_cycles`` 846 against 768 (open)
    * - DR-03
      - A 64x64 palette block with 32x32 transforms gets the residuals of row
        0, columns 0 to 31, then row 1, while a raster lookup gave row 0,
@@ -46,8 +45,8 @@ not landed yet is marked planned.
      - The descriptor carries the transform sizes, lookup and alignment walk
        transform blocks in the standard's order, transform blocks that start
        off the frame are skipped, and two index rows share a bank word.
-     - ``pass`` and ``palette`` cases with all transform sizes and a block
-       across the bottom and right edges (planned)
+     - ``pass`` and ``palette`` runs (every transform size, blocks across the
+       right and bottom edges) pass at e8f958c
    * - DR-04
      - With palette block A above copy block B, and palette block C below B,
        C merged A's colors, because only palette blocks wrote records. The
@@ -57,16 +56,16 @@ not landed yet is marked planned.
      - Every block writes its records, with size 0 if it has no palette, in
        one copy indexed by position, and the standard's availability rules
        apply at superblock tops and tile left edges.
-     - ``palette`` case with that sequence and a superblock at a tile's left
-       edge (planned)
+     - ``palette`` run (that sequence, and a superblock at a tile's left edge)
+       passes at e8f958c
    * - DR-05
      - 4x16 and 16x4 blocks count as at least 8x8, so they may carry
        palettes, with a chroma map widened by two that covers the pair of
        blocks. The plan had no path for them.
      - high
      - Both sizes are admitted with the widening rule.
-     - ``palette`` case with 4x16 and 16x4 blocks at an odd 4-sample position
-       (planned)
+     - ``palette`` run (4x16 and 16x4 at an odd 4-sample position) passes at
+       e8f958c
    * - DR-06
      - A ``presetn`` pulse mid-frame returned the request toggle to 0, and the
        core captured the reset values (base addresses of zero). An ``rst_n``
@@ -76,15 +75,15 @@ not landed yet is marked planned.
      - Four-phase level handshakes whose reset value is idle on both sides,
        and the interface states the outcome of each reset during a
        handshake.
-     - ``reset_core`` and ``reset_apb`` runs (planned)
+     - ``reset_core`` and ``reset_apb`` runs pass at e8f958c
    * - DR-07
      - A unit without work kept its clock gate closed during reset, so its
        valid flags stayed unknown (``m_axi_arvalid`` in the four-state
        simulation).
      - high
      - Every clock gate opens while its domain's reset is asserted.
-     - four-state Icarus run, and gate simulation from random starts
-       (planned)
+     - four-state Icarus run and gate simulation from random starts (planned);
+       the RTL bench passes from random starting values at e8f958c
    * - DR-08
      - With ``sample_ready`` registered, the output register acted on the
        previous cycle's ready, so a rising ready repeated a beat and a
@@ -93,15 +92,17 @@ not landed yet is marked planned.
      - high
      - The four ready inputs drive only the load enables of their output
        register and skid entry, within the port budget.
-     - ``ready`` run, and placed timing of the four inputs (planned)
+     - random ready on every port in the ``palette``, ``copy``, ``pass`` and
+       ``axi_error`` runs, which pass at e8f958c; placed timing of the four
+       inputs (planned)
    * - DR-09
      - A 64-wide reference at x = 2,000 in row 0 of a 4 KB-aligned frame
        covers bytes 4,000 to 4,127, across the boundary at 4,096.
      - high
      - A row that would cross is split into two bursts, and bases and strides
        are multiples of 128 bytes.
-     - the bench's AXI slave model flags any crossing, and the ``copy`` case
-       places references across a boundary (planned)
+     - the bench's AXI slave flags any crossing, and the ``copy`` case crosses
+       a 4 KB boundary; passes at e8f958c
    * - DR-10
      - The staging holds 4,096 bits more than a superblock. Draining a 64x64
        block only after it finished left 51 cycles of room and then at least
@@ -109,7 +110,8 @@ not landed yet is marked planned.
      - high
      - Write-back drains each whole beat as soon as its samples are
        reconstructed.
-     - ``workload`` run's ``sb_cycles``, and STAGING_STALLS (planned)
+     - ``workload`` run at e8f958c: 366 staging-full stall cycles over 16
+       superblocks (1,126 with 16 writes in flight)
    * - DR-11
      - The index port takes one anti-diagonal segment a cycle, 202 write
        cycles against 192 output cycles for a 32x32 palette block. With two
@@ -118,15 +120,16 @@ not landed yet is marked planned.
      - medium
      - The index banks form a ring of block slots, and the plan states the
        index-limited rate of small palette blocks.
-     - ``workload`` and ``small`` runs (planned)
+     - ``workload`` and ``small`` runs at e8f958c; the small-block run gives
+       1,591 cycles a superblock
    * - DR-12
      - The 760 ps stage holds only when both ends share a clock branch.
        Across branches the skew and the derate of the diverging tree leave
        about 660 ps, and an SRAM launch leaves about 500 ps.
      - medium
      - Stages are planned at 650 ps across branches and 500 ps from an SRAM.
-     - placed timing at the slow corner with propagated-clock estimates, and
-       the routed sign-off run (planned)
+     - first placement: worst setup slack -160.1 ps with ideal clocks (open);
+       routed sign-off run (planned)
    * - DR-13
      - A stock LVT tree for about 52,000 cells reaches about 300 ps, and the
        280 um from the southwest corner to the register cloud adds about
@@ -134,8 +137,7 @@ not landed yet is marked planned.
      - medium
      - An SLVT trunk and upper tree, clock wire RC set from placement, and
        320 ps planned.
-     - the project's skew and insertion script on the routed design
-       (planned)
+     - the project's skew and insertion script on the routed design (planned)
    * - DR-14
      - In a frame 1366 wide (coded width 1368), the luma beat at columns 1360
        to 1375 is only half reconstructed, so it never drains. The
@@ -143,8 +145,8 @@ not landed yet is marked planned.
      - high
      - Positions outside the coded plane count as complete, and the partial
        beat is written with byte strobes.
-     - ``pass`` case with a 1366-wide frame and 4-wide and 8-wide transforms
-       at the right edge (planned)
+     - ``pass`` run (1366-wide frame, 4-wide and 8-wide transforms at the right
+       edge) passes at e8f958c
    * - DR-15
      - With banks chosen by column group alone, two rows of one group share a
        bank. 4-wide transforms (two rows of four a beat) and vertically
@@ -153,8 +155,9 @@ not landed yet is marked planned.
      - high
      - Bank = (column group + 2 x row) mod 4, two rows are read a cycle, and
        words that are used again are kept.
-     - ``copy`` case with 4-wide transforms and odd vectors, and the
-       ``workload`` run's ``sb_cycles`` (planned)
+     - ``copy`` run (4-wide transforms with odd vectors) passes at e8f958c; a
+       4x4-transform copy runs at 0.884 beats a cycle in the unit bench, and
+       the ``workload`` run's ``sb_cycles`` is 846 (open)
    * - DR-16
      - Nothing tied a captured configuration to its frame. A new frame's
        first descriptor could start with the previous bases, or a new luma
@@ -164,7 +167,7 @@ not landed yet is marked planned.
      - A COMMIT register passes the whole set at once, each FRAME beat waits
        for a captured set that no earlier frame used, and a core reset
        requires a new commit.
-     - ``reset_core`` and ``reset_apb`` runs (planned)
+     - ``reset_core`` and ``reset_apb`` runs pass at e8f958c
    * - DR-17
      - The outcome of a rejected block vector was undefined (dropped,
        waiting forever or predicted as zero), and ``bv_check``, ``recon``,
@@ -173,7 +176,8 @@ not landed yet is marked planned.
      - A rejected block issues no reference reads, uses a zero prediction,
        consumes its residuals, outputs and writes back every sample, and sets
        STATUS.BV_ERROR.
-     - ``copy`` case with invalid vectors followed by traffic (planned)
+     - ``copy`` run (five invalid vectors, each followed by traffic) passes at
+       e8f958c
    * - DR-18
      - Supply pins along the whole M7 straps hide the drop along M7, which
        has no metal above it in this stack. The SoC reaches the grid only
@@ -183,4 +187,5 @@ not landed yet is marked planned.
      - Supply pins are short M7 shapes at the strap ends on the north and
        south edges, the grid is sized for current entering there, and the
        integration notes state the connection.
-     - sign-off static IR-drop check (planned, not run yet)
+     - supply pins are short M7 shapes at the north and south strap ends in the
+       first placement; sign-off static IR-drop check (planned, not run yet)

@@ -11,6 +11,9 @@ block on ASAP7 with a seven-metal stack (M1 to M7), clocked at 941 ps, with
 
 ![placed pibc](doc/pibc_placed.png)
 
+The picture (made by scripts/draw_layout from the placed database) shows
+the macros dark and the cells colored by unit.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the streams between units in
 [doc/units.rst](doc/units.rst), the review findings in
@@ -19,7 +22,50 @@ integrator in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-FIGURES
+The design is not signed off. It has RTL, a passing testbench and a placed
+trial netlist; clock trees, routing, GDS and the full sign-off are not done
+yet. Figures below come from commit e8f958c (bench, coverage, mutants) and
+from the first placement of the full design (runs/first_placement.rst), whose
+RTL was that of commit b4185b8 with the copy-path edits then in progress.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| bench runs | all pass | 8 of 8 pass, 2 s in Verilator | signoff bench, e8f958c |
+| throughput, `sb_cycles * lanes / 8` | at most 768 | 846 (open) | workload run, e8f958c |
+| line and branch coverage | 90% each | 99.2% and 97.9% | signoff coverage, e8f958c |
+| mutants caught, all and control | 85% and 70% | 86.7% and 80% | signoff mutants, e8f958c |
+| placed worst setup slack, slow corner, ideal clocks | about -47 ps or better | -160.1 ps (open) | first placement |
+| placed worst hold slack | 0 ps or better | +29.4 ps | first placement |
+| standard cells | about 50,000 (planned 100,000) | 147,675 at synthesis (open) | first placement |
+| utilization at the floorplan | 47% | 47.01% | first placement |
+| outline | 1.6:1 | 317.95 x 200.88 um, 1.583 | first placement |
+| M6 and M7 strap share | at most 30% | 17.3% and 13.4% | first placement |
+| SLVT share | at most 35% | 17.9% | first placement |
+| pin edges, macro orientation, halos, scan flops swapped | as planned | check_floorplan passes | first placement |
+| clock skew and insertion | 80 ps, 350 ps | not built | |
+| static IR drop | 3% a rail | not run | |
+| DRC, LVS, GDS layers | clean, no M8, M9, V7, V8 | no GDS yet | |
+
+What is closed: the specification, the reference model and its cases, the
+RTL of every unit, the self-checking bench with its eight runs, coverage and
+mutants in CI, the two Murphi models, and the flow from synthesis to a placed
+design with its checks.
+
+What is open, with the cause where it is known:
+
+- Throughput is 846 cycles a superblock against 768. The stall counters
+  explain about 26 cycles; the rest is not yet broken down.
+- The design synthesizes to about three times the estimated cell count. The
+  largest units are `wb_stage` (31,420 cells, its side-word table, because
+  the staging macro has no write mask), `ref_align` (28,851) and `pal_build`
+  (17,002). `LANES` is 8; a 4-lane build is not implemented.
+- Placed timing misses by 160 ps on a long wire inside `idx_read` between
+  its slot registers and the bank multiplexers.
+- Gate-level simulation, equivalence, clock trees, routing, GDS, power, IR
+  drop and the full sign-off have not run. signoff/pending lists the open
+  goal.
+- Shift-path hold is not repaired by the flow yet, and chains are not
+  stitched.
 
 ## Tools
 
@@ -36,7 +82,7 @@ The test command, which CI runs, is:
     make ci
 
 It checks the reference model and the committed cases, runs
-`signoff run signoff/pibc.toml --only lock,design,bench,mutants`, runs the flow
+`signoff run signoff/pibc.toml --only lock,design,bench,mutants,goals`, runs the flow
 from synthesis through global placement with its checks, runs
 `signoff run --early` on the placed database and holds the placement to the
 floorplan and scan targets.
@@ -47,4 +93,5 @@ floorplan and scan targets.
 | `make floorplan` | sizes the core, places macros and pins, taps and the power grid |
 | `make place` | global and detailed placement and the timing report |
 | `make model` | runs the two Murphi models (outside CI) |
+| `make picture` | redraws doc/pibc_placed.png from the placed database |
 | `make check-gds GDS=file` | fails on any shape on M8, M9, V7 or V8 |
