@@ -176,6 +176,28 @@ words a cycle for a superblock of 64x64 copy blocks. Reads and fills together
 thus use about 2.4 of the four ports (estimate). Each bank has a small write
 queue, so a fill word waits only while its bank is being read.
 
+In the RTL the bank is (word + 2 x slot parity) mod 4, where a row slot holds
+one reference row, which is the same rule for rows in consecutive slots. The
+aligner reads the banks as follows, and fills take every port that it does
+not read in that cycle. The rates were measured in the unit testbench of the
+copy path with back-to-back 64x64 copy blocks and odd vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bank reads in a cycle
+     - rate (beats a cycle)
+   * - a row 8 wide or more
+     - 1 along a row, 2 at a row start
+     - 0.98 to 0.99
+   * - 4-wide luma (two rows of four)
+     - 2 or 4
+     - 0.88 with 4x4 transforms and an odd vertical vector
+   * - chroma with a vertical half-sample
+     - 2 along a row, 4 at a row start
+     - 0.98
+
 The staging banks hold one superblock at 10 bits a sample. ``recon`` writes
 one beat of eight samples (80 bits) a cycle, and the drain reads 160 bits for
 each write-back beat, 0.5 beats a cycle on average. The four ports supply 256

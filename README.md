@@ -62,7 +62,8 @@ What is open, with the cause where it is known:
 - Placed timing misses by 160 ps on a long wire inside `idx_read` between
   its slot registers and the bank multiplexers.
 - Gate-level simulation, equivalence, clock trees, routing, GDS, power, IR
-  drop and the full sign-off have not run. signoff/pending lists the open
+  drop and the full sign-off have not run. The static drop with supply pins
+  only at the north and south strap ends (DR-18) is therefore not measured. signoff/pending lists the open
   goal.
 - Shift-path hold is not repaired by the flow yet, and chains are not
   stitched.
