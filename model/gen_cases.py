@@ -674,7 +674,7 @@ def mixed_case(folder):
     second = {(0, col): ("S", ("S", "N.p", "H.tt", None, None), "H.t", None, None)
               for col in range(5)}
     second[(0, 5)] = ("S", ("S", "H.cc", "H.cc", None, None), "H.c@8x8", None, None)
-    case.frame(config(376, 16, 0x03_0000_0000, 0x03_0001_0000), single_tile(376, 16), second,
+    case.frame(config(376, 16, 0x07_0000_0000, 0x07_0001_0000), single_tile(376, 16), second,
                sb128=True, styles=["odd_xy", "unaligned_x", "edge_left+odd_y", "odd_y", "any"])
     unit = case.finish(folder)
     require(unit.status == 0xD, f"mixed case STATUS {unit.status:#x}, 0xd expected")

@@ -67,10 +67,12 @@ The survivors each show a gap that a better test must close:
    * - survivor
      - what no run shows
    * - ``apb_regs``: bit 34 of LUMA_BASE stuck at 0
-     - no case places a plane above 16 GB
+     - no case placed a plane above 16 GB; the second frame of ``mixed`` now
+       does (bases 0x07_0000_0000 and 0x07_0001_0000)
    * - ``tx_walk``: bit 4 of the tree order stuck or inverted
-     - no copy block has more than 16 luma transform blocks in tree order
-       (a 64x64 copy with 8x8 or 4x4 transforms)
+     - unreachable: the standard splits a transform tree at most twice, so
+       a copy block has at most 16 luma transform blocks in tree order, and
+       the 8-bit order counter is wider than it needs to be
    * - ``wb_stage``: the group compare of ``collide`` stuck at 1
      - no run makes two open side-word groups collide
    * - ``ref_align``: ``!ready_beat.zero`` stuck at 1 in ``release_point``
