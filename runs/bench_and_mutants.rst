@@ -21,6 +21,10 @@ ran on commit e8f958c. Every bench run passed, and the checks gave:
 The ``design`` check failed in that run only because ``flow/config.mk`` was
 not committed yet, and passes from commit 661fe53 on.
 
+After the mixed case moved a plane above 16 GB (commit 5afd7bc), the same
+run with goals added gave design, bench, coverage and mutants passed, mutants
+27 of 30 (90%) and 16 of 20 (80%), and goals open at 846 cycles.
+
 Workload figures
 ----------------
 

@@ -33,7 +33,7 @@ RTL was that of commit b4185b8 with the copy-path edits then in progress.
 | bench runs | all pass | 8 of 8 pass, 2 s in Verilator | signoff bench, e8f958c |
 | throughput, `sb_cycles * lanes / 8` | at most 768 | 846 (open) | workload run, e8f958c |
 | line and branch coverage | 90% each | 99.2% and 97.9% | signoff coverage, e8f958c |
-| mutants caught, all and control | 85% and 70% | 86.7% and 80% | signoff mutants, e8f958c |
+| mutants caught, all and control | 85% and 70% | 90% and 80% | signoff mutants, 5afd7bc |
 | placed worst setup slack, slow corner, ideal clocks | about -47 ps or better | -160.1 ps (open) | first placement |
 | placed worst hold slack | 0 ps or better | +29.4 ps | first placement |
 | standard cells | about 50,000 (planned 100,000) | 147,675 at synthesis (open) | first placement |
@@ -83,10 +83,12 @@ The test command, which CI runs, is:
     make ci
 
 It checks the reference model and the committed cases, runs
-`signoff run signoff/pibc.toml --only lock,design,bench,mutants,goals`, runs the flow
-from synthesis through global placement with its checks, runs
+`signoff run signoff/pibc.toml --only lock,design,bench,mutants,goals`, runs
+the flow from synthesis through global placement with its checks, runs
 `signoff run --early` on the placed database and holds the placement to the
-floorplan and scan targets.
+floorplan and scan targets. From a clean clone of commit 661fe53, `.ci/run`
+took 39 minutes on this machine (mutants about 6, global placement about 18),
+against an aim of 20.
 
 | target | what it does |
 | --- | --- |
