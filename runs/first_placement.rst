@@ -189,3 +189,21 @@ PARTIAL with lock, placement (taps), exceptions, constrained and sdc passed.
 From a clean checkout, ``make ci-flow`` therefore takes about 28 minutes,
 above the 20 minutes that CI aims at. Clock tree, routing, IR drop and DRC were
 not run.
+
+Placement of 661fe53
+--------------------
+
+After CI passed on a clean clone of commit 661fe53 (RTL of e8f958c, with the
+final copy path, the shorter ``tx_walk`` split and ``recon``'s extra stage),
+``make place`` ran in the same clone with 8 threads::
+
+  size: core 320.544 x 198.720 um, aspect 1.613, utilization 47.01%
+  report_place: 135031 cells, 17752.6 um2, 18596 scan flops, 0 plain flops, 11 clock gates, 17 macros, SLVT 17.1%
+  report_place: row place,-9.9,-24.1,29.5,,,17752.6
+
+Synthesis gave 146,901 cells and 17,713.8 um2, 20.9% SLVT. The worst setup
+slack, -9.9 ps, is within the trial target of about -47 ps; the four
+violating endpoints are again in ``u_idx_rd`` (``data_slot_first`` to
+``pick_first``), on the same long wires as the -160.1 ps path above, so that
+path stays the first to fix once the clock tree and routing add their delay.
+The picture in the README is of this placement.

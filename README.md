@@ -24,9 +24,9 @@ integrator in [doc/integration.rst](doc/integration.rst).
 
 The design is not signed off. It has RTL, a passing testbench and a placed
 trial netlist; clock trees, routing, GDS and the full sign-off are not done
-yet. Figures below come from commit e8f958c (bench, coverage, mutants) and
-from the first placement of the full design (runs/first_placement.rst), whose
-RTL was that of commit b4185b8 with the copy-path edits then in progress.
+yet. Bench, coverage and mutant figures come from commits e8f958c and
+5afd7bc. Flow figures come from `make place` on a clean clone of commit
+661fe53 (runs/first_placement.rst, section "Placement of 661fe53").
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -34,14 +34,14 @@ RTL was that of commit b4185b8 with the copy-path edits then in progress.
 | throughput, `sb_cycles * lanes / 8` | at most 768 | 846 (open) | workload run, e8f958c |
 | line and branch coverage | 90% each | 99.2% and 97.9% | signoff coverage, e8f958c |
 | mutants caught, all and control | 85% and 70% | 90% and 80% | signoff mutants, 5afd7bc |
-| placed worst setup slack, slow corner, ideal clocks | about -47 ps or better | -160.1 ps (open) | first placement |
-| placed worst hold slack | 0 ps or better | +29.4 ps | first placement |
-| standard cells | about 50,000 (planned 100,000) | 147,675 at synthesis (open) | first placement |
-| utilization at the floorplan | 47% | 47.01% | first placement |
-| outline | 1.6:1 | 317.95 x 200.88 um, 1.583 | first placement |
+| placed worst setup slack, slow corner, ideal clocks | about -47 ps or better | -9.9 ps (TNS -24.1 ps) | place, 661fe53 |
+| placed worst hold slack | 0 ps or better | +29.5 ps | place, 661fe53 |
+| standard cells | about 50,000 (planned 100,000) | 146,901 at synthesis, 135,031 placed (open) | place, 661fe53 |
+| utilization at the floorplan | 47% | 47.01% | place, 661fe53 |
+| outline | 1.6:1 | core 320.54 x 198.72 um, 1.613 | place, 661fe53 |
 | M6 and M7 strap share | at most 30% | 17.3% and 13.4% | first placement |
-| SLVT share | at most 35% | 17.9% | first placement |
-| pin edges, macro orientation, halos, scan flops swapped | as planned | check_floorplan passes | first placement |
+| SLVT share | at most 35% | 17.1% placed | place, 661fe53 |
+| pin edges, macro orientation, halos, scan flops swapped | as planned | check_floorplan passes | ci-flow, 661fe53 |
 | clock skew and insertion | 80 ps, 350 ps | not built | |
 | static IR drop | 3% a rail | not run | |
 | DRC, LVS, GDS layers | clean, no M8, M9, V7, V8 | no GDS yet | |
@@ -59,8 +59,10 @@ What is open, with the cause where it is known:
   largest units are `wb_stage` (31,420 cells, its side-word table, because
   the staging macro has no write mask), `ref_align` (28,851) and `pal_build`
   (17,002). `LANES` is 8; a 4-lane build is not implemented.
-- Placed timing misses by 160 ps on a long wire inside `idx_read` between
-  its slot registers and the bank multiplexers.
+- Placed timing is within the trial target (-9.9 ps), but the worst paths
+  stay on the long wires inside `idx_read` between its slot registers and the
+  bank multiplexers, which an earlier placement of nearly the same RTL left at
+  -160.1 ps. Clock trees, derates on real clocks and routing are still ahead.
 - Gate-level simulation, equivalence, clock trees, routing, GDS, power, IR
   drop and the full sign-off have not run. The static drop with supply pins
   only at the north and south strap ends (DR-18) is therefore not measured. signoff/pending lists the open
