@@ -94,11 +94,42 @@ $(FLOORPLAN_DB): $(SYNTH_DB) $(SETUP) $(FLOORPLAN_SCRIPTS)
 # Global and detailed placement, then the timing report
 place: $(UNITS_REPORT) $(PLACE_DB) $(PLACE_REPORT)
 
-$(PLACE_DB): $(FLOORPLAN_DB) $(SETUP) flow/place.mk flow/rc.tcl
+$(PLACE_DB): $(FLOORPLAN_DB) $(SETUP) flow/place.mk flow/scan_stitch.tcl flow/rc.tcl
 	$(ORFS) do-place
 
 $(PLACE_REPORT): $(PLACE_DB) flow/report_place.tcl
 	$(ORFS_RUN) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report
+
+# Clock trees, routing, the final database and the GDS, timed at both
+# corners from the tree on
+CTS_DB := $(RESULTS)/4_cts.odb
+GRT_DB := $(RESULTS)/5_1_grt.odb
+ROUTE_DB := $(RESULTS)/5_route.odb
+FINAL_DB := $(RESULTS)/6_final.odb
+FINAL_GDS := $(RESULTS)/6_final.gds
+LATE := $(ORFS) PIBC_CORNERS=1
+
+.PHONY: cts grt route final gds
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+$(CTS_DB): $(PLACE_DB) flow/cts.mk flow/sram_clocks.tcl flow/clock.tcl flow/flow.sdc
+	$(LATE) do-cts
+
+$(GRT_DB): $(CTS_DB) flow/route.mk
+	$(LATE) do-grt
+
+$(ROUTE_DB): $(GRT_DB)
+	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_DB): $(ROUTE_DB)
+	$(LATE) do-finish
+
+$(FINAL_GDS): $(FINAL_DB)
+	$(LATE) do-gds
 
 # CI: synthesis through global placement, then the checks
 ci-flow: $(FLOORPLAN_DB)

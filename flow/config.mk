@@ -29,3 +29,4 @@ include $(PIBC_ROOT)/flow/synth.mk
 include $(PIBC_ROOT)/flow/floorplan.mk
 include $(PIBC_ROOT)/flow/place.mk
 include $(PIBC_ROOT)/flow/cts.mk
+include $(PIBC_ROOT)/flow/route.mk

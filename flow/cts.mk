@@ -1,6 +1,26 @@
 # pibc clock tree settings
 
+# Take the SRAM clock pins off the tree while it is built
+export PRE_CTS_TCL = $(PIBC_ROOT)/flow/sram_clocks.tcl
+
+# Build the tree from SLVT buffers, which keep the insertion delay from the
+# southwest pin under the budget
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
 # Port delays follow the built tree, so clock.tcl reads the constraints again
-# and takes the place of the flow's own repair after the tree.
+# and takes the place of the flow's own repair after the tree. The flow's
+# constraints leave scan_en free, so that shift paths get hold repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PIBC_ROOT)/flow/clock.tcl
+export PIBC_FLOW_SDC = $(PIBC_ROOT)/flow/flow.sdc
+
+# Repair hold with margin for the fast corner's extracted wires
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Time both corners from the tree on, with the SRAMs' one view in each
+ifeq ($(PIBC_CORNERS),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif

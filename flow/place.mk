@@ -12,3 +12,4 @@ export PLACE_DENSITY = 0.60
 
 # Scan chains are stitched by location after global placement, as the
 # POST_GLOBAL_PLACE_TCL hook.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PIBC_ROOT)/flow/scan_stitch.tcl

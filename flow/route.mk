@@ -1,0 +1,6 @@
+# pibc routing settings
+
+# Repair after global route with its parasitics, then route M2 to M7
+export SKIP_INCREMENTAL_REPAIR = 0
+export DETAILED_ROUTE_END_ITERATION = 64
+export SKIP_REPORT_METRICS = 1
