@@ -80,7 +80,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - last beat of a block
+     - last beat of a block, 0 while ``sample_valid`` is 0
    * - ``m_axi_aw*``
      - out, in
      -

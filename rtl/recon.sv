@@ -63,6 +63,7 @@ module recon
   logic                  queue_ready;
   logic                  queue_valid;
   logic                  queue_taken;
+  logic                  sample_beat_last;
   recon_beat_t           queue_beat;
   logic [2:0]            fill;
   logic                  sample_room;
@@ -195,8 +196,11 @@ module recon
     .in_data   ({queue_beat.pos.plane, queue_beat.pos.last, queue_beat.data}),
     .out_valid (sample_valid),
     .out_ready (sample_ready),
-    .out_data  ({sample_plane, sample_last, sample_data})
+    .out_data  ({sample_plane, sample_beat_last, sample_data})
   );
+
+  // hold last low while no beat is offered, so that it is known from reset
+  assign sample_last = sample_valid && sample_beat_last;
 
   assign idle = rc_job_ready && !staged && !summed && (fill == '0) && !sample_valid;
 
