@@ -43,6 +43,7 @@ PLACE_REPORT := $(LOGS)/3_6_report.log
 # DONT_USE_CELLS, so the list goes on the command line: DFFHQx4 and DFFLQx4
 # have no scan twin.
 FLOW_THREADS := 8
+ROUTE_THREADS := 12
 CHECK_THREADS := 2
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export PIBC_ROOT := $(ROOT)
@@ -122,8 +123,9 @@ $(CTS_DB): $(PLACE_DB) flow/cts.mk flow/sram_clocks.tcl flow/clock.tcl flow/flow
 $(GRT_DB): $(CTS_DB) flow/route.mk
 	$(LATE) do-grt
 
+# Detailed routing takes 12 threads, the only stage that uses them all
 $(ROUTE_DB): $(GRT_DB)
-	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LATE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_DB): $(ROUTE_DB)
 	$(LATE) do-finish
@@ -160,7 +162,8 @@ check-floorplan-bad: $(PLACE_DB)
 	! PIBC_CHECK_DB=$(BUILD)/tests/floorplan_bad/bad.odb \
 	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan RUN_LOG_NAME_STEM=test_check_floorplan_bad
 	scripts/expect_findings $(LOGS)/test_check_floorplan_bad.log "from the west core edge" \
-	  "turned R90" "no 2 um halo" "port clk is on the north edge" "is not a scan flop"
+	  "turned R90" "no 2 um halo" "port clk is on the north edge" "is not a scan flop" \
+	  "is broken after"
 
 # No shape on M8, M9, V7 or V8 in a GDS (GDS=path)
 check-gds:
@@ -172,6 +175,76 @@ check-gds-bad:
 	$(PYTHON_EXE) tests/cases/gds_bad/make_bad_gds.py $(BUILD)/tests/gds_bad/bad.gds
 	! $(PYTHON_EXE) scripts/check_gds_layers $(BUILD)/tests/gds_bad/bad.gds | tee $(BUILD)/tests/gds_bad/check.log
 	scripts/expect_findings $(BUILD)/tests/gds_bad/check.log "shapes on V7" "shapes on M8"
+
+# Scan shift through every chain of a netlist (NETLIST=path, by default the
+# final netlist)
+NETLIST ?= $(RESULTS)/6_final.v
+SCAN_WORK := $(BUILD)/scan_shift
+
+.PHONY: check-scan check-scan-bad
+check-scan:
+	scripts/scan_shift $(NETLIST) --work $(SCAN_WORK)/check
+
+# The scan check must fail on a copy of the netlist with chain 2 cut and one
+# flop of chain 5 held out of shift
+check-scan-bad:
+	$(PYTHON_EXE) tests/cases/scan_bad/make_bad_scan.py $(NETLIST) $(SCAN_WORK)/bad/bad.v
+	! scripts/scan_shift $(SCAN_WORK)/bad/bad.v --work $(SCAN_WORK)/bad | tee $(SCAN_WORK)/bad/check.log
+	scripts/expect_findings $(SCAN_WORK)/bad/check.log "chain 2 breaks after 999 flops" "chain 5: .* bits differ"
+
+# Four-state simulation, no control output unknown after reset
+.PHONY: check-xprop check-xprop-bad
+check-xprop:
+	scripts/xprop
+
+# The four-state check must fail when the core reset is never asserted
+check-xprop-bad:
+	! scripts/xprop --no-core-reset
+	scripts/expect_findings $(BUILD)/xprop/no_core_reset/xprop.log "FINDING m_axi_arvalid unknown" \
+	  "FINDING desc_ready unknown" "FINDING clock gate u_ref_fetch_gate enable unknown"
+
+# Clock tree skew and insertion delay on the final design with its SPEF, one
+# corner to a session, collected in one table
+FINAL_SPEF := $(RESULTS)/6_final.spef
+CLOCK_CORNERS := slow fast typical
+CLOCK_TABLE := $(REPORTS)/6_check_clock.csv
+
+.PHONY: check-clock check-clock-bad check-targets check-targets-bad
+check-clock: $(FINAL_DB)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  PIBC_CHECK_DB=$(FINAL_DB) PIBC_CHECK_SPEF=$(FINAL_SPEF) PIBC_CHECK_CORNER=$$corner \
+	    $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_clock RUN_LOG_NAME_STEM=6_check_clock_$$corner || status=1; \
+	done; \
+	echo "corner,clk skew (ps),clk insertion (ps),pclk skew (ps),pclk insertion (ps),wires" > $(CLOCK_TABLE); \
+	for corner in $(CLOCK_CORNERS); do \
+	  grep "^check_clock: row $$corner," $(LOGS)/6_check_clock_$$corner.log | cut -d' ' -f3 >> $(CLOCK_TABLE) || status=1; \
+	done; \
+	cat $(CLOCK_TABLE); \
+	exit $$status
+
+# The clock check must fail on a copy of the final design with one register
+# behind 20 buffers, whose nets the SPEF lacks
+check-clock-bad: $(FINAL_DB)
+	PIBC_CHECK_DB=$(FINAL_DB) PIBC_BAD_DB=$(BUILD)/tests/clock_bad/bad.odb \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/tests/cases/clock_bad/make_bad_clock.tcl RUN_LOG_NAME_STEM=test_make_bad_clock
+	! PIBC_CHECK_DB=$(BUILD)/tests/clock_bad/bad.odb PIBC_CHECK_SPEF=$(FINAL_SPEF) PIBC_CHECK_CORNER=slow \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_clock RUN_LOG_NAME_STEM=test_check_clock_bad
+	scripts/expect_findings $(LOGS)/test_check_clock_bad.log "FAIL clk skew" "FAIL clk insertion delay" \
+	  "FAIL clk net bad_delay_19 has no wires"
+
+# SLVT share and M6 and M7 strap share on the final design
+check-targets: $(FINAL_DB)
+	PIBC_CHECK_DB=$(FINAL_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_targets RUN_LOG_NAME_STEM=6_check_targets
+
+# The target check must fail on a copy of the final design with half its
+# LVT and RVT cells turned SLVT and twice the M6 straps
+check-targets-bad: $(FINAL_DB)
+	PIBC_CHECK_DB=$(FINAL_DB) PIBC_BAD_DB=$(BUILD)/tests/targets_bad/bad.odb \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/tests/cases/targets_bad/make_bad_targets.tcl RUN_LOG_NAME_STEM=test_make_bad_targets
+	! PIBC_CHECK_DB=$(BUILD)/tests/targets_bad/bad.odb \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_targets RUN_LOG_NAME_STEM=test_check_targets_bad
+	scripts/expect_findings $(LOGS)/test_check_targets_bad.log "FAIL SLVT cells" "FAIL M6 straps"
 
 clean-flow:
 	rm -rf $(WORK)
@@ -185,7 +258,7 @@ model:
 ci-function:
 	python3 -m pytest model -q -p no:cacheprovider
 	python3 model/gen_cases.py --check
-	signoff run signoff/pibc.toml --only lock,design,bench,mutants,goals -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out $(BUILD)/signoff/ci-function
 
 # Constraints and taps on the globally placed design
 ci-early: ci-flow
@@ -202,3 +275,26 @@ picture: $(PLACE_DB)
 	PIBC_PICTURE_DB=$(PLACE_DB) PIBC_PICTURE_BOXES=$(BUILD)/picture/boxes.txt \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/dump_layout.tcl RUN_LOG_NAME_STEM=3_8_picture
 	python3 scripts/draw_layout $(BUILD)/picture/boxes.txt doc/pibc_placed.png
+
+# Sign-off: the flow to GDS, the signoff command in both modes, then the
+# project's own checks. Every step runs even after a failure, so that one run
+# lists every miss, and the target fails if any step failed.
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@status=0; \
+	for step in signoff-run check-gds-final check-floorplan-final check-targets check-clock check-scan check-xprop; do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
+	  else echo "signoff: $$step FAILED"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-run check-gds-final check-floorplan-final
+signoff-run: $(FINAL_GDS)
+	signoff run signoff/pibc.toml -j 8
+
+check-gds-final: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_gds_layers $(FINAL_GDS)
+
+check-floorplan-final: $(FINAL_DB)
+	PIBC_CHECK_DB=$(FINAL_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan RUN_LOG_NAME_STEM=6_check_floorplan

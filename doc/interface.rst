@@ -434,6 +434,7 @@ Frame memory
 ------------
 
 Samples are stored in 16-bit containers, value in bits 9:0, bits 15:10 zero.
+The unit writes bits 15:10 as zero and ignores them on reads.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +466,7 @@ AXI4 master
    * - IDs
      - ``arid`` 0, ``awid`` 1. Responses of one ID return in order
    * - writes
-     - single-beat bursts (``awlen`` 0), 32-byte aligned, with ``wstrb`` set for
+     - single-beat bursts (``awlen`` 0, ``wlast`` 1), 32-byte aligned, with ``wstrb`` set for
        the coded samples in the beat only. A beat holds 16 luma samples or 8 U
        and V pairs. A beat that the right edge of the coded plane cuts in half
        is written with the strobes of its first half
