@@ -36,16 +36,87 @@ model = ["sim/fakeram_256x64.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous reset pins, each released by a two-flop reset_sync in its own domain"
+modes = ["func"]
+reason = "asynchronous reset pins, each released by a two-flop reset_sync in its own domain. In scan shift the shift constraints time both pins against the shift clock, and no reset_sync flop is in a chain"
 
 # four-phase handshake requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.*req*", "u_apb.*ack*"]
+from = ["u_apb.u_*_send.req", "u_apb.u_*_receive.ack"]
 reason = "request and acknowledge levels of the configuration and status handshakes"
 
 # configuration and status words held stable while a request is high
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.*data*"]
+from = ["u_apb.u_*_send.data"]
 reason = "held data of the four-phase handshakes, captured behind the synchronized request"
+
+# scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches eight chains after global placement. In the RTL scan_in is unread and scan_out is tied low, and in the layout the chains read and drive them"
+
+# scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "chain 0 passes from the pclk flops to the clk flops through a DLLx1 lockup latch, transparent while pclk is low, because the two trees have different insertion delays"
+
+# AXI fields that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_awid", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst"]
+reason = "the pibc interface, section AXI4 master, fixes arid at 0, awid at 1, both sizes at 5 (256 bits) and both bursts at INCR"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_wlast"]
+reason = "every write is a single-beat burst (awlen 0), as the pibc interface states in section AXI4 master, so every W beat is the last"
+
+# response IDs
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid"]
+reason = "reads use ID 0 and writes ID 1, and responses of one ID return in order (pibc interface, section AXI4 master), so the response IDs carry nothing"
+
+# unused descriptor bits
+[[allow]]
+what = "unread_input"
+names = ["desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "no beat kind defines a field above bit 120, and bits not listed are 0 and are ignored (pibc interface, section Descriptor stream)"
+
+# upper bits of the sample containers
+[[allow]]
+what = "unread_input"
+names = [
+  "m_axi_rdata[10]", "m_axi_rdata[11]", "m_axi_rdata[12]", "m_axi_rdata[13]", "m_axi_rdata[14]", "m_axi_rdata[15]",
+  "m_axi_rdata[26]", "m_axi_rdata[27]", "m_axi_rdata[28]", "m_axi_rdata[29]", "m_axi_rdata[30]", "m_axi_rdata[31]",
+  "m_axi_rdata[42]", "m_axi_rdata[43]", "m_axi_rdata[44]", "m_axi_rdata[45]", "m_axi_rdata[46]", "m_axi_rdata[47]",
+  "m_axi_rdata[58]", "m_axi_rdata[59]", "m_axi_rdata[60]", "m_axi_rdata[61]", "m_axi_rdata[62]", "m_axi_rdata[63]",
+  "m_axi_rdata[74]", "m_axi_rdata[75]", "m_axi_rdata[76]", "m_axi_rdata[77]", "m_axi_rdata[78]", "m_axi_rdata[79]",
+  "m_axi_rdata[90]", "m_axi_rdata[91]", "m_axi_rdata[92]", "m_axi_rdata[93]", "m_axi_rdata[94]", "m_axi_rdata[95]",
+  "m_axi_rdata[106]", "m_axi_rdata[107]", "m_axi_rdata[108]", "m_axi_rdata[109]", "m_axi_rdata[110]", "m_axi_rdata[111]",
+  "m_axi_rdata[122]", "m_axi_rdata[123]", "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]",
+  "m_axi_rdata[138]", "m_axi_rdata[139]", "m_axi_rdata[140]", "m_axi_rdata[141]", "m_axi_rdata[142]", "m_axi_rdata[143]",
+  "m_axi_rdata[154]", "m_axi_rdata[155]", "m_axi_rdata[156]", "m_axi_rdata[157]", "m_axi_rdata[158]", "m_axi_rdata[159]",
+  "m_axi_rdata[170]", "m_axi_rdata[171]", "m_axi_rdata[172]", "m_axi_rdata[173]", "m_axi_rdata[174]", "m_axi_rdata[175]",
+  "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]", "m_axi_rdata[190]", "m_axi_rdata[191]",
+  "m_axi_rdata[202]", "m_axi_rdata[203]", "m_axi_rdata[204]", "m_axi_rdata[205]", "m_axi_rdata[206]", "m_axi_rdata[207]",
+  "m_axi_rdata[218]", "m_axi_rdata[219]", "m_axi_rdata[220]", "m_axi_rdata[221]", "m_axi_rdata[222]", "m_axi_rdata[223]",
+  "m_axi_rdata[234]", "m_axi_rdata[235]", "m_axi_rdata[236]", "m_axi_rdata[237]", "m_axi_rdata[238]", "m_axi_rdata[239]",
+  "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]",
+]
+reason = "samples are 16-bit containers with the value in bits 9:0, and the unit ignores bits 15:10 on reads (pibc interface, section Frame memory)"
+
+# seven-metal platform
+# Only the technology LEF differs from the kit, so the cell layouts and
+# netlists are left to the kit's lists.
+[platform]
+lef = [
+  "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
