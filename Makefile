@@ -254,7 +254,7 @@ clean-flow:
 model:
 	$(MAKE) -C model/murphi model BUILD=$(BUILD)/murphi
 
-# Reference model, committed cases, bench and mutants
+# Reference model, committed cases, bench, coverage and mutants
 ci-function:
 	python3 -m pytest model -q -p no:cacheprovider
 	python3 model/gen_cases.py --check

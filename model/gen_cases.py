@@ -16,7 +16,8 @@ from pibc.casefiles import case_files, write_case
 from pibc.copy import reference_footprint, reference_rect, vector_fault
 from pibc.geometry import (KIND_COPY, KIND_PALETTE, KIND_PASS, PLANE_Y, SB_SIZE, Block,
                            Tile, block_beats, chroma_presence, chroma_tx_size, coded_size,
-                           legal_tx_sizes, log2_of, raster_order, transform_blocks)
+                           halving_sizes, legal_tx_sizes, log2_of, raster_order, transform_blocks,
+                           tree_order)
 from pibc.palette import map_dimensions, wavefront_segments
 from pibc.unit import FrameConfig, Unit, run
 
@@ -72,9 +73,9 @@ class Placement:
 
 def parse_leaf(token):
     # Read a leaf such as "H.pc@8x8#no_uv,odd_x": the partition (N, H, V, H4 or V4), one
-    # letter a block (p palette, c copy, t pass-through), an optional transform size and
-    # the styles of its palette and copy blocks in turn. A split is ("S", four quadrants),
-    # None outside the frame.
+    # letter a block (p palette, c copy, t pass-through), an optional transform size or
+    # "lossless" and the styles of its palette and copy blocks in turn. A split is ("S",
+    # four quadrants), None outside the frame.
     styles = []
     if "#" in token:
         token, text = token.split("#")
@@ -82,7 +83,7 @@ def parse_leaf(token):
     tx = None
     if "@" in token:
         token, text = token.split("@")
-        tx = tuple(int(part) for part in text.split("x"))
+        tx = text if text == "lossless" else tuple(int(part) for part in text.split("x"))
     partition, kinds = token.split(".")
     return Leaf(partition, kinds, tx, styles)
 
@@ -229,15 +230,23 @@ class CaseBuilder:
                       kind=placement.kind)
         block.has_chroma = chroma_presence(block.mi_col, block.mi_row, block.width, block.height)
 
-        # Choose the transform sizes
-        tx_w, tx_h = placement.tx or self.choose_tx(block)
-        require((tx_w, tx_h) in legal_tx_sizes(block.width, block.height),
+        # Choose the transform sizes. A copy named with its size may halve past the
+        # standard's two splits, since the interface takes any size that the halving reaches.
+        block.lossless = int(placement.tx == "lossless")
+        if block.lossless:
+            tx_w, tx_h = 4, 4
+        else:
+            tx_w, tx_h = placement.tx or self.choose_tx(block)
+        sizes = legal_tx_sizes(block.width, block.height)
+        if block.kind == KIND_COPY and placement.tx:
+            sizes = halving_sizes(block.width, block.height)
+        require((tx_w, tx_h) in sizes,
                 f"{tx_w}x{tx_h} is not a transform size of a {block.width}x{block.height} block")
         block.txw_log = log2_of(tx_w // 4)
         block.txh_log = log2_of(tx_h // 4)
         self.tx_used[(tx_w, tx_h)] += 1
         if block.has_chroma:
-            chroma_w, chroma_h = chroma_tx_size(block)
+            chroma_w, chroma_h = (4, 4) if block.lossless else chroma_tx_size(block)
             block.ctxw_log = log2_of(chroma_w // 4)
             block.ctxh_log = log2_of(chroma_h // 4)
 
@@ -594,6 +603,19 @@ def copy_case(folder):
               "aligned"]
     case.frame(config(426, 68, 0x01_2345_6000, 0x01_2348_0000, stride=896), tiles, recipes,
                styles=styles)
+
+    # Follow a rejected copy with a 64x64 one, and walk copies deeper than the standard goes
+    second = {
+        (0, 0): "N.t",
+        (0, 1): "N.p",
+        (0, 2): ("S", "N.t", "N.p", "N.t", "N.t"),
+        (0, 3): "H.tt",
+        (1, 0): "V.tp",
+        (1, 1): ("S", "N.c@lossless#odd_xy", "N.c@4x4#unaligned_x", "N.t", "N.c#undecoded"),
+        (1, 2): "N.c@8x8#odd_x",
+        (1, 3): "N.c@4x4#unaligned_x",
+    }
+    case.frame(config(256, 128, 0x00_6000_0000, 0x00_6001_0000), single_tile(256, 128), second)
     unit = case.finish(folder)
 
     # Check that every kind of vector the case exists for is there
@@ -616,6 +638,25 @@ def copy_case(folder):
     require(any(copy.fault is None and copy.block.width == copy.block.height == 4
                 and copy.block.has_chroma for copy in case.copies),
             "copy case has no valid 4x4 copy with the chroma of its group")
+
+    # Check the second frame's tree walks, lossless copy and release after a rejection
+    tree_counts = {(copy.block.width >> (copy.block.txw_log + 2))
+                   * (copy.block.height >> (copy.block.txh_log + 2))
+                   for copy in case.copies
+                   if copy.fault is None and copy.reordered and not copy.block.lossless}
+    for count in (64, 256):
+        require(count in tree_counts, f"copy case has no valid copy of {count} tree-order "
+                                      f"luma transforms")
+    require(any(copy.fault is None and copy.block.lossless
+                and tree_order(copy.block.width, copy.block.height, 4, 4)
+                != raster_order(copy.block.width, copy.block.height, 4, 4)
+                for copy in case.copies),
+            "copy case has no valid lossless copy whose raster order differs from the tree")
+    require(any(rejected.frame == following.frame and rejected.fault is not None
+                and following.fault is None
+                and following.block.width == following.block.height == 64
+                for rejected, following in zip(case.copies, case.copies[1:])),
+            "copy case has no rejected copy followed by a valid 64x64 copy")
     return case, unit
 
 

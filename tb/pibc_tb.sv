@@ -323,6 +323,21 @@ module pibc_tb;
     end
   end
 
+  // With random stalls, the last residual beat of a frame and the first of the next
+  // wait until every beat sent has come out as a sample. The port then takes a beat
+  // with nothing queued behind it and no beat following, which it must still pass on.
+  function automatic bit resid_pause();
+    if (!stalls || sample_index >= resid_index) begin
+      return 0;
+    end
+    for (int f = 0; f < frame_count; f++) begin
+      if (resid_index == frame_sample_end[f] - 1 || resid_index == frame_sample_end[f]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Residual stream
   always @(posedge clk) begin
     int gap_pct;
@@ -338,7 +353,7 @@ module pibc_tb;
         resid_index++;
       end
       if (!resid_valid || resid_ready) begin
-        if (resid_enable && resid_index < resid_count && !chance(gap_pct)) begin
+        if (resid_enable && resid_index < resid_count && !chance(gap_pct) && !resid_pause()) begin
           resid_valid <= 1'b1;
           resid_data  <= resid_mem[resid_index][127:0];
         end else begin
