@@ -117,7 +117,7 @@ route: $(ROUTE_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
-$(CTS_DB): $(PLACE_DB) flow/cts.mk flow/sram_clocks.tcl flow/clock.tcl flow/flow.sdc
+$(CTS_DB): $(PLACE_DB) flow/cts.mk flow/clock_prep.tcl flow/sram_clocks.tcl flow/gate_clone.tcl flow/clock.tcl flow/flow.sdc
 	$(LATE) do-cts
 
 $(GRT_DB): $(CTS_DB) flow/route.mk
@@ -183,13 +183,14 @@ SCAN_WORK := $(BUILD)/scan_shift
 
 .PHONY: check-scan check-scan-bad
 check-scan:
-	scripts/scan_shift $(NETLIST) --work $(SCAN_WORK)/check
+	scripts/scan_shift $(NETLIST) --jobs $(CHECK_THREADS) --work $(SCAN_WORK)/check
 
 # The scan check must fail on a copy of the netlist with chain 2 cut and one
 # flop of chain 5 held out of shift
 check-scan-bad:
 	$(PYTHON_EXE) tests/cases/scan_bad/make_bad_scan.py $(NETLIST) $(SCAN_WORK)/bad/bad.v
-	! scripts/scan_shift $(SCAN_WORK)/bad/bad.v --work $(SCAN_WORK)/bad | tee $(SCAN_WORK)/bad/check.log
+	! scripts/scan_shift $(SCAN_WORK)/bad/bad.v --jobs $(CHECK_THREADS) --work $(SCAN_WORK)/bad \
+	  | tee $(SCAN_WORK)/bad/check.log
 	scripts/expect_findings $(SCAN_WORK)/bad/check.log "chain 2 breaks after 999 flops" "chain 5: .* bits differ"
 
 # Four-state simulation, no control output unknown after reset

@@ -1,28 +1,43 @@
 # pibc after the clock tree
 
-# Put each SRAM clock pin on the leaf of its own gated clock that is nearest
-# to the pin, or back on the gated clock where no register shares it
+# Drive each SRAM's clock pins from a buffer of their own at the pins, fed
+# by the leaf of the same gated clock whose register lies nearest to them.
+# A leaf that took the pins directly ran a long wire to the macro's edge and
+# arrived up to 190 ps late.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set macro_nets [dict create]
 foreach entry $::sram_clocks {
   lassign $entry inst_name pin net_name flops
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
-  lassign [$inst getLocation] macro_x macro_y
-  set best_net [$block findNet $net_name]
-  set best_distance ""
-  foreach flop_name $flops {
-    set flop [$block findInst $flop_name]
-    set clock_net [[$flop findITerm CLK] getNet]
-    lassign [$flop getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best_distance $distance
-      set best_net $clock_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {![dict exists $macro_nets $inst_name]} {
+    set leaf [$block findNet $net_name]
+    set best_distance ""
+    foreach flop_name $flops {
+      set flop [$block findInst $flop_name]
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set leaf [[$flop findITerm CLK] getNet]
+      }
     }
+    set name [string map {/ _ . _ \\ {} [ {} ] {}} $inst_name]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$name"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $leaf
+    set net [odb::dbNet_create $block "clknet_sram_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set macro_nets $inst_name $net
+    puts "clock: $inst_name from [$leaf getName] through [$buffer getName]"
   }
-  $iterm connect $best_net
-  puts "clock: $inst_name/$pin on [$best_net getName]"
+  $iterm connect [dict get $macro_nets $inst_name]
 }
+global_connect
 
 # Port delays count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again now. SDC_FILE is no longer set at
