@@ -1,0 +1,15 @@
+// Simulation model of the kit's scan flop
+
+module SDFHx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  input  logic SE,
+  input  logic SI,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= SE ? !SI : !D;
+  end
+
+endmodule
