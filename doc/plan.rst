@@ -745,21 +745,31 @@ Clock tree
 ----------
 
 The ``clk`` pin is at the southwest corner, but most registers and all SRAMs
-serve the north and east edges. A trunk of large SLVT buffers on M6 and M7,
-with double width and double spacing, runs about 280 um from the pin to the
-center of the register cloud, and the upper levels of the tree are SLVT too.
-The trunk costs about 80 ps (estimate). The clock wire RC is set from the
-first placement. Skew is at most 80 ps, and insertion delay at most 350 ps to
-match the other pipe's unit. Plan for 320 ps, so that matching adds delay
-rather than finding it. The SRAM clock pins join the register tree, not a
-separate macro tree. SLVT cells stay under 35% of all cells.
+serve the north and east edges. Skew is at most 80 ps, and insertion delay at
+most 350 ps to match the other pipe's unit. Plan for 320 ps, so that matching
+adds delay rather than finding it. SLVT cells stay under 35% of all cells.
+
+The tree is built from SLVT buffers (BUFx8 to BUFx16f, with a BUFx16f root),
+and clock wires are estimated with M5's resistance. Before the tree is built,
+each unit's clock gate is split into clones with the same enable, one for
+each group of up to 160 nearby registers, so that the gates become near-leaf
+sinks of one tree rather than the roots of deep trees of their own. The SRAM
+clock pins are kept off the tree builder, which would give them a separate
+macro tree. Afterwards each SRAM gets a clock buffer at its pin, fed by the
+leaf of its own gated clock that lies nearest. The route from the pin to the
+root of the tree costs about 90 ps (three repeaters over about 250 um).
+
+A trunk of large buffers on M6 and M7 with double width and spacing was
+planned for that route, but has not been built. The trials that led to this
+tree, and its measured insertion and skew, are in runs/clock_tree.rst.
 
 The ``pclk`` tree is small and starts at its pin on the south edge.
 
 Scan
 ----
 
-All flops are scan flops, stitched into eight chains (``scan_in[i]`` to
+All flops but the four of the two reset synchronizers, whose asynchronous
+clear has no scan twin in the kit, are scan flops, stitched into eight chains (``scan_in[i]`` to
 ``scan_out[i]``) whose lengths differ by at most 10%. In mode ``shift``,
 ``scan_en`` is 1 and both clock ports carry the 100 MHz shift clock. The kit's
 scan flop has only an inverted output, so the project's own
@@ -816,8 +826,8 @@ seconds. The case inputs are kept in ``tests/cases/``.
      - the sustained workload, ``FIGURE sb_cycles`` and ``FIGURE lanes``
 
 The project's own scripts add a four-state simulation (Icarus) in which no
-control output is unknown after reset, and a shift simulation through each
-scan chain. None of these runs has landed yet.
+control output is unknown after reset (``make check-xprop``), and a shift
+simulation through each scan chain of a netlist (``make check-scan``).
 
 Two Murphi models, run by ``make model``, check the write-back ordering at the
 smallest size at which requests collide (two superblocks and two outstanding
