@@ -33,7 +33,8 @@ not landed yet is marked planned.
      - high
      - The aligner keeps its last word and reads one new bank a cycle, and
        each bank has a write queue.
-     - ``workload`` run at e8f958c: 54 fill-stall cycles over 16 superblocks,
+     - ``workload`` run at e8f958c and 63d1f1d: 54 fill-stall cycles over 16
+       superblocks, which cost no output cycle (runs/throughput.rst),
        ``sb_cycles`` 846 against 768 (open)
    * - DR-03
      - A 64x64 palette block with 32x32 transforms gets the residuals of row
@@ -82,8 +83,12 @@ not landed yet is marked planned.
        simulation).
      - high
      - Every clock gate opens while its domain's reset is asserted.
-     - four-state Icarus run and gate simulation from random starts (planned);
-       the RTL bench passes from random starting values at e8f958c
+     - ``make check-xprop`` (four-state Icarus run, every control output and
+       every gate enable known after reset) passes at 41bf637, and fails
+       without the core reset. It found ``sample_last`` unknown, fixed in
+       d98ff4c. Gate simulation from random starts passed on the synthesized
+       netlist of d98ff4c (``signoff gatesim``); the final netlist is in the
+       sign-off run
    * - DR-08
      - With ``sample_ready`` registered, the output register acted on the
        previous cycle's ready, so a rising ready repeated a beat and a
@@ -110,8 +115,9 @@ not landed yet is marked planned.
      - high
      - Write-back drains each whole beat as soon as its samples are
        reconstructed.
-     - ``workload`` run at e8f958c: 366 staging-full stall cycles over 16
-       superblocks (1,126 with 16 writes in flight)
+     - ``workload`` run at e8f958c and 63d1f1d: 366 staging-full stall cycles
+       over 16 superblocks (1,126 with 16 writes in flight), 20.4 lost output
+       cycles a superblock (runs/throughput.rst)
    * - DR-11
      - The index port takes one anti-diagonal segment a cycle, 202 write
        cycles against 192 output cycles for a 32x32 palette block. With two
@@ -120,8 +126,10 @@ not landed yet is marked planned.
      - medium
      - The index banks form a ring of block slots, and the plan states the
        index-limited rate of small palette blocks.
-     - ``workload`` and ``small`` runs at e8f958c; the small-block run gives
-       1,591 cycles a superblock
+     - ``workload`` and ``small`` runs at e8f958c and 63d1f1d; the small-block
+       run gives 1,591 cycles a superblock. Behind a 64x64 palette block the
+       index reader's two-job queue stops the descriptor stream, 48.7 cycles a
+       superblock (runs/throughput.rst, open)
    * - DR-12
      - The 760 ps stage holds only when both ends share a clock branch.
        Across branches the skew and the derate of the diverging tree leave
