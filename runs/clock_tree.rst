@@ -72,10 +72,17 @@ BUFx8, BUFx12f and BUFx16f SLVT buffers with a BUFx16f root.
      - 112.0 ps
      - 468.2 ps
      - 85.0 ps
+   * - as taken, SRAM buffers fed one level above the leaf
+     - 98.9 ps
+     - 455.1 ps
+     -
 
 ``pclk`` stays within 50 ps of skew and 256 ps of insertion in every trial.
 The taken tree still misses both targets (80 ps and 350 ps). Its latest pin
 is an SRAM clock pin behind its own buffer, and its earliest a register
-near the root. The insertion delay of the flow's tree on the routed design is
+near the root. Feeding each SRAM buffer from the input of its leaf buffer,
+so that the SRAM buffer takes the leaf buffer's place in the path, made a
+register the latest pin and took 13 ps off both figures. That trial came
+after the routed run had started and is not in the flow yet. The insertion delay of the flow's tree on the routed design is
 in runs/signoff.rst. Trials of an own trunk from the pin on M6 and M7, as the
 plan describes, have not been run.
