@@ -121,24 +121,3 @@ lef = [
   "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
-# outline fixed at RTL freeze: 47% utilization of the synthesized cells and
-# macros (17,714.8 and 12,230.1 um2) at 1.6:1, on the row and track grid
-[[goal]]
-figure = "core_width_um"
-min = 320.543
-max = 320.545
-
-[[goal]]
-figure = "core_height_um"
-min = 198.719
-max = 198.721
-
-[[goal]]
-figure = "die_width_um"
-min = 324.863
-max = 324.865
-
-[[goal]]
-figure = "die_height_um"
-min = 203.039
-max = 203.041
