@@ -269,12 +269,12 @@ ci-early: ci-flow
 ci: ci-function ci-early check-gds-bad
 	@echo "ci: 4 passed, 0 failed"
 
-# Picture of the placed design for the README, made by scripts/draw_layout
+# Picture of the final design for the README, made by scripts/draw_layout
 .PHONY: picture
-picture: $(PLACE_DB)
+picture: $(FINAL_DB)
 	mkdir -p $(BUILD)/picture
-	PIBC_PICTURE_DB=$(PLACE_DB) PIBC_PICTURE_BOXES=$(BUILD)/picture/boxes.txt \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/dump_layout.tcl RUN_LOG_NAME_STEM=3_8_picture
+	PIBC_PICTURE_DB=$(FINAL_DB) PIBC_PICTURE_BOXES=$(BUILD)/picture/boxes.txt \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/dump_layout.tcl RUN_LOG_NAME_STEM=6_picture
 	python3 scripts/draw_layout $(BUILD)/picture/boxes.txt doc/pibc_placed.png
 
 # Sign-off: the flow to GDS, the signoff command in both modes, then the
