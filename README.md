@@ -11,8 +11,8 @@ block on ASAP7 with a seven-metal stack (M1 to M7), clocked at 941 ps, with
 
 ![placed pibc](doc/pibc_placed.png)
 
-The picture (made by scripts/draw_layout from the placed database) shows
-the macros dark and the cells colored by unit.
+The picture (made by `make picture` with scripts/draw_layout) shows the
+macros dark and the cells colored by unit.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the streams between units in
@@ -22,53 +22,74 @@ integrator in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is not signed off. It has RTL, a passing testbench and a placed
-trial netlist; clock trees, routing, GDS and the full sign-off are not done
-yet. Bench, coverage and mutant figures come from commits e8f958c and
-5afd7bc. Flow figures come from `make place` on a clean clone of commit
-661fe53 (runs/first_placement.rst, section "Placement of 661fe53").
+The design is not signed off. The RTL is frozen at d98ff4c. The flow runs
+from synthesis through scan, clock trees and routing, and `make signoff`
+is written, but the first full pass had not reached its verdict when this
+README was written (runs/signoff.rst gives how far it got). Bench, coverage
+and mutant figures come from `signoff run --only bench,coverage,mutants` on
+63d1f1d. Flow figures come from the first full pass in a clean clone
+(runs/signoff.rst): synthesis to placement at d98ff4c, clock tree and global
+route at d5486bf. Clock tree figures are from `scripts/check_clock` on the
+clock tree database with placement parasitics (runs/clock_tree.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| bench runs | all pass | 8 of 8 pass, 2 s in Verilator | signoff bench, e8f958c |
-| throughput, `sb_cycles * lanes / 8` | at most 768 | 846 (open) | workload run, e8f958c |
-| line and branch coverage | 90% each | 99.2% and 97.9% | signoff coverage, e8f958c |
-| mutants caught, all and control | 85% and 70% | 90% and 80% | signoff mutants, 5afd7bc |
-| placed worst setup slack, slow corner, ideal clocks | about -47 ps or better | -9.9 ps (TNS -24.1 ps) | place, 661fe53 |
-| placed worst hold slack | 0 ps or better | +29.5 ps | place, 661fe53 |
-| standard cells | about 50,000 (planned 100,000) | 146,901 at synthesis, 135,031 placed (open) | place, 661fe53 |
-| utilization at the floorplan | 47% | 47.01% | place, 661fe53 |
-| outline | 1.6:1 | core 320.54 x 198.72 um, 1.613 | place, 661fe53 |
-| M6 and M7 strap share | at most 30% | 17.3% and 13.4% | first placement |
-| SLVT share | at most 35% | 17.1% placed | place, 661fe53 |
-| pin edges, macro orientation, halos, scan flops swapped | as planned | check_floorplan passes | ci-flow, 661fe53 |
-| clock skew and insertion | 80 ps, 350 ps | not built | |
-| static IR drop | 3% a rail | not run | |
-| DRC, LVS, GDS layers | clean, no M8, M9, V7, V8 | no GDS yet | |
+| bench runs | all pass | 8 of 8 pass, 2 s in Verilator | signoff bench, 63d1f1d |
+| throughput, `sb_cycles * lanes / 8` | at most 768 | 846 (open) | workload run, 63d1f1d |
+| line and branch coverage | 90% each | 99.43% and 98.09% | signoff coverage, 63d1f1d |
+| mutants caught, all and control | 85% and 70% | 93.3% and 90% | signoff mutants, 63d1f1d |
+| gate simulation, synthesized netlist | all pass from random starts | 8 of 8 from three seeds and all ones | signoff gatesim, d98ff4c |
+| no control output unknown after reset | none | none | `make check-xprop`, 41bf637 |
+| standard cells | about 50,000 (planned 100,000, at most 150,000) | 146,909 at synthesis (open) | first full pass |
+| utilization at the floorplan | 47% | 47.01% | first full pass |
+| outline | 1.6:1 | core 320.544 x 198.720 um, 1.613 | first full pass |
+| scan chains | 8, within 10% | 8 of 2,324 and 2,325 flops, one lockup latch | first full pass |
+| placed worst setup slack, ideal clocks | none set | -80.1 ps (TNS -24.6 ns) | first full pass |
+| setup slack after global route | 0 ps or better | -9.2 ps (TNS -119.5 ps), global-route parasitics | first full pass |
+| hold after global route | 15 ps margin | met, 8,944 hold buffers in all | first full pass |
+| global route overflow | none | none, M2 35% | first full pass |
+| clock skew, `clk`, slow and fast | at most 80 ps | 112.0 and 85.0 ps (open) | check_clock, d5486bf |
+| clock insertion, `clk`, slow | at most 350 ps | 468.2 ps (open) | check_clock, d5486bf |
+| `pclk` skew and insertion, slow | 80 ps, 350 ps | 29.1 and 214.5 ps | check_clock, d5486bf |
+| M6 and M7 strap share | at most 30% | 17.3% and 13.4% | check_targets, placed design |
+| SLVT share | at most 35% | 17.1% placed | first full pass |
+| static IR drop | 3% a rail | not measured | |
+| DRC, LVS, GDS layers | clean, no M8, M9, V7, V8 | not measured | |
+
+At RTL freeze (d98ff4c) synthesis gives 17,714.8 um2 of standard cells and
+12,230.1 um2 of macros. At 47% utilization and 1.6:1, on the row and track
+grid, that makes the core 320.544 um wide and 198.720 um high, and the die
+324.864 um by 203.040 um. This outline is the one to fix as a goal.
 
 What is closed: the specification, the reference model and its cases, the
-RTL of every unit, the self-checking bench with its eight runs, coverage and
-mutants in CI, the two Murphi models, and the flow from synthesis to a placed
-design with its checks.
+RTL of every unit (frozen), the self-checking bench with its eight runs,
+coverage and mutants in CI, the two Murphi models, the four-state reset run,
+scan swap and stitching with its shift simulation, the flow from synthesis
+through global route with its checks, and the project's target scripts
+(`check-clock`, `check-targets`, `check-scan`, `check-xprop`, each seen to
+fail on its bad input).
 
 What is open, with the cause where it is known:
 
-- Throughput is 846 cycles a superblock against 768. The stall counters
-  explain about 26 cycles; the rest is not yet broken down.
+- Throughput is 846 cycles a superblock against 768. runs/throughput.rst
+  breaks the 78 lost cycles down: 48.7 behind the index reader's job queue,
+  20.4 on the full staging queue, 8.8 between blocks. Three RTL changes,
+  measured on the bench only, bring it to 777. They are not applied.
+- The clock tree misses both targets. Splitting the clock gates and
+  buffering the SRAM clock pins took the slow-corner skew from 233 to 112 ps
+  and the insertion from 606 to 468 ps. The trunk of the plan is not built.
 - The design synthesizes to about three times the estimated cell count. The
-  largest units are `wb_stage` (31,420 cells, its side-word table, because
-  the staging macro has no write mask), `ref_align` (28,851) and `pal_build`
-  (17,002). `LANES` is 8; a 4-lane build is not implemented.
-- Placed timing is within the trial target (-9.9 ps), but the worst paths
-  stay on the long wires inside `idx_read` between its slot registers and the
-  bank multiplexers, which an earlier placement of nearly the same RTL left at
-  -160.1 ps. Clock trees, derates on real clocks and routing are still ahead.
-- Gate-level simulation, equivalence, clock trees, routing, GDS, power, IR
-  drop and the full sign-off have not run. The static drop with supply pins
-  only at the north and south strap ends (DR-18) is therefore not measured. signoff/pending lists the open
-  goal.
-- Shift-path hold is not repaired by the flow yet, and chains are not
-  stitched.
+  largest units are `wb_stage` (its side-word table, because the staging
+  macro has no write mask), `ref_align` and `pal_build`. `LANES` is 8; a
+  4-lane build is not implemented.
+- Detailed routing, the final database, GDS, equivalence, gate simulation of
+  the final netlist, power, IR drop, DRC and LVS come from the first full
+  pass, which had not finished (runs/signoff.rst). The static drop with
+  supply pins only at the north and south strap ends (DR-18) is therefore
+  not measured.
+- The hand-off views (LEF abstract and Liberty of each corner) have no make
+  target yet.
+- CI takes 47 minutes from a clean clone (44dcaf0), against an aim of 20.
 
 ## Tools
 
@@ -85,18 +106,29 @@ The test command, which CI runs, is:
     make ci
 
 It checks the reference model and the committed cases, runs
-`signoff run signoff/pibc.toml --only lock,design,bench,mutants,goals`, runs
-the flow from synthesis through global placement with its checks, runs
-`signoff run --early` on the placed database and holds the placement to the
-floorplan and scan targets. From a clean clone of commit 661fe53, `.ci/run`
-took 39 minutes on this machine (mutants about 6, global placement about 18),
-against an aim of 20.
+`signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants,goals`,
+runs the flow from synthesis through global placement with scan stitching
+and its checks, runs `signoff run --early` on the placed database, holds the
+placement to the floorplan and scan targets, and checks that the GDS layer
+check fails on its bad input. From a clean clone of 44dcaf0, `.ci/run` took
+47 minutes on this machine (mutants 6, the flow about 35), against an aim of
+20.
 
 | target | what it does |
 | --- | --- |
 | `make synth` | derives the seven-metal platform and synthesizes at the slow corner |
 | `make floorplan` | sizes the core, places macros and pins, taps and the power grid |
-| `make place` | global and detailed placement and the timing report |
-| `make model` | runs the two Murphi models (outside CI) |
-| `make picture` | redraws doc/pibc_placed.png from the placed database |
+| `make place` | placement with scan stitching, and the timing report |
+| `make cts`, `grt`, `route`, `final`, `gds` | clock trees, global and detailed routing, the final database with its SPEF, and the GDS |
+| `make signoff` | all of the above, `signoff run signoff/pibc.toml` and every check below, listing each miss |
+| `make check-scan NETLIST=file` | shifts a sequence through every scan chain of a netlist (Verilator) |
+| `make check-xprop` | four-state Icarus run: no control output unknown after reset |
+| `make check-clock` | skew and insertion delay of each clock at each corner |
+| `make check-targets` | SLVT share and M6 and M7 strap share |
+| `make check-floorplan-final` | utilization, outline, pin edges, macros and chains of the final database |
 | `make check-gds GDS=file` | fails on any shape on M8, M9, V7 or V8 |
+| `make model` | runs the two Murphi models (outside CI) |
+| `make picture` | redraws doc/pibc_placed.png from the final database |
+
+Each project check has a `-bad` target that runs it on a spoiled input and
+requires it to fail with the expected findings.
