@@ -2,3 +2,6 @@ run,stage,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 first_placement (scan_en held),place,-4.6,-4.6,29.8,,,17775.2
 first_placement (scan_en free in the flow),place,-160.1,-42114.6,29.4,0.30%,,17831.2
 place 661fe53 (clean clone after CI),place,-9.9,-24.1,29.5,,,17752.6
+first full pass d98ff4c (scan stitched; ideal clocks),place,-80.1,-24638.2,13.7,,,17801.7
+first full pass d5486bf (clock tree; placement parasitics; both corners),cts,0.1,0.0,15.0,,,
+first full pass d5486bf (global route parasitics; both corners),grt,-9.2,-119.5,15.0,0.00%,,
