@@ -39,3 +39,27 @@ Stages
      - no overflow (M2 35%, M3 27%, M4 23%, M5 to M7 under 11%). Setup
        -9.2 ps (TNS -119.5 ps, 23 endpoints) with global-route parasitics,
        hold met with 1,617 more hold buffers. No antenna violation
+   * - detailed route
+     - 112 min on 12 threads
+     - 49,665 violations after the first pass, 7,180, 5,801, 283, 38, 11,
+       8, then 2 from the twelfth iteration to the last. 871 mm of wire
+       after the third pass, 20 GB peak. No antenna violation
+
+Detailed routing
+----------------
+
+Two violations were left, both on M4 at the abutting edge of a staging
+bank stack::
+
+   violation type: Metal Spacing
+       srcs: inst:u_wb/u_wb_bank\[3\].u_macro net:u_wb/u_wb_bank\[2\].rdata\[0\]
+       bbox = (298.7180, 158.8800) - (298.7420, 158.9280) on Layer M4
+   violation type: Metal Spacing
+       srcs: inst:u_wb/u_wb_bank\[1\].u_macro net:u_wb/u_wb_bank\[0\].rdata\[0\]
+       bbox = (265.3020, 158.8800) - (265.3260, 158.9280) on Layer M4
+
+``flow/macros.tcl`` stacks the two staging banks of each column with no
+gap, so the top pin of the lower bank (``rdata[0]``) leaves the macro right
+under the obstruction of the upper one, and its M4 wire cannot keep its
+spacing. A gap of a few M4 tracks between the banks of a stack removes the
+cause. It is a floorplan change and needs a new run from the floorplan.
