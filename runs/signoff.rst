@@ -63,3 +63,75 @@ gap, so the top pin of the lower bank (``rdata[0]``) leaves the macro right
 under the obstruction of the upper one, and its M4 wire cannot keep its
 spacing. A gap of a few M4 tracks between the banks of a stack removes the
 cause. It is a floorplan change and needs a new run from the floorplan.
+
+Final database and GDS
+----------------------
+
+Fill, the final database with its SPEF (OpenRCX) and the GDS took 12
+minutes. The routed design holds 153,421 standard cells (19,781 um2 without
+fill and taps, 11.7% above synthesis): 18,601 sequential cells, 152 clock
+gates, 2,484 clock buffers and 1,495 clock inverters, 20,923 repair buffers
+(of which 8,944 hold buffers), and 212,018 fill and decap cells.
+
+The flow's own static analysis, with the STA's default activity, reads a
+large drop on both rails::
+
+   Net              : VDD
+   Corner           : slow
+   Total power      : 3.51e-01 W
+   Supply voltage   : 6.30e-01 V
+   Worstcase IR drop: 2.44e-01 V
+   Percentage drop  : 38.78 %
+
+The grid is fed only at the north and south ends of the M7 straps (DR-18),
+and with 17.3% of M6 and 13.3% of M7 in straps it cannot carry about 0.5 A
+over 100 um to the middle of the core. The activity is not the workload's,
+so the figure is an estimate, but it is more than ten times the 3% limit.
+
+Project checks
+--------------
+
+Run on the final database, SPEF, netlist and GDS, beside the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-gds-final``
+     - pass, no shape on M8, M9, V7 or V8
+   * - ``check-floorplan-final``
+     - pass: 47.01%, aspect 1.613, pin edges, macros, eight chains of 2,324
+       and 2,325 flops (18,596) after routing
+   * - ``check-targets``
+     - pass: SLVT 17.5% of 153,421 cells, straps on 17.3% of M6 and 13.3%
+       of M7 tracks
+   * - ``check-clock``
+     - fail, ``clk`` below
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk skew
+     - clk insertion
+     - pclk skew
+     - pclk insertion
+   * - slow
+     - 118.3 ps
+     - 426.7 ps
+     - 27.7 ps
+     - 183.9 ps
+   * - fast
+     - 85.7 ps
+     - 297.6 ps
+     - 32.7 ps
+     - 133.4 ps
+   * - typical
+     - 96.9 ps
+     - 341.7 ps
+     - 29.9 ps
+     - 148.9 ps
+
+The latest ``clk`` pins are SRAM clock pins behind their own buffers
+(``u_wb_bank[2]`` at the slow corner, ``u_ref_bank[0]`` at the others).
