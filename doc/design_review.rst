@@ -145,7 +145,9 @@ not landed yet is marked planned.
      - medium
      - An SLVT trunk and upper tree, clock wire RC set from placement, and
        320 ps planned.
-     - the project's skew and insertion script on the routed design (planned)
+     - ``make check-clock`` on the routed design of d5486bf with its SPEF:
+       ``clk`` skew 118.3 ps and insertion 426.7 ps at the slow corner,
+       85.7 ps and 297.6 ps at the fast corner (open, runs/signoff.rst)
    * - DR-14
      - In a frame 1366 wide (coded width 1368), the luma beat at columns 1360
        to 1375 is only half reconstructed, so it never drains. The
@@ -195,5 +197,8 @@ not landed yet is marked planned.
      - Supply pins are short M7 shapes at the strap ends on the north and
        south edges, the grid is sized for current entering there, and the
        integration notes state the connection.
-     - supply pins are short M7 shapes at the north and south strap ends in the
-       first placement; sign-off static IR-drop check (planned, not run yet)
+     - supply pins are short M7 shapes at the north and south strap ends. The
+       flow's own analysis of the routed design of d5486bf, with the STA's
+       default activity (351 mW), reads 38.8% worst drop on VDD, so the grid
+       is not sized for it (open, runs/signoff.rst). The sign-off IR check
+       with the workload's activity is in the first full pass
