@@ -23,14 +23,12 @@ integrator in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is not signed off. The RTL is frozen at d98ff4c. The flow runs
-from synthesis through scan, clock trees and routing, and `make signoff`
-is written, but the first full pass had not reached its verdict when this
-README was written (runs/signoff.rst gives how far it got). Bench, coverage
-and mutant figures come from `signoff run --only bench,coverage,mutants` on
-63d1f1d. Flow figures come from the first full pass in a clean clone
-(runs/signoff.rst): synthesis to placement at d98ff4c, clock tree and global
-route at d5486bf. Clock tree figures are from `scripts/check_clock` on the
-clock tree database with placement parasitics (runs/clock_tree.rst).
+from synthesis through scan, clock trees and routing to GDS, and `make
+signoff` is written. Its first full pass (runs/signoff.rst) built the GDS in
+a clean clone, synthesis to placement at d98ff4c and the clock tree onwards
+at d5486bf, and ran the project's checks on it, but the `signoff run` had
+not finished when this README was written. Bench, coverage and mutant
+figures come from `signoff run --only bench,coverage,mutants` on 63d1f1d.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -48,13 +46,15 @@ clock tree database with placement parasitics (runs/clock_tree.rst).
 | setup slack after global route | 0 ps or better | -9.2 ps (TNS -119.5 ps), global-route parasitics | first full pass |
 | hold after global route | 15 ps margin | met, 8,944 hold buffers in all | first full pass |
 | global route overflow | none | none, M2 35% | first full pass |
-| clock skew, `clk`, slow and fast | at most 80 ps | 112.0 and 85.0 ps (open) | check_clock, d5486bf |
-| clock insertion, `clk`, slow | at most 350 ps | 468.2 ps (open) | check_clock, d5486bf |
-| `pclk` skew and insertion, slow | 80 ps, 350 ps | 29.1 and 214.5 ps | check_clock, d5486bf |
-| M6 and M7 strap share | at most 30% | 17.3% and 13.4% | check_targets, placed design |
-| SLVT share | at most 35% | 17.1% placed | first full pass |
-| static IR drop | 3% a rail | not measured | |
-| DRC, LVS, GDS layers | clean, no M8, M9, V7, V8 | not measured | |
+| detailed route | no violation | 2 (M4 spacing at the staging bank stacks, open) | first full pass |
+| scan shift through every chain, final netlist | all chains | 8 of 8 pass, 2,324 and 2,325 flops | `make check-scan`, first full pass |
+| clock skew, `clk`, slow, typical and fast | at most 80 ps | 118.3, 96.9 and 85.7 ps (open) | `make check-clock`, first full pass |
+| clock insertion, `clk`, slow | at most 350 ps | 426.7 ps (open) | `make check-clock`, first full pass |
+| `pclk` skew and insertion, slow | 80 ps, 350 ps | 27.7 and 183.9 ps | `make check-clock`, first full pass |
+| M6 and M7 strap share | at most 30% | 17.3% and 13.3% | `make check-targets`, first full pass |
+| SLVT share | at most 35% | 17.5% of 153,421 cells | `make check-targets`, first full pass |
+| GDS layers | no M8, M9, V7, V8 | none | `make check-gds-final`, first full pass |
+| static IR drop | 3% a rail | 38.8% in the flow's own estimate with default activity (open) | final report, first full pass |
 
 At RTL freeze (d98ff4c) synthesis gives 17,714.8 um2 of standard cells and
 12,230.1 um2 of macros. At 47% utilization and 1.6:1, on the row and track
@@ -77,16 +77,18 @@ What is open, with the cause where it is known:
   measured on the bench only, bring it to 777. They are not applied.
 - The clock tree misses both targets. Splitting the clock gates and
   buffering the SRAM clock pins took the slow-corner skew from 233 to 112 ps
-  and the insertion from 606 to 468 ps. The trunk of the plan is not built.
+  and the insertion from 606 to 468 ps in trials; routed, it reads 118.3 ps
+  and 426.7 ps. The trunk of the plan is not built (runs/clock_tree.rst).
+- The power grid does not carry the block's current from its north and south
+  supply pins (DR-18): the flow's own estimate reads 38.8% of drop on VDD.
+- Detailed routing leaves two M4 spacing violations where the staging banks
+  of a stack abut. The banks need a gap of a few tracks.
 - The design synthesizes to about three times the estimated cell count. The
   largest units are `wb_stage` (its side-word table, because the staging
   macro has no write mask), `ref_align` and `pal_build`. `LANES` is 8; a
   4-lane build is not implemented.
-- Detailed routing, the final database, GDS, equivalence, gate simulation of
-  the final netlist, power, IR drop, DRC and LVS come from the first full
-  pass, which had not finished (runs/signoff.rst). The static drop with
-  supply pins only at the north and south strap ends (DR-18) is therefore
-  not measured.
+- The sign-off run of the first full pass had not finished; runs/signoff.rst
+  lists the checks that had reported.
 - The hand-off views (LEF abstract and Liberty of each corner) have no make
   target yet.
 - CI takes 47 minutes from a clean clone (44dcaf0), against an aim of 20.
