@@ -5,3 +5,4 @@ place 661fe53 (clean clone after CI),place,-9.9,-24.1,29.5,,,17752.6
 first full pass d98ff4c (scan stitched; ideal clocks),place,-80.1,-24638.2,13.7,,,17801.7
 first full pass d5486bf (clock tree; placement parasitics; both corners),cts,0.1,0.0,15.0,,,
 first full pass d5486bf (global route parasitics; both corners),grt,-9.2,-119.5,15.0,0.00%,,
+first full pass d5486bf (signoff; extracted; SS setup and SS shift hold),route,-14.4,-29.0,-147.6,,2,19781

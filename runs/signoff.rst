@@ -135,3 +135,54 @@ Run on the final database, SPEF, netlist and GDS, beside the sign-off run.
 
 The latest ``clk`` pins are SRAM clock pins behind their own buffers
 (``u_wb_bank[2]`` at the slow corner, ``u_ref_bank[0]`` at the others).
+
+Sign-off run
+------------
+
+``make signoff`` started ``signoff run signoff/pibc.toml -j 8`` at once on
+the final database. It had not ended 45 minutes later, when the session had
+to stop, so there is no verdict and runs/signoff.csv was not recorded. The
+checks that had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, bench, placement, design, coverage,
+       crossings, lvs, grid, gatesim, power, parasitics, corners
+     - pass (gate simulation of the synthesized and the final netlist, 16
+       of 16 items; LVS 7 of 7)
+   * - slack
+     - open: setup -14.4 ps at SS in func (4 of 39,065 endpoints, in
+       ``ref_align``); hold -147.6 ps at SS in shift (122 endpoints)
+   * - electrical
+     - fail: 48 pins over the 0.32 ns slew limit at SS (worst 0.344 ns at
+       ``u_ref_fetch/_12662_/A1``), 83 at FF, and one output at 24.7 fF
+       against 23.04 fF
+   * - ir
+     - fail: VSS 11.36% (79.5 mV at a staging bank), VDD 10.75% (75.3 mV)
+       against 3%
+
+Not reported by then: clocks, sdc, constrained, exceptions, equiv, rtl,
+mutants, macros, routing, drc, goals, record.
+
+The shift-mode hold misses are the functional D inputs of the handshake
+registers from ``pclk`` to ``clk``::
+
+   fail hold/shift/SS: -0.14762 ns (at least 0), u_apb/u_status_receive.ack$_SDFFE_PN0P_/QN
+     to u_apb/u_status_send.u_ack_sync.stages[0]$_SDFF_PN0_/D; 122 of 39065 endpoints miss
+
+Shift mode drives both trees from one clock, so the 165 ps between the
+``pclk`` and ``clk`` insertion delays at the fast corner appears as hold on
+these paths, which the functional mode drops as a crossing and the flow,
+timing the functional constraints, never repaired. In shift the flops take
+SI, so these D paths carry nothing, but the sign-off times them. Either the
+flow repairs hold in the shift mode too, or the shift constraints drop hold
+on the D inputs between the two clocks, with the reason written.
+
+The IR drop confirms the flow's own estimate in kind: with supply pins only
+at the north and south ends of the M7 straps, the middle of the core is
+about 100 um from any feed. The grid needs more M6 and M7 (up to the 30%
+allowed) and feed points along the east and west edges as well, or the SoC
+has to reach the straps in the core.
