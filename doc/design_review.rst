@@ -98,8 +98,9 @@ not landed yet is marked planned.
      - The four ready inputs drive only the load enables of their output
        register and skid entry, within the port budget.
      - random ready on every port in the ``palette``, ``copy``, ``pass`` and
-       ``axi_error`` runs, which pass at e8f958c; placed timing of the four
-       inputs (planned)
+       ``axi_error`` runs, which pass at e8f958c; in the sign-off of the routed
+       design of d5486bf no path from the four inputs misses setup or hold in
+       func (runs/signoff.rst)
    * - DR-09
      - A 64-wide reference at x = 2,000 in row 0 of a 4 KB-aligned frame
        covers bytes 4,000 to 4,127, across the boundary at 4,096.
@@ -136,8 +137,10 @@ not landed yet is marked planned.
        about 660 ps, and an SRAM launch leaves about 500 ps.
      - medium
      - Stages are planned at 650 ps across branches and 500 ps from an SRAM.
-     - first placement: worst setup slack -160.1 ps with ideal clocks (open);
-       routed sign-off run (planned)
+     - sign-off slack of the routed design of d5486bf: 4 of 39,065 endpoints
+       miss setup at SS in func, worst -14.4 ps inside ``ref_align``; no
+       path from an SRAM or across gated branches misses (open,
+       runs/signoff.rst)
    * - DR-13
      - A stock LVT tree for about 52,000 cells reaches about 300 ps, and the
        280 um from the southwest corner to the register cloud adds about

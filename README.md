@@ -26,8 +26,9 @@ The design is not signed off. The RTL is frozen at d98ff4c. The flow runs
 from synthesis through scan, clock trees and routing to GDS, and `make
 signoff` is written. Its first full pass (runs/signoff.rst) built the GDS in
 a clean clone, synthesis to placement at d98ff4c and the clock tree onwards
-at d5486bf, and ran the project's checks on it, but the `signoff run` had
-not finished when this README was written. Bench, coverage and mutant
+at d5486bf, and ran the project's checks on it. Its `signoff run` had not
+reached a verdict at the stop; the checks that had reported are in the table
+and in runs/signoff.rst, and their misses in signoff/pending. Bench, coverage and mutant
 figures come from `signoff run --only bench,coverage,mutants` on 63d1f1d.
 
 | target | limit | measured | run |
@@ -54,7 +55,12 @@ figures come from `signoff run --only bench,coverage,mutants` on 63d1f1d.
 | M6 and M7 strap share | at most 30% | 17.3% and 13.3% | `make check-targets`, first full pass |
 | SLVT share | at most 35% | 17.5% of 153,421 cells | `make check-targets`, first full pass |
 | GDS layers | no M8, M9, V7, V8 | none | `make check-gds-final`, first full pass |
-| static IR drop | 3% a rail | 38.8% in the flow's own estimate with default activity (open) | final report, first full pass |
+| setup and hold, extracted, func and shift, SS, TT, FF | 0 ps or better | setup -14.4 ps at SS in func (4 endpoints); hold -147.6 ps at SS in shift (122 endpoints) (open) | signoff slack, first full pass |
+| slew, capacitance, fanout | Liberty's and the SDC's | 48 pins over 0.32 ns at SS, one load over (open) | signoff electrical, first full pass |
+| gate simulation, final netlist | all pass from random starts | 8 of 8 | signoff gatesim, first full pass |
+| LVS | clean | 7 of 7 items pass | signoff lvs, first full pass |
+| static IR drop, workload activity | 3% a rail | VSS 11.36%, VDD 10.75% (open) | signoff ir, first full pass |
+| DRC, equivalence, clocks, SDC and exceptions | clean | not reported before the stop | |
 
 At RTL freeze (d98ff4c) synthesis gives 17,714.8 um2 of standard cells and
 12,230.1 um2 of macros. At 47% utilization and 1.6:1, on the row and track
@@ -80,15 +86,21 @@ What is open, with the cause where it is known:
   and the insertion from 606 to 468 ps in trials; routed, it reads 118.3 ps
   and 426.7 ps. The trunk of the plan is not built (runs/clock_tree.rst).
 - The power grid does not carry the block's current from its north and south
-  supply pins (DR-18): the flow's own estimate reads 38.8% of drop on VDD.
+  supply pins (DR-18): sign-off reads 11.36% on VSS and 10.75% on VDD against
+  3%, with the workload's activity.
+- Sign-off timing misses setup by 14.4 ps on 4 endpoints in `ref_align`, and
+  hold by up to 147.6 ps in shift mode on the `pclk` to `clk` handshake
+  registers, whose functional D paths the shift mode times with one clock on
+  both trees. 48 pins exceed the slew limit.
 - Detailed routing leaves two M4 spacing violations where the staging banks
   of a stack abut. The banks need a gap of a few tracks.
 - The design synthesizes to about three times the estimated cell count. The
   largest units are `wb_stage` (its side-word table, because the staging
   macro has no write mask), `ref_align` and `pal_build`. `LANES` is 8; a
   4-lane build is not implemented.
-- The sign-off run of the first full pass had not finished; runs/signoff.rst
-  lists the checks that had reported.
+- The sign-off run of the first full pass had not reached its verdict; DRC,
+  equivalence, the clock, SDC and exception checks and mutants on that run
+  had not reported, and runs/signoff.csv is not recorded.
 - The hand-off views (LEF abstract and Liberty of each corner) have no make
   target yet.
 - CI takes 47 minutes from a clean clone (44dcaf0), against an aim of 20.
