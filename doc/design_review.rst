@@ -138,9 +138,9 @@ not landed yet is marked planned.
      - medium
      - Stages are planned at 650 ps across branches and 500 ps from an SRAM.
      - sign-off slack of the routed design of d5486bf: 4 of 39,065 endpoints
-       miss setup at SS in func, worst -14.4 ps inside ``ref_align``; no
-       path from an SRAM or across gated branches misses (open,
-       runs/signoff.rst)
+       miss setup at SS in func, register to register inside ``ref_align``
+       (-14.4 ps) and ``wb_stage`` (-9.3 ps); no path from an SRAM misses
+       (open, runs/signoff.rst)
    * - DR-13
      - A stock LVT tree for about 52,000 cells reaches about 300 ps, and the
        280 um from the southwest corner to the register cloud adds about

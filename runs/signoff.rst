@@ -155,7 +155,8 @@ checks that had reported:
        of 16 items; LVS 7 of 7)
    * - slack
      - open: setup -14.4 ps at SS in func (4 of 39,065 endpoints, in
-       ``ref_align``); hold -147.6 ps at SS in shift (122 endpoints)
+       ``ref_align`` and ``wb_stage``); hold -147.6 ps at SS in shift (122
+       endpoints)
    * - electrical
      - fail: 48 pins over the 0.32 ns slew limit at SS (worst 0.344 ns at
        ``u_ref_fetch/_12662_/A1``), 83 at FF, and one output at 24.7 fF

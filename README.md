@@ -88,7 +88,8 @@ What is open, with the cause where it is known:
 - The power grid does not carry the block's current from its north and south
   supply pins (DR-18): sign-off reads 11.36% on VSS and 10.75% on VDD against
   3%, with the workload's activity.
-- Sign-off timing misses setup by 14.4 ps on 4 endpoints in `ref_align`, and
+- Sign-off timing misses setup by 14.4 ps on 4 endpoints in `ref_align` and
+  `wb_stage`, and
   hold by up to 147.6 ps in shift mode on the `pclk` to `clk` handshake
   registers, whose functional D paths the shift mode times with one clock on
   both trees. 48 pins exceed the slew limit.
