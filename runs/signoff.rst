@@ -140,7 +140,7 @@ Sign-off run
 ------------
 
 ``make signoff`` started ``signoff run signoff/pibc.toml -j 8`` at once on
-the final database. It had not ended 45 minutes later, when the session had
+the final database. It had not ended 55 minutes later, when the session had
 to stop, so there is no verdict and runs/signoff.csv was not recorded. The
 checks that had reported:
 
@@ -150,7 +150,7 @@ checks that had reported:
    * - check
      - result
    * - lock, size, structure, bench, placement, design, coverage,
-       crossings, lvs, grid, gatesim, power, parasitics, corners
+       crossings, lvs, grid, gatesim, power, parasitics, corners, macros
      - pass (gate simulation of the synthesized and the final netlist, 16
        of 16 items; LVS 7 of 7)
    * - slack
@@ -166,7 +166,7 @@ checks that had reported:
        against 3%
 
 Not reported by then: clocks, sdc, constrained, exceptions, equiv, rtl,
-mutants, macros, routing, drc, goals, record.
+mutants, routing, drc, goals, record.
 
 The shift-mode hold misses are the functional D inputs of the handshake
 registers from ``pclk`` to ``clk``::
