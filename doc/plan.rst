@@ -1382,10 +1382,12 @@ and the SRAMs arrive within the spread of the registers.
 The H halves the longer side of its region at each level, so every tap is
 reached through the same wire lengths, and each tap serves an eighth of the
 area (about 77 by 97 um). The trunk and H buffers are fixed once they are
-legalized, and their nets carry a non-default rule of double width and
-double spacing, meant for M6 and M7. Note that the global router is not held
-to M6 and M7 for them: it places every clock net above the leaves on M4 to
-M7. The tree builder is given only the eight tap nets and ``pclk``
+legalized, and their nets carry a non-default rule of double spacing at
+the layers' own width. The global router is not held to M6 and M7 for them:
+it places every clock net above the leaves on M4 to M7, and double width is
+not in the width tables of M4 to M7. A rule of double width left Rect Only
+violations on the H's M5 wires that the router did not clear in 60
+iterations (run record *Trial of the 4-lane flow*). The tree builder is given only the eight tap nets and ``pclk``
 (``-clk_nets``), so it leaves the trunk and H as drawn and builds no tree
 below a leaf driver. A single tap net for the whole area gave seven levels
 whose wires doubled back, and 36 ps more insertion delay.
@@ -1396,8 +1398,8 @@ the clk tree the leaf drivers are placed at their centers from the start, so
 this concerns the ``pclk`` tree, which is small and starts at its pin on the
 south edge.
 
-Clock wires are estimated with M5's resistance, which is pessimistic for the
-double-width trunk and H. The estimated tree meets both limits at the slow
+Clock wires are estimated with M5's resistance, which is pessimistic for
+trunk and H wires on M6 and M7. The estimated tree meets both limits at the slow
 corner with little room (347 ps against 350 ps), and stays above the 320 ps
 planned. The trials and the figures of each are in the run record *Clock
 tree trials*.
