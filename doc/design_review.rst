@@ -293,8 +293,9 @@ run that has not landed yet is marked planned.
        and its six cycles as they are.
      - ``make check-latency`` at 650a556: worst 6 cycles at both lane
        counts, with 8 lanes 6 on chroma beats and 5 on luma beats. ``make
-       check-latency-bad`` fails at a limit of 5. Placed timing after the
-       change (planned)
+       check-latency-bad`` fails at a limit of 5. Placed timing at the
+       slow corner with ideal clocks: +14.9 ps at 650a556 and +44.4 ps at
+       d50c014 (run record *Placed timing at 4 lanes*)
    * - DR-27
      - The static IR-drop estimate for the grid is 40 mV against the 21 mV
        limit. More vertical metal on M5 is needed.

@@ -272,3 +272,51 @@ from another role and reads its bank instead, which returns the same word.
 Only bank traffic and the time that fills wait change.
 
 Not run: coverage and gate-level simulation with the new run.
+
+Survivors that no legal stream reaches
+--------------------------------------
+
+The three survivors of the draw over all modules that are not power-only
+were worked through against the *pibc interface*, on 486e0bf (RTL of
+d50c014). ``signoff run signoff/pibc.toml --only design,bench,mutants -j 3``
+gave the same five survivors as before:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        13 of 13 items passed, 92 s
+   OPEN  mutants      1 of 2 items passed, 608 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+None of the three changes a sample, a write or the progress of a legal
+stream at 4 lanes, so no new case was added and the draw stays at 25 of 30.
+
+With ``half_y`` stuck at 1 in ``chroma_rows``, ``ref_fetch`` gives every
+chroma job with an even ``bv_row`` one slot more than it fills. The aligner
+takes the first slot of each job from the fetch, so only the slot after the
+job's last row is skipped. The fetch would lock up only if a beat needed a
+slot 64 or more past the ring's tail. Before a job releases a row it reads
+at most 32 luma rows (the upper half of a 64-row block walked in tree
+order), and the U plane reads at most 33 chroma rows past the released luma
+rows. A copy of the RTL with counters added (outside the repository)
+measured at most 32 slots in every run and in a case of 64x64 copies with
+odd vertical vectors. The mutant only moves AR requests: with random stalls
+the copy run ends its first frame at cycle 21,427 instead of 22,557, and
+every beat matches. The mutated bench also passed the copy, palette, pass
+and staging runs at seeds 2 to 5.
+
+With bit 1 of ``entry_tag[1]`` stuck at 1, ``wb_stage`` drops a written
+entry 1 of slot 0 or 1 two superblocks early instead of keeping it. The
+entry could go stale only if its group were still open when the superblock
+two after its own starts. The FRAME beat waits for write-back, so both lie
+in one frame, and every superblock of a frame except the last has at least
+96 beats, while a complete group has its side word written within a few
+cycles. The counters found no group older than one superblock at any
+superblock start. An early drop would also change no output, since the
+item then reads the side word from its bank, which the band check
+protects.
+
+The tile bit of ``block_seq`` is reloaded by the TILE beat that must precede
+the first block of each tile, and the reference model stops a stream with a
+BLOCK beat before its first TILE beat. The bounds above come from reading
+the design and from the counters, not from a proof.
