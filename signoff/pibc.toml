@@ -75,6 +75,51 @@ what = "constant_output"
 names = ["m_axi_awlen", "m_axi_wlast"]
 reason = "every write is a single-beat burst (awlen 0), as the pibc interface states in section AXI4 master, so every W beat is the last"
 
+# fixed bits that axi_port restores at the port
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"
+]
+reason = "reads and writes are 32-byte aligned (pibc interface, section AXI4 master), so the inner AR and AW channels carry address bits 39:5 and axi_port drives bits 4:0 as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a read burst carries at most one reference row of eight beats, so ref_fetch gives a 3-bit length and axi_port drives the upper bits as 0; the interface allows up to 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axi_wdata[10]", "m_axi_wdata[11]", "m_axi_wdata[12]", "m_axi_wdata[13]", "m_axi_wdata[14]", "m_axi_wdata[15]",
+  "m_axi_wdata[26]", "m_axi_wdata[27]", "m_axi_wdata[28]", "m_axi_wdata[29]", "m_axi_wdata[30]", "m_axi_wdata[31]",
+  "m_axi_wdata[42]", "m_axi_wdata[43]", "m_axi_wdata[44]", "m_axi_wdata[45]", "m_axi_wdata[46]", "m_axi_wdata[47]",
+  "m_axi_wdata[58]", "m_axi_wdata[59]", "m_axi_wdata[60]", "m_axi_wdata[61]", "m_axi_wdata[62]", "m_axi_wdata[63]",
+  "m_axi_wdata[74]", "m_axi_wdata[75]", "m_axi_wdata[76]", "m_axi_wdata[77]", "m_axi_wdata[78]", "m_axi_wdata[79]",
+  "m_axi_wdata[90]", "m_axi_wdata[91]", "m_axi_wdata[92]", "m_axi_wdata[93]", "m_axi_wdata[94]", "m_axi_wdata[95]",
+  "m_axi_wdata[106]", "m_axi_wdata[107]", "m_axi_wdata[108]", "m_axi_wdata[109]", "m_axi_wdata[110]", "m_axi_wdata[111]",
+  "m_axi_wdata[122]", "m_axi_wdata[123]", "m_axi_wdata[124]", "m_axi_wdata[125]", "m_axi_wdata[126]", "m_axi_wdata[127]",
+  "m_axi_wdata[138]", "m_axi_wdata[139]", "m_axi_wdata[140]", "m_axi_wdata[141]", "m_axi_wdata[142]", "m_axi_wdata[143]",
+  "m_axi_wdata[154]", "m_axi_wdata[155]", "m_axi_wdata[156]", "m_axi_wdata[157]", "m_axi_wdata[158]", "m_axi_wdata[159]",
+  "m_axi_wdata[170]", "m_axi_wdata[171]", "m_axi_wdata[172]", "m_axi_wdata[173]", "m_axi_wdata[174]", "m_axi_wdata[175]",
+  "m_axi_wdata[186]", "m_axi_wdata[187]", "m_axi_wdata[188]", "m_axi_wdata[189]", "m_axi_wdata[190]", "m_axi_wdata[191]",
+  "m_axi_wdata[202]", "m_axi_wdata[203]", "m_axi_wdata[204]", "m_axi_wdata[205]", "m_axi_wdata[206]", "m_axi_wdata[207]",
+  "m_axi_wdata[218]", "m_axi_wdata[219]", "m_axi_wdata[220]", "m_axi_wdata[221]", "m_axi_wdata[222]", "m_axi_wdata[223]",
+  "m_axi_wdata[234]", "m_axi_wdata[235]", "m_axi_wdata[236]", "m_axi_wdata[237]", "m_axi_wdata[238]", "m_axi_wdata[239]",
+  "m_axi_wdata[250]", "m_axi_wdata[251]", "m_axi_wdata[252]", "m_axi_wdata[253]", "m_axi_wdata[254]", "m_axi_wdata[255]"
+]
+reason = "samples are stored in 16-bit containers whose bits 15:10 the unit writes as 0 (pibc interface, section Frame memory), so axi_port drives them as 0"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]", "m_axi_wstrb[4]", "m_axi_wstrb[5]",
+  "m_axi_wstrb[6]", "m_axi_wstrb[7]", "m_axi_wstrb[8]", "m_axi_wstrb[9]", "m_axi_wstrb[10]", "m_axi_wstrb[11]",
+  "m_axi_wstrb[12]", "m_axi_wstrb[13]", "m_axi_wstrb[14]", "m_axi_wstrb[15]"
+]
+reason = "a write-back beat is written whole or, where the right edge of the coded plane cuts it, with the strobes of its first half (pibc interface, section AXI4 master), so the first 16 strobes are always 1"
+
 # response IDs
 [[allow]]
 what = "unread_input"
