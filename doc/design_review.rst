@@ -144,8 +144,10 @@ run that has not landed yet is marked planned.
      - Stages are planned at 650 ps across branches and 500 ps from an SRAM.
      - sign-off slack of the routed design of d5486bf: 4 of 39,065 endpoints
        miss setup at SS in func, register to register inside ``ref_align``
-       (-14.4 ps) and ``wb_stage`` (-9.3 ps); no path from an SRAM misses
-       (open, run record *First full pass*)
+       (-14.4 ps) and ``wb_stage`` (-9.3 ps). At 4 lanes, on the full pass
+       of 486e0bf (RTL of d50c014): setup +11.6 ps at SS in func, hold
+       +7.0 ps at FF, slack passes (run record *First full pass*, section
+       Full pass at 4 lanes)
    * - DR-13
      - A stock LVT tree for about 52,000 cells reaches about 300 ps, and the
        280 um from the southwest corner to the register cloud adds about
@@ -154,9 +156,11 @@ run that has not landed yet is marked planned.
      - An SLVT trunk and upper tree, clock wire RC set from placement, and
        320 ps planned.
      - ``make check-clock`` on the routed design of d5486bf with its SPEF:
-       ``clk`` skew 118.3 ps and insertion 426.7 ps at the slow corner,
-       85.7 ps and 297.6 ps at the fast corner (open, run record *First
-       full pass*)
+       ``clk`` skew 118.3 ps and insertion 426.7 ps at the slow corner.
+       With the trunk and H from the southwest pin, on the full pass of
+       486e0bf: 55.3 ps and 346.0 ps at the slow corner, 53.3 and 256.4 ps
+       at the fast corner, and sign-off's clocks check passes (run record
+       *First full pass*, section Full pass at 4 lanes)
    * - DR-14
      - In a frame 1366 wide (coded width 1368), the luma beat at columns 1360
        to 1375 is only half reconstructed, so it never drains. The
@@ -207,8 +211,10 @@ run that has not landed yet is marked planned.
        IR-drop check is fed only at the strap ends
        (``signoff/pibc.power.toml``). The first pass had pins at the strap
        ends only and read 11.4% at sign-off.
-     - sign-off IR check with the feed points of ``signoff/pibc.power.toml``
-       (run records *Power grid and feed points* and *First full pass*)
+     - sign-off IR check with the feed points of ``signoff/pibc.power.toml``:
+       11.36% on the first pass, 4.08% (VSS) and 3.65% (VDD) on the full
+       pass of 486e0bf, open (run records *Power grid and feed points* and
+       *First full pass*)
    * - DR-19
      - Feed lines of a redistribution layer crossing the block cannot reach
        M7: in the kit only V7 lands on M7 from above, and the pad layer joins
@@ -301,7 +307,9 @@ run that has not landed yet is marked planned.
        limit. More vertical metal on M5 is needed.
      - high
      - Grid rework, see the run record *Power grid and feed points*.
-     - ``make signoff``'s IR check on the next full pass (planned)
+     - ``make signoff``'s IR check on the full pass of 486e0bf: 25.6 mV on
+       VDD and 28.6 mV on VSS against 21 mV, worst at the macros, open (run
+       record *First full pass*, section Full pass at 4 lanes)
    * - DR-28
      - With 4 lanes only the pairs of a 4-wide transform wait for the rows of
        both halves. For any other pair the first half could wait in
@@ -416,8 +424,8 @@ run that has not landed yet is marked planned.
        and 72.5 um) from the core of the second RTL freeze, 313.632 x
        194.400 um, which Size states as the fixed outline.
      - the floorplan of the second freeze (``make place``), whose size step
-       gives that core; ``make check-floorplan-final`` on the next full
-       pass (planned)
+       gives that core; ``make check-floorplan-final`` passes on the full
+       pass of 486e0bf
    * - DR-39
      - Run records were cited by file name.
      - low

@@ -14,3 +14,6 @@ place 4b644c7 (paired-strap grid; RTL of d50c014; ideal clocks),place,36.1,0.0,9
 trial 4b644c7 (trunk and H; placement parasitics; both corners),cts,,,,,,
 trial 4b644c7 (global route parasitics after repair; both corners),grt,10.5,0.0,,0.00%,,
 trial 4b644c7 (detailed route stopped at iteration 60; Rect Only on M5 of the clock H),route,,,,,24-64,
+full pass 486e0bf (global route parasitics after repair; both corners),grt,10.2,0.0,,0.00%,,
+full pass 486e0bf (detailed route; 12 threads; iteration 10),route,,,,,0,
+full pass 486e0bf (sign-off; SS func setup; FF hold),signoff,11.6,0.0,7.0,,0,17202.3

@@ -376,3 +376,159 @@ router places clock nets from M4 up. The fix for the next pass is to keep
 those nets off M5 (a layer range for the rule's nets, or the rule only on
 M6 and M7), which the flow does not do yet. The power grid with paired
 straps routed otherwise: no other kind of violation was left.
+
+Full pass at 4 lanes
+====================
+
+``make signoff`` ran from a clean clone of 486e0bf, which holds the RTL
+frozen at d50c014 (LANES 4), in an empty build folder, with 8 threads for
+the flow and 12 for detailed routing. It reached GDS in 2 hours 50 minutes
+and ran ``signoff run signoff/pibc.toml -j 14`` and the project's checks
+after it. The only change after the trial at 4b644c7 was the clock trunk's
+rule: double spacing at the layers' own width, since double width is in
+none of the width tables of M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 5 min
+     - 136,631 cells, 16,424.6 um2 of standard cells, 17 macros
+       (12,230.1 um2)
+   * - floorplan
+     - 2 min
+     - core 313.632 x 194.400 um (47.00%, 1.613:1), 138 feed points a net
+   * - placement
+     - 27 min
+     - 17,601 scan flops in eight chains of 2,200 and 2,201, one lockup
+       latch
+   * - clock tree and repair
+     - 14 min
+     - trunk of 3 and H of 15 BUFx16f to eight taps, 743 gate clones, 25
+       SRAM clock pins on clones of their own; setup +11.6 ps with
+       placement parasitics after the repair with a 10 ps margin
+   * - global route and repair
+     - 34 min
+     - no overflow (M2 33.3%, M3 25.1%, M4 21.3%, M5 8.2%, M6 12.3%, M7
+       1.0%); setup +10.2 ps after repair, 535 more hold buffers
+   * - detailed route
+     - 85 min on 12 threads
+     - 45,944 violations after the first iteration, then 8,039, 6,829, 467,
+       74, 18, 13, 12, 12 and 0 at the tenth; 22.3 GB peak
+   * - fill, final database, GDS
+     - 20 min
+     - 132,225 standard cells (17,202.3 um2 without fill and taps, 4.7%
+       above synthesis), 6,149 hold buffers, 779 clock gates and clones
+
+With the trunk's rule at the layers' own width the router cleared the
+clock H, which in the trial kept 24 to 64 Rect Only violations on M5 for 50
+iterations.
+
+Sign-off run
+------------
+
+The clone had no limits lock beside it, so lock was not applicable there.
+The verdict:
+
+::
+
+   SIGNOFF FAIL pibc (not signed off): 20 passed; failed: structure, routing, slack, clocks, electrical;
+     open: mutants, ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Four of the five failures are pending rows of the first pass whose checks
+now pass, each reported as ``nothing fails under the pending row ...:
+remove the row``: slack, clocks, electrical and routing. The rows are
+removed. The fifth was real:
+
+::
+
+   FAIL  structure    6 of 7 items passed, 150 s
+           fail constant_output: 127 constant outputs not listed under [[allow]] what = "constant_output":
+             m_axi_araddr[0], m_axi_araddr[1], m_axi_araddr[2], m_axi_araddr[3], m_axi_araddr[4] and 122 more
+
+Since the second freeze, ``axi_port`` carries only the bits that can change
+on its inner channels and drives the rest as constants at the port: address
+bits 4:0, ``arlen`` 7:3, bits 15:10 of each sample container and the 16
+strobes of a beat's first half. The configuration listed only the IDs,
+sizes, bursts and write lengths. With the four new ``[[allow]]`` entries and
+their reasons (4c0fd5f), ``signoff run --only structure`` on the same final
+netlist passed with 154 constant outputs listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full pass (8 lanes, d5486bf)
+     - this pass (4 lanes, 486e0bf)
+   * - setup slack, SS func
+     - -14.4 ps
+     - +11.6 ps
+   * - hold slack, worst corner
+     - -147.6 ps (SS shift)
+     - +7.0 ps (FF)
+   * - slew and load
+     - 48 pins over 0.32 ns at SS, one output load over
+     - none; worst slew 0.3145 ns at SS
+   * - clock slew at registers
+     - 85.3 ps at typical
+     - 49.0 ps
+   * - routing violations
+     - 2
+     - 0
+   * - standard cells, area
+     - 153,421, 19,781 um2
+     - 132,225, 17,202.3 um2
+   * - wire length
+     - 870,886 um
+     - 780,723 um
+   * - power at the workload
+     - 201.4 mW
+     - 179.5 mW, of which 142.0 mW in the macros
+   * - static drop, VDD and VSS
+     - 10.75% and 11.36%
+     - 3.65% (25.6 mV) and 4.08% (28.6 mV)
+
+The project's checks in ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``check-gds-final``, ``check-floorplan-final``, ``check-power-sources``, ``check-targets``
+     - pass
+   * - ``check-clock``
+     - pass: ``clk`` skew 55.3 ps and insertion 346.0 ps at the slow corner,
+       53.3 and 256.4 ps at fast, 52.7 and 285.6 ps at typical; ``pclk``
+       27.9 and 186.6 ps at slow
+   * - ``check-scan``
+     - failed: ``no verilator model for 1 cells: DFFASRHQNx1_ASAP7_75t_SL``
+   * - ``check-xprop``, ``check-latency``
+     - pass
+
+Timing repair had swapped the reset synchronizers' flops to their SLVT
+variant, for which sim/ had no model, so the shift simulation stopped
+before it ran. With the model added (f49524c), ``scripts/scan_shift`` on
+the same final netlist passed: 8 chains of 2,200 to 2,201 flops, 1,607 bits
+compared in 192 s.
+
+Static drop
+-----------
+
+The drop is a third of the first pass's but still over 3% on both rails.
+The estimate written before the run was about 22 mV. Binned over 40 um,
+the worst drops do not lie in the middle of the core, about 100 um from
+either feed edge, but at the macros. VDD is worst at an index bank of the
+south row, 20 um from the south feed edge (25.6 mV), and at the cells just
+north of that row (24.9 mV at y = 33.75 um), while the corners of the same
+edge read 10 to 13 mV. VSS is worst beside the east staging stacks
+(28.6 mV). The macros draw 142.0 of the 179.5 mW, so their currents come
+down through the few straps over each macro and the macro grid's M5 straps
+to the M4 pins, and the cells next to them share those straps. This reading
+comes from the node voltages of the sign-off run binned by place; the
+current of each strap was not traced. A denser macro grid and more straps
+over the bank rows is the next attempt. It needs a new run from the
+floorplan and was not made.

@@ -23,70 +23,76 @@ integrator in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is not signed off. The RTL is frozen for the second time at
-d50c014, with `LANES` = 4 (run record *Lane count*). At that commit synthesis at the
-slow corner gives 136,631 cells and 16,424.6 um2 of standard cells, and the
-17 macros take 12,230.1 um2. At 47% utilization and 1.6:1 on the row and
-track grid, the size step of the flow makes the core 313.632 x 194.400 um
-(47.00%, 1.613:1) and the die 317.952 x 198.720 um. This outline is the one
-to fix as a goal. No whole `make signoff` of the frozen design has run yet;
-it is the next run. The figures of the first full pass (8 lanes, RTL frozen
-at d98ff4c) are in run record *First full pass* and stand in signoff/pending until the
-next pass replaces them.
+d50c014, with `LANES` = 4 (run record *Lane count*). At that commit synthesis
+at the slow corner gives 136,631 cells and 16,424.6 um2 of standard cells,
+and the 17 macros take 12,230.1 um2. At 47% utilization and 1.6:1 on the row
+and track grid, the size step of the flow makes the core 313.632 x
+194.400 um (47.00%, 1.613:1) and the die 317.952 x 198.720 um, the outline
+fixed as a goal.
+
+`make signoff` ran from a clean clone of 486e0bf (the frozen RTL, the flow of
+this pass) to GDS and its verdict (run record *First full pass*, section Full
+pass at 4 lanes). Its figures below come from that database. The verdict was
+SIGNOFF FAIL: structure failed on 127 AXI bits that the port drives as
+constants and the configuration did not list (now listed, and the check
+passes on the same netlist), and four pending rows of the first pass
+(slack, clocks, electrical, routing) had to be removed because their checks
+passed. check-scan stopped for want of a model of the SLVT reset flop,
+since added, and then passed on the same netlist. Open on that database:
+static IR drop and the mutant bar.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| bench runs | all pass at both lane counts | 9 of 9 at 4 lanes and at 8 lanes | `make bench LANES=4`, `LANES=8`, a4fb0fb |
-| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (1,536 cycles at 4 lanes, no cycle to spare); 770 at 8 lanes | workload run, a4fb0fb |
-| copy path latency | at most 6 cycles | 6 at 4 lanes and at 8 lanes, every copy beat | `make check-latency`, a4fb0fb |
-| line and branch coverage | 90% each | 99.34% and 98.42% | signoff coverage, 7dbaa99 |
-| mutants caught, all and control | 85% and 70% | 83.3% (open) and 95% | signoff mutants, a4fb0fb |
-| standard cells | about 50,000 | 136,631 at synthesis (the estimate is replaced by the measured size) | `make synth`, d50c014 |
-| setup slack at placement, ideal clocks, scan, 5% OCV, uncertainty | at least +30 ps | +44.4 ps, TNS 0, hold +10.3 ps; +36.1 ps with the paired-strap grid | `make place`, d50c014 and 4b644c7 (run record *Placed timing at 4 lanes*) |
-| final netlist against the RTL | proved | every register of the synthesized netlist proved, no `[[retimed]]` entry | signoff rtl on the synthesized netlist, 7dbaa99 |
-| static IR drop | 3% a rail | about 22 mV against 21 mV, flow's analysis scaled to sign-off (estimate, open) | run record *Power grid and feed points*, 7dbaa99 |
-| clock skew and insertion, `clk`, slow | 80 ps and 350 ps | 51.2 and 346.1 ps with placement wires (estimate); 118.3 and 426.7 ps routed on the first pass (open) | scripts/check_clock on `make cts` of 4b644c7; `make check-clock`, first full pass |
+| setup slack, SS, func | at least 0 | +11.6 ps | signoff slack, 486e0bf full pass |
+| hold slack, every corner and mode | at least 0 | +7.0 ps (FF) | signoff slack, 486e0bf full pass |
+| slew, load, clock slew | Liberty and SDC limits, 60 ps at registers | no violation; worst slew 0.3145 ns of 0.32, clock slew 49.0 ps | signoff electrical and clocks, 486e0bf full pass |
+| clock skew and insertion, `clk`, slow | 80 ps and 350 ps | 55.3 and 346.0 ps (53.3 and 256.4 ps at fast) | `make check-clock`, 486e0bf full pass |
+| routing and DRC | no violation | 0 router violations, routing and drc pass, LVS 7 of 7 | signoff, 486e0bf full pass |
+| final netlist against the RTL and synthesis | proved | rtl and equiv pass (11 of 56,020 points on random cycles) | signoff, 486e0bf full pass |
+| static IR drop | 3% a rail | VDD 3.65% (25.6 mV), VSS 4.08% (28.6 mV), at 179.5 mW (open) | signoff ir, 486e0bf full pass |
+| bench runs | all pass at both lane counts | 9 of 9 at 4 lanes and at 8 lanes; gate simulation 18 of 18 | `make bench`, signoff gatesim, 486e0bf |
+| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (1,536 cycles at 4 lanes, no cycle to spare); 770 at 8 lanes | workload run, 486e0bf |
+| copy path latency | at most 6 cycles | 6 at 4 lanes and at 8 lanes, every copy beat | `make check-latency`, 486e0bf full pass |
+| line and branch coverage | 90% each | 99.35% and 98.46% | signoff coverage, 486e0bf full pass |
+| mutants caught, all and control | 85% and 70% | 83.3% (open) and 95% | signoff mutants, 486e0bf full pass |
+| standard cells | about 50,000 | 136,631 at synthesis, 132,225 placed (the estimate is replaced by the measured size) | signoff size and placement, 486e0bf full pass |
+| setup slack at placement, ideal clocks, scan, 5% OCV, uncertainty | at least +30 ps | +44.4 ps, TNS 0 | `make place`, d50c014 (run record *Placed timing at 4 lanes*) |
 
-The layout picture shows the placed design of d50c014 (`make place`, drawn
-by scripts/draw_layout from its placement): macros dark and the cells of
-each unit in the color of the legend. It is to be redrawn from the final
-database of the next full pass.
+The layout picture shows the final routed database of the full pass of
+486e0bf (`make picture`, drawn by scripts/draw_layout from its placement):
+macros dark and the cells of each unit in the color of the legend.
 
 What is closed: the specification, the reference model and its cases, the
 RTL of every unit at both lane counts (frozen at d50c014), the lane choice
 by trial synthesis, the self-checking bench with its nine runs at both lane
-counts, the copy-path latency bench and its check, coverage and mutants in
-CI, the two Murphi models, the four-state reset run, scan swap and stitching
-with its shift simulation, the flow from synthesis to GDS with its checks,
-the hand-off views (`make views`), and the project's target scripts
+counts, the copy-path latency bench and its check, coverage in CI, the two
+Murphi models, the four-state reset run, scan swap and stitching with its
+shift simulation, the flow from synthesis to GDS with its checks, timing,
+clock trees, electrical limits, routing, DRC and LVS of the full pass, the
+hand-off views (`make views`), and the project's target scripts
 (`check-clock`, `check-targets`, `check-scan`, `check-xprop`,
 `check-power-sources`, `check-latency`, each seen to fail on its bad input).
 
 What is open, with the cause where it is known:
 
-- The whole `make signoff` of the frozen design, from a clean checkout, to
-  its verdict, and the record of its figures in runs/signoff.csv. Every
-  check figure of the back end below the placement is from the first pass.
-  A trial of the flow at 4b644c7 routed globally with no overflow and setup
-  +10.5 ps after repair; its detailed route kept 24 to 64 "Rect Only"
-  violations on M5, all on the double-width nets of the clock H, which must
-  be kept off M5 before the pass (run record *First full pass*, section
-  Trial of the 4-lane flow).
-- Mutants: 25 of 30 caught against 85%. Two survivors change only power, one
-  is a tile bit that a TILE beat always reloads before use, one only leaves
-  a reference ring slot unused, and for one (a stale staging entry) no
-  port-level case was found (run record *Bench, coverage and mutants*).
-- Static IR drop: the paired M7 straps and wide M5 and M6 straps bring the
-  estimate to about 22 mV against 21 mV; sign-off's figure on the routed
-  design decides (run record *Power grid and feed points*, DR-27).
-- Clock trees: the flow now builds the trunk and H from the southwest pin
-  to eight taps, drives registers from clock-gate clones at their centres
-  and each SRAM clock pin from a clone at the pin. With placement wires the
-  slow corner gives 54.6 ps of skew and 347.4 ps of insertion, 2.6 ps under
-  the limit, and 6,892 hold buffers against 8,944; routed figures come with
-  the next pass (run record *Clock tree trials*).
-- The routed ECO stage (flow/eco.tcl) now reroutes only the nets it
-  changed, shown on a small design; it has not run on pibc and is off by
-  default (run record *Routed ECO trial*).
+- Static IR drop: 3.65% on VDD and 4.08% on VSS against 3%, fed at the 138
+  strap-end points of each net. The worst drops lie at the macros (an index
+  bank of the south row, the east staging stacks), which draw 142 of the
+  179.5 mW; the middle of the core reads about 20 mV. A denser macro grid
+  and more straps over the bank rows need a new run from the floorplan
+  (run record *First full pass*, section Static drop; DR-18, DR-27).
+- Mutants: 25 of 30 caught against 85%. Two survivors change only power,
+  and for the other three no legal stream was found that reaches them: a
+  tile bit that the required TILE beat reloads, a ring slot that only moves
+  AXI reads, and a staging entry that no group keeps open long enough (run
+  record *Bench, coverage and mutants*).
+- A clean verdict: the full pass's verdict was taken before the constant
+  outputs were listed and before its pending rows were brought up to date.
+  `signoff run --record` on the same database from this checkout writes
+  runs/signoff.csv (see the run record for its verdict).
+- The routed ECO stage (flow/eco.tcl) reroutes only the nets it changed,
+  shown on a small design; it has not run on pibc and is off by default.
+  The full pass needed no repair after routing.
 - Throughput at 4 lanes meets the goal with no cycle to spare, so any stall
   that a later change adds fails it (DR-25).
 
