@@ -1302,7 +1302,10 @@ and 0.85 for VSS).
      - 21.9 / 21.6
 
 The built grid reaches about 22 mV (3.1%) on either rail (estimate), which
-is at the limit but not clearly within it. The model alone gives 17 mV. It
+is at the limit but not clearly within it. Sign-off on the routed design of
+the 4-lane full pass read 25.6 mV on VDD and 28.6 mV on VSS, worst at the
+macros, which draw 142 of the 179.5 mW (run record *First full pass*,
+section Static drop). The model alone gives 17 mV. It
 is optimistic because the standard-cell M5 straps stop at every macro, and
 M5 takes its current from M7 only through the M6 straps. For that reason,
 widening M6 from 0.288 to 0.544 um (26.7% of its tracks) lowered the flow's
@@ -1401,7 +1404,8 @@ south edge.
 Clock wires are estimated with M5's resistance, which is pessimistic for
 trunk and H wires on M6 and M7. The estimated tree meets both limits at the slow
 corner with little room (347 ps against 350 ps), and stays above the 320 ps
-planned. The trials and the figures of each are in the run record *Clock
+planned. Routed, with its extracted parasitics, the tree of the 4-lane full
+pass gives 55.3 ps of skew and 346.0 ps of insertion at the slow corner. The trials and the figures of each are in the run record *Clock
 tree trials*.
 
 Scan
