@@ -532,3 +532,34 @@ comes from the node voltages of the sign-off run binned by place; the
 current of each strap was not traced. A denser macro grid and more straps
 over the bank rows is the next attempt. It needs a new run from the
 floorplan and was not made.
+
+Recorded run
+------------
+
+The whole run was repeated on the same database from this project's
+checkout (3f5a77e's configuration: the new ``[[allow]]`` entries and the
+pending rows of the first pass removed, the limits lock beside it), with
+``signoff run signoff/pibc.toml -j 12 --record``. It took 53 minutes,
+passed lock, and wrote the 20 main figures to runs/signoff.csv, which is
+committed from it:
+
+::
+
+   SIGNOFF FAIL pibc (not signed off): 25 passed; failed: clocks, record; open: mutants, ir;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both failures are pending rows that the run read when it started and that
+were removed while it ran, once the first run had shown their checks
+passing:
+
+::
+
+   FAIL  clocks       16 of 17 items passed, 3116 s
+           fail pending/*: nothing fails under the pending row pibc:clocks: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row pibc:record: remove the row
+
+Every other check gave the results of the first run, structure included
+(154 constant outputs listed). With the committed pending list, the open
+items on this database are the static drop and the mutant bar. That
+verdict was not taken in a run of its own.

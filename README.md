@@ -86,10 +86,13 @@ What is open, with the cause where it is known:
   tile bit that the required TILE beat reloads, a ring slot that only moves
   AXI reads, and a staging entry that no group keeps open long enough (run
   record *Bench, coverage and mutants*).
-- A clean verdict: the full pass's verdict was taken before the constant
-  outputs were listed and before its pending rows were brought up to date.
-  `signoff run --record` on the same database from this checkout writes
-  runs/signoff.csv (see the run record for its verdict).
+- The verdict with the committed configuration: `signoff run --record` on
+  the same database from this checkout (3f5a77e's configuration) passed 25
+  checks, structure and lock included, and wrote runs/signoff.csv. It
+  failed only on the clocks and record rows that it had read at its start
+  and that were removed while it ran; open: ir and mutants (run record
+  *First full pass*, section Recorded run). A run with the committed list
+  alone was not made.
 - The routed ECO stage (flow/eco.tcl) reroutes only the nets it changed,
   shown on a small design; it has not run on pibc and is off by default.
   The full pass needed no repair after routing.
