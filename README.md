@@ -122,9 +122,9 @@ the copy-path latency check at both lane counts with its check on a limit
 below the figure, and checks that the GDS layer check fails on its bad
 input. The four targets run side by side, and the last line counts those
 that passed. The sign-off checks run at the package's lane count, 4. From
-clean clones of 54c1d0f, 985051a and a92c2ec, `.ci/run` took 30, 33 and 32
-minutes on this machine, each while a flow run went on beside it, against an
-aim of 20.
+clean clones of 54c1d0f, 985051a, a92c2ec and b5aaa35, `.ci/run` took 30,
+33, 32 and 32 minutes on this machine, each while other runs went on beside
+it, against an aim of 20.
 
 | target | what it does |
 | --- | --- |
