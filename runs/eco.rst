@@ -125,3 +125,29 @@ to repair and wrote the routed design unchanged.
 Not covered by the trial: the clock-pin buffers (gcd has no slow clock
 pin), hold repair (no hold miss), and the second route that follows a pin
 without access point (DRT-1231), which gcd never raised.
+
+Trial on pibc's routed database
+-------------------------------
+
+The ECO ran on a copy of the routed database of the 4-lane full pass
+(486e0bf), in the finish stage with ``PIBC_ECO=1`` and 8 threads. Its first
+report agreed with sign-off on that database in hold (+7.0 ps) and in
+slew and load (none), and read setup 2.6 ps better (+14.2 against
++11.6 ps):
+
+::
+
+   eco: routed: setup 14.2 ps, hold 7.0 ps, 0 slew and 0 load violations, 500 slow clock pins
+
+The 500 slow clock pins are a weakness of the stage, not of the design. The
+ECO takes a pin's slowest edge over both loaded corners, which is the slow
+corner's, and compares it with 55 ps, while sign-off judges clock slew at
+typical against 60 ps and read at most 49.0 ps. The ECO therefore put 23
+leaf buffers in front of 500 register clock pins that sign-off passes, and
+the repair after them added 3 slew buffers and 7 hold buffers (33 new or
+resized cells, 66 nets to reroute). The router read 1,191,922 guides and
+its first iteration took 11 minutes and left 604 violations around the
+rerouted nets. The trial was stopped in the second iteration for want of
+time, so whether the incremental route converges on pibc is still not
+known. The stage stays off by default, and its clock-pin criterion should
+read the typical corner, as sign-off does, before it is used.
