@@ -94,8 +94,12 @@ What is open, with the cause where it is known:
   *First full pass*, section Recorded run). A run with the committed list
   alone was not made.
 - The routed ECO stage (flow/eco.tcl) reroutes only the nets it changed,
-  shown on a small design; it has not run on pibc and is off by default.
-  The full pass needed no repair after routing.
+  shown on a small design. On the full pass's database its first report
+  matched sign-off, but it buffered 500 clock pins that sign-off passes (it
+  reads the slow corner's clock slew, sign-off the typical), and its route
+  was stopped in the second iteration with 604 violations (run record
+  *Routed ECO trial*). It is off by default; the full pass needed no repair
+  after routing.
 - Throughput at 4 lanes meets the goal with no cycle to spare, so any stall
   that a later change adds fails it (DR-25).
 
