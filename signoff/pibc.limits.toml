@@ -14,8 +14,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power as drawn
+# SRAM power as drawn; power and static drop read at the slow corner, 0.63 V
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_64x256 = 4.0
@@ -110,3 +111,8 @@ load_ff = 10
 figure = "superblock_cycles_at_8_lanes"
 value = "bench_sb_cycles * bench_lanes / 8"
 max = 768
+
+# outline fixed at RTL freeze: die 317.952 x 198.720 um, 1.6:1 at 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 63184
