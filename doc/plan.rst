@@ -1210,10 +1210,15 @@ straps.
 Static drop
 ~~~~~~~~~~~
 
-Sign-off measures the static drop at the typical corner (0.7 V), so the
-limit of 3% is 21 mV on each rail. The supply enters only at the two ends of
-the M7 straps, so every milliampere drawn in the middle of the core travels
-about 100 um north or south along the straps.
+Sign-off measures power and the static drop at the slow corner (SS,
+0.63 V, 100 C), where the specification states its targets, so the limit of
+3% is 18.9 mV on each rail. The SRAMs' drawn power is fixed, so their
+current rises by a ninth from 0.7 V to 0.63 V. The figures below up to the
+4-lane full pass were read at the typical corner (0.7 V, limit 21 mV).
+
+The supply enters only at the two ends of the M7 straps, so every
+milliampere drawn in the middle of the core travels about 100 um north or
+south along the straps.
 
 The SRAMs draw 7 mW for each reference bank and 4 mW for each of the
 others, 80 mW together. With the workload's activity the logic drew 121 mW
