@@ -7,7 +7,9 @@ DR-18 come from a second review of the changed plan, and DR-19 to DR-24 from
 a review of the changed power grid after the first full pass. DR-25 to DR-41
 come from a review of the plan as changed for four lanes and a faster copy
 path and staging. That review came after the RTL of the change, so each of
-its rows says whether the RTL already behaved as the fix states. A test or
+its rows says whether the RTL already behaved as the fix states. DR-42 to
+DR-45 come from a review of the SRAM clock gates, an RTL change after the
+second freeze whose reason is the power report of the 4-lane full pass. A test or
 run that has not landed yet is marked planned.
 
 .. list-table::
@@ -450,3 +452,51 @@ run that has not landed yet is marked planned.
      - ``copy`` and ``workload`` runs at both lane counts at 650a556, over 6
        and 9 wraps of the slot count, and ``make check-latency``, which
        decodes every read by slot parity
+   * - DR-42
+     - The SRAM clock gates must leave every macro exactly the edges on which
+       it reads or writes. Each wrapper now gates the free core clock with
+       the unit's gate enable and the port's enable, where the macro used to
+       sit behind the unit's gate and ignore edges with its enable low.
+     - high
+     - Holds: both gates latch their enables while the clock is low, so the
+       one gate with the two enables joined gives the edges of the two in
+       series. A bank enable high while its unit's enable is low gets no
+       edge, as before. The gate stays open in reset, as the unit's does.
+     - A one-off testbench drove each kind of wrapper and the wrapper before
+       the change, behind a unit gate, with the same random enables
+       (glitches in both clock phases, test enable on for 2,000 cycles):
+       equal read data and memory over 200,000 cycles, and 95,974
+       differences with the unit enable left out of the gate. A one-off
+       monitor found no bank enable high with its unit's enable low in the
+       nine bench runs at 4 lanes. ``make bench`` passes at 4 and 8 lanes
+       with the figures of the frozen RTL (1,536 and 770 cycles a
+       superblock)
+   * - DR-43
+     - ``make check-xprop`` named only the gates at the top, so it checked 11
+       of the 36 gates and passed. With every gate named, the wrapper gates'
+       enables were unknown at the first edge of reset, because the unit's
+       chip-enable registers are not reset before it.
+     - high
+     - The runner names every gate of the converted RTL and fails if it
+       names fewer than it finds. The wrapper gates stay open while
+       ``rst_n`` is 0, so their enables are known from the first edge.
+     - ``make check-xprop``: 36 clock gates checked, pass; ``make
+       check-xprop-bad`` fails as it should
+   * - DR-44
+     - The chip-enable paths now end at a gate whose clock is one gate's
+       delay earlier than the macro's, with a setup of 58 ps instead of
+       50 ps, and the unit enable passes one more AND. A one-off STA of the
+       full pass's database read 37.3 ps left on the unit-enable path to the
+       staging bank gates.
+     - medium
+     - The plan's stage budgets add the path that ends at an SRAM clock
+       gate's enable (about 580 ps).
+     - The closing run's slack at the 25 gate enables (planned)
+   * - DR-45
+     - The outline is sized from the synthesized area, and the core was
+       about 20 um2 below its next width step, which would make the die
+       larger than the frozen 63,184 um2.
+     - medium
+     - The change adds about 9 um2 of cells. The outline stays as frozen.
+     - Synthesis and the floorplan of the change give the frozen core,
+       313.632 x 194.400 um at 47.01%

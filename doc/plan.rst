@@ -847,6 +847,10 @@ figures carry a further 10% derate.
    * - ending at an SRAM input
      - 660 - 29 (setup of 50 ps with 10%, against 26 ps)
      - about 630 ps
+   * - ending at an SRAM clock gate's enable
+     - 630 - 45 (the gate's own delay, by which its clock is early) - 8
+       (setup of 58 ps against the macro's 50 ps)
+     - about 580 ps
 
 The SRAM clock pins are on the register tree, so a stage that starts or ends
 at a macro is counted as crossing branches. A path that would cross more than
@@ -1382,8 +1386,13 @@ group gets a buffer of about a gate's delay, because registers left on a tap
 net would arrive one gate early. The clones' enables hang on the nets of the
 original gates, so the repair after the tree buffers them.
 
-Each SRAM clock pin gets a clone of its unit's gate, placed at the pin. A pin
-loads its driver like 50 flops (25 fF), hence the largest clock gate of the kit.
+Each SRAM clock pin has a gate of its own in the SRAM wrapper, clocked by
+the free core clock and enabled by the unit's enable and the port's chip
+enable together, so an idle bank draws no clock power. The gate is placed
+at the pin before the tree is built. A pin loads its driver like 50 flops
+(25 fF), hence the largest clock gate of the kit. The gate stands where a
+clone of the unit's gate stood before, so each macro branch still has one
+gate and the insertion delay is unchanged.
 The tree builder never sees a macro pin, so it builds no separate macro tree,
 and the SRAMs arrive within the spread of the registers.
 

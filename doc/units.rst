@@ -9,7 +9,10 @@ itself), ``rst_n`` (the core reset after ``reset_sync``, synchronous, active
 low) and ``idle`` (1 when the unit holds no work, so that the top can close
 its clock gate). The top opens a
 unit's gate while ``idle`` is 0, while any stream into it is valid, and while
-``rst_n`` is 0.
+``rst_n`` is 0. The four units that hold SRAMs (``pal_build``, ``idx_read``,
+``ref_align`` and ``wb_stage``) also take ``core_clk`` (the free core clock),
+``clock_on`` (the enable of their own gate) and ``test_enable`` (``scan_en``)
+for the clock gates of their SRAM wrappers.
 
 Streams
 -------
@@ -175,7 +178,11 @@ Each unit instantiates its own memory wrappers: ``pal_build`` holds
 ``u_pal_ram``, ``idx_read`` holds ``u_idx_bank[0..7]`` (``idx_write`` drives
 their write ports through ``idx_read``'s ports), ``ref_align`` holds
 ``u_ref_bank[0..3]`` and ``wb_stage`` holds ``u_wb_bank[0..3]``. A wrapper
-registers nothing itself. Read data appears after the rising edge that samples
+registers nothing itself. It gates ``clk``, the free core clock, with one
+clock gate for each macro clock pin, enabled while ``clk_enable`` (the unit's
+gate enable) and the port's enable are both 1, or while ``rst_n`` is 0. The
+macro sees exactly the edges on which it would read or write, as it did
+behind the unit's gate. Read data appears after the rising edge that samples
 the address, and holds until the next read. A read in the cycle of a write to
 the same word returns the old word.
 
@@ -187,17 +194,21 @@ the same word returns the old word.
      - ports
    * - ``sram_64x256``
      - ``fakeram7_64x256``
-     - ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
+     - ``clk``, ``clk_enable``, ``test_enable``, ``rst_n``, ``ce``, ``we``,
+       ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
    * - ``sram_1r1w_128x64``
      - ``fakeregfile_128x64``
-     - ``clk``, ``rd_en``, ``rd_addr[6:0]``, ``rd_data[63:0]``, ``wr_en``,
-       ``wr_addr[6:0]``, ``wr_data[63:0]``, ``wr_mask[63:0]`` (1 writes the bit)
+     - ``clk``, ``clk_enable``, ``test_enable``, ``rst_n``, ``rd_en``,
+       ``rd_addr[6:0]``, ``rd_data[63:0]``, ``wr_en``, ``wr_addr[6:0]``,
+       ``wr_data[63:0]``, ``wr_mask[63:0]`` (1 writes the bit)
    * - ``sram_256x128``
      - ``fakeram_256x128``
-     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
+     - ``clk``, ``clk_enable``, ``test_enable``, ``rst_n``, ``ce``, ``we``,
+       ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
    * - ``sram_256x64``
      - ``fakeram_256x64``
-     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+     - ``clk``, ``clk_enable``, ``test_enable``, ``rst_n``, ``ce``, ``we``,
+       ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
 
 Library modules
 ---------------

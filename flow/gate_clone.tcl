@@ -48,11 +48,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clone each gate, keeping the first group on the original. The SRAM clock
-# pins stay on the original and get gates of their own in sram_clocks.tcl.
+# Clone each gate, keeping the first group on the original. The SRAM
+# wrappers' gates drive only macro clock pins and are left to
+# sram_clocks.tcl.
 set clones 0
+set split 0
 foreach gate $gates {
-  $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated getITerms] {
@@ -60,6 +61,9 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
+  if {[llength $sinks] == 0} continue
+  $gate swapMaster $gate_master
+  incr split
   set groups [split_groups $sinks $group_size $group_span]
   set number 0
   foreach group $groups {
@@ -95,5 +99,5 @@ foreach gate $gates {
   }
   puts "gate_clone: [$gate getName], [llength $sinks] registers in [llength $groups] groups"
 }
-puts "gate_clone: [llength $gates] gates, $clones clones added"
+puts "gate_clone: $split of [llength $gates] gates split, $clones clones added"
 global_connect

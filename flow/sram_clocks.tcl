@@ -2,10 +2,10 @@
 
 # The tree builder gives macro clock pins a tree of their own, which clocks
 # them well ahead of the registers. Each SRAM clock pin therefore gets a
-# clone of its unit's clock gate instead, placed at the pin, so that it hangs
-# one gate below a tap tree sink like every register group. A pin loads its
-# gate like 50 flops (25 fF), so the clone is the largest clock gate of the
-# kit.
+# gate of its own, placed at the pin, so that it hangs one gate below a tap
+# tree sink like every register group. The wrappers' own gates are moved
+# there, and a pin on a shared gate gets a clone of it. A pin loads its gate
+# like 50 flops (25 fF), so the gate is the largest clock gate of the kit.
 set block [ord::get_db_block]
 set sram_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set sram_gates 0
@@ -26,6 +26,20 @@ foreach inst [$block getInsts] {
     }
     set gate [$driver getInst]
 
+    # Move a gate that clocks this pin alone to the pin
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { incr loads }
+    }
+    if {$loads == 1} {
+      $gate swapMaster $sram_master
+      lassign [$iterm getAvgXY] found x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr sram_gates
+      continue
+    }
+
     # Clone the gate at the pin
     set name [string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]_$pin
     set clone [odb::dbInst_create $block $sram_master "[$gate getName]_sram_$name"]
@@ -43,4 +57,4 @@ foreach inst [$block getInsts] {
     incr sram_gates
   }
 }
-puts "sram_clocks: $sram_gates SRAM clock pins on gate clones of their own"
+puts "sram_clocks: $sram_gates SRAM clock pins on gates of their own"

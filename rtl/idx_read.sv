@@ -4,6 +4,9 @@ module idx_read
   import pibc_pkg::*;
 (
   input  logic            clk,
+  input  logic            core_clk,
+  input  logic            clock_on,
+  input  logic            test_enable,
   input  logic            rst_n,
   output logic            idle,
 
@@ -431,14 +434,17 @@ module idx_read
     end
 
     sram_1r1w_128x64 u_idx_bank (
-      .clk     (clk),
-      .rd_en   (addr_bank_en[b] && !stall),
-      .rd_addr (addr_word),
-      .rd_data (bank_rd_data[b]),
-      .wr_en   (bank_wr_en[b]),
-      .wr_addr (bank_wr_addr[b]),
-      .wr_data (write_data),
-      .wr_mask (write_mask)
+      .clk         (core_clk),
+      .clk_enable  (clock_on),
+      .test_enable (test_enable),
+      .rst_n       (rst_n),
+      .rd_en       (addr_bank_en[b] && !stall),
+      .rd_addr     (addr_word),
+      .rd_data     (bank_rd_data[b]),
+      .wr_en       (bank_wr_en[b]),
+      .wr_addr     (bank_wr_addr[b]),
+      .wr_data     (write_data),
+      .wr_mask     (write_mask)
     );
   end
 

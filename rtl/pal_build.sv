@@ -4,6 +4,9 @@ module pal_build
   import pibc_pkg::*;
 (
   input  logic      clk,
+  input  logic      core_clk,
+  input  logic      clock_on,
+  input  logic      test_enable,
   input  logic      rst_n,
   output logic      idle,
 
@@ -305,12 +308,15 @@ module pal_build
   end
 
   sram_64x256 u_pal_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk         (core_clk),
+    .clk_enable  (clock_on),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .ce          (ram_ce),
+    .we          (ram_we),
+    .addr        (ram_addr),
+    .wdata       (ram_wdata),
+    .rdata       (ram_rdata)
   );
 
   assign ram_record = ram_rdata[167:0];

@@ -232,6 +232,18 @@ module pibc
   logic recon_clk;
   logic wb_stage_clk;
 
+  // The SRAM wrappers gate the core clock on these enables and their own
+  // chip enables, with one gate in each macro's clock branch.
+  logic pal_build_on;
+  logic idx_read_on;
+  logic ref_align_on;
+  logic wb_stage_on;
+
+  assign pal_build_on = !pal_build_idle || pb_job_valid || pal_valid || !core_rst_n;
+  assign idx_read_on = !idx_read_idle || ir_job_valid || plt_valid || !core_rst_n;
+  assign ref_align_on = !ref_align_idle || align_job_valid || fill_valid || !core_rst_n;
+  assign wb_stage_on = !wb_stage_idle || rb_valid || b_valid || frame_start || !core_rst_n;
+
   clock_gate u_desc_in_gate (
     .clk         (clk),
     .enable      (!desc_in_idle || desc_valid || !core_rst_n),
@@ -255,7 +267,7 @@ module pibc
 
   clock_gate u_pal_build_gate (
     .clk         (clk),
-    .enable      (!pal_build_idle || pb_job_valid || pal_valid || !core_rst_n),
+    .enable      (pal_build_on),
     .test_enable (scan_en),
     .gated_clk   (pal_build_clk)
   );
@@ -269,7 +281,7 @@ module pibc
 
   clock_gate u_idx_read_gate (
     .clk         (clk),
-    .enable      (!idx_read_idle || ir_job_valid || plt_valid || !core_rst_n),
+    .enable      (idx_read_on),
     .test_enable (scan_en),
     .gated_clk   (idx_read_clk)
   );
@@ -290,7 +302,7 @@ module pibc
 
   clock_gate u_ref_align_gate (
     .clk         (clk),
-    .enable      (!ref_align_idle || align_job_valid || fill_valid || !core_rst_n),
+    .enable      (ref_align_on),
     .test_enable (scan_en),
     .gated_clk   (ref_align_clk)
   );
@@ -304,7 +316,7 @@ module pibc
 
   clock_gate u_wb_stage_gate (
     .clk         (clk),
-    .enable      (!wb_stage_idle || rb_valid || b_valid || frame_start || !core_rst_n),
+    .enable      (wb_stage_on),
     .test_enable (scan_en),
     .gated_clk   (wb_stage_clk)
   );
@@ -378,6 +390,9 @@ module pibc
   // palette path
   pal_build u_pal_build (
     .clk          (pal_build_clk),
+    .core_clk     (clk),
+    .clock_on     (pal_build_on),
+    .test_enable  (scan_en),
     .rst_n        (core_rst_n),
     .idle         (pal_build_idle),
     .pb_job_valid (pb_job_valid),
@@ -411,6 +426,9 @@ module pibc
 
   idx_read u_idx_rd (
     .clk           (idx_read_clk),
+    .core_clk      (clk),
+    .clock_on      (idx_read_on),
+    .test_enable   (scan_en),
     .rst_n         (core_rst_n),
     .idle          (idx_read_idle),
     .ir_job_valid  (ir_job_valid),
@@ -484,6 +502,9 @@ module pibc
 
   ref_align u_ref_align (
     .clk             (ref_align_clk),
+    .core_clk        (clk),
+    .clock_on        (ref_align_on),
+    .test_enable     (scan_en),
     .rst_n           (core_rst_n),
     .idle            (ref_align_idle),
     .align_job_valid (align_job_valid),
@@ -536,6 +557,9 @@ module pibc
   // write-back
   wb_stage u_wb (
     .clk              (wb_stage_clk),
+    .core_clk         (clk),
+    .clock_on         (wb_stage_on),
+    .test_enable      (scan_en),
     .rst_n            (core_rst_n),
     .idle             (wb_stage_idle),
     .rb_valid         (rb_valid),

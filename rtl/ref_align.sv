@@ -4,6 +4,9 @@ module ref_align
   import pibc_pkg::*;
 (
   input  logic             clk,
+  input  logic             core_clk,
+  input  logic             clock_on,
+  input  logic             test_enable,
   input  logic             rst_n,
   output logic             idle,
 
@@ -806,12 +809,15 @@ module ref_align
   end
 
   sram_256x128 u_ref_bank [3:0] (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk         (core_clk),
+    .clk_enable  (clock_on),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .ce          (bank_ce),
+    .we          (bank_we),
+    .addr        (bank_addr),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata)
   );
 
   // A row is complete once every queue has written past it. A queue head

@@ -4,6 +4,9 @@ module wb_stage
   import pibc_pkg::*;
 (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         clock_on,
+  input  logic         test_enable,
   input  logic         rst_n,
   output logic         idle,
 
@@ -875,12 +878,15 @@ module wb_stage
   end
 
   sram_256x64 u_wb_bank [3:0] (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk         (core_clk),
+    .clk_enable  (clock_on),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .ce          (bank_ce),
+    .we          (bank_we),
+    .addr        (bank_addr),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata)
   );
 
   // remember where each read word goes
