@@ -135,9 +135,11 @@ $(FINAL_DB): $(ROUTE_DB) flow/eco.tcl
 $(FINAL_GDS): $(FINAL_DB)
 	$(LATE) do-gds
 
-# CI: synthesis through global placement, then the checks
+# CI: synthesis through global placement, then the checks. The checks read
+# constraints, taps, pins and chains, not timing or congestion, so the CI
+# placement is neither timing- nor routability-driven (3 min against 15).
 ci-flow: $(FLOORPLAN_DB)
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	PIBC_CHECK_DB=$(GLOBAL_PLACE_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_flow RUN_LOG_NAME_STEM=3_3_check_flow
 	PIBC_CHECK_DB=$(GLOBAL_PLACE_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan RUN_LOG_NAME_STEM=3_3_check_floorplan
 
