@@ -1332,6 +1332,31 @@ the logic (estimate). Sign-off's reading on the routed database decides,
 and until then the drop stays an open item with its figure (run record
 *Power grid and feed points*).
 
+At the slow corner sign-off read 28.1 mV on VDD and 30.0 mV on VSS on the
+4-lane full pass, at 174.9 mW. Its current file shows three causes. Each M7
+strap carries its whole share from the feed square at the die edge to the
+first M6 strap of its net, 5.1 um in at the south edge for VDD, and that
+run took 17.5 of the 25.6 mV (typical) at the south index banks. Two clock
+tree buffers stood in the 4.3 um gap inside an east staging stack, which no
+M5 strap reaches. The SRAMs' clock pins drew about 62 mW on every edge of
+their units' clocks, whether the bank was enabled or not.
+
+The third grid therefore adds an M6 strap of each net next to the feed
+edge where it had none, spaces the M6 pairs at 4.992 um instead of 5.4 um
+(29.6% of the M6 tracks), and sets the macro grids' M5 straps at 2.4 um.
+The gap inside each staging stack is blocked for cells, and the SRAM
+wrappers gate each macro clock pin on its bank's enable (DR-42), which
+lowers the SRAMs' power from 142 mW to about 98 mW and the block's to about
+131 mW at the slow corner (estimate, from the SRAM models' clock-pin energy
+and the workload's enable duty). The flow's analysis, fed at the strap-end
+squares as sign-off is, read 28.1 mV and 27.9 mV on the full pass's grid
+where sign-off read 28.1 mV and 27.6 mV at the same pins, so its figures
+need no scaling. On the full pass's placement with the gated power it
+gives 17.6 mV on VDD and 18.2 mV on VSS against 18.9 mV (estimate, run
+record *Power grid and feed points*, section Static drop at the slow
+corner). Both peaks lie at the lower east staging SRAM, and the margin on
+VSS is 4%.
+
 Clock tree
 ----------
 

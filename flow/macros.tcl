@@ -81,6 +81,19 @@ foreach inst $staging stack {0 0 1 1} level {1 2 1 2} orient {R0 R0 MY MY} {
     [expr {$floorplan::core_uy - $level * $floorplan::height(fakeram_256x64) - ($level - 1) * $floorplan::stack_gap}] $orient
 }
 
+# Keep every cell out of the gap inside a stack. No standard-cell M5 strap
+# reaches it, and the full pass put two H-tree buffers there whose supply
+# ran 23 um along an M2 rail, the worst VSS drop of the block.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach stack {0 1} {
+  set lx [expr {round($floorplan::staging_x($stack) * $dbu)}]
+  set ux [expr {$lx + round($floorplan::width(fakeram_256x64) * $dbu)}]
+  set uy [expr {round(($floorplan::core_uy - $floorplan::height(fakeram_256x64)) * $dbu)}]
+  set ly [expr {$uy - round($floorplan::stack_gap * $dbu)}]
+  odb::dbBlockage_create $block $lx $ly $ux $uy
+}
+
 # Place the index banks flush south in one row of back-to-back pairs
 set index [find_macros fakeregfile_128x64 u_idx_bank 8]
 foreach inst $index bank {0 1 2 3 4 5 6 7} {

@@ -15,7 +15,19 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.984 -spacing 0.072 -pitch 4.32 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 0.513
+
+# Space the M6 pairs at 4.992 um, 29.6% of the M6 tracks with the two edge
+# straps below. The offset keeps every strap clear of the macro halos,
+# where pdngen drops the strap's vias to M5.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 1.952 -pitch 4.992 -offset 0.385
+
+# Add a VDD strap on M6 near the south core edge and a VSS strap near the
+# north edge, so that each net has an M6 strap within 3 um of the feed at
+# both ends of every M7 strap. On the full pass the M7 run from the feed to
+# the first V6 took 17.5 of the 25.6 mV at the south index banks. The north
+# offset follows the frozen core height of 194.4 um.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 5.4 -offset 1.4 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 5.4 -offset 193.312 -number_of_straps 1 -nets VSS
 
 # Put each VDD strap on M7 beside its VSS strap at the least spacing, so
 # that the two share one keep-out. A pair at 4.544 um (71 tracks) takes
@@ -39,6 +51,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128 fakeram_256x64} \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.984 -spacing 0.696 -pitch 3.36 -offset 0.54
+# Macro straps at 2.4 um give more V4 and V5 crossings where the current
+# changes layer
+add_pdn_stripe -grid sram -layer M5 -width 0.984 -spacing 0.216 -pitch 2.4 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
