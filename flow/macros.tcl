@@ -34,7 +34,7 @@ proc find_macros {master name count} {
 }
 
 # Fix a macro with its lower-left corner at (x, y)
-proc place_at {inst x y orient} {
+proc place_at {inst x y orient {halo_y ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [$inst getMaster]
@@ -46,9 +46,10 @@ proc place_at {inst x y orient} {
   $inst setLocation $lx $ly
   $inst setPlacementStatus FIRM
 
-  # Give it a 2 um halo
+  # Give it a 2 um halo, or a taller one above and below
   set halo [expr {round($floorplan::halo * $dbu)}]
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  set halo_rows [expr {$halo_y eq "" ? $halo : round($halo_y * $dbu)}]
+  odb::dbBox_create $inst $halo $halo_rows $halo $halo_rows
 
   # Keep cells out of half the channel in front of its pins
   set depth [expr {round($floorplan::channel / 2.0 * $dbu)}]
@@ -74,24 +75,16 @@ foreach inst $reference bank {0 1 2 3} orient {R0 MY R0 MY} {
 }
 
 # Place the staging banks flush north in two stacks of two, with a gap
-# between the banks of a stack
+# between the banks of a stack. Their halos above and below meet in the
+# gap, so that tapcell cuts the one row that 2 um halos leave there. No
+# standard-cell M5 strap reaches that row, and the full pass put two H-tree
+# buffers in it whose supply ran 23 um along an M2 rail, the worst VSS drop
+# of the block.
 set staging [find_macros fakeram_256x64 u_wb_bank 4]
 foreach inst $staging stack {0 0 1 1} level {1 2 1 2} orient {R0 R0 MY MY} {
   place_at $inst $floorplan::staging_x($stack) \
-    [expr {$floorplan::core_uy - $level * $floorplan::height(fakeram_256x64) - ($level - 1) * $floorplan::stack_gap}] $orient
-}
-
-# Keep every cell out of the gap inside a stack. No standard-cell M5 strap
-# reaches it, and the full pass put two H-tree buffers there whose supply
-# ran 23 um along an M2 rail, the worst VSS drop of the block.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach stack {0 1} {
-  set lx [expr {round($floorplan::staging_x($stack) * $dbu)}]
-  set ux [expr {$lx + round($floorplan::width(fakeram_256x64) * $dbu)}]
-  set uy [expr {round(($floorplan::core_uy - $floorplan::height(fakeram_256x64)) * $dbu)}]
-  set ly [expr {$uy - round($floorplan::stack_gap * $dbu)}]
-  odb::dbBlockage_create $block $lx $ly $ux $uy
+    [expr {$floorplan::core_uy - $level * $floorplan::height(fakeram_256x64) - ($level - 1) * $floorplan::stack_gap}] $orient \
+    [expr {$floorplan::stack_gap / 2.0}]
 }
 
 # Place the index banks flush south in one row of back-to-back pairs
