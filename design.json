@@ -75,7 +75,8 @@
       "+test=reset_apb",
       "+test=workload",
       "+test=small",
-      "+test=staging"
+      "+test=staging",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

@@ -811,6 +811,24 @@ def staging_case(folder):
     return case, unit
 
 
+def stress_case(folder):
+    # A frame small enough for long stalls, with 64x64 copies whose luma and chroma rows
+    # outnumber the reference ring
+    case = CaseBuilder("stress", 9)
+    recipes = {
+        (0, 0): "N.p", (0, 1): "N.t", (0, 2): ("S", "N.p", "N.t", "N.t", "N.p"), (0, 3): "N.t",
+        (1, 0): "N.t", (1, 1): ("S", "N.c#odd_xy", "N.t", "N.c#unaligned_xy", "N.p"),
+        (1, 2): "N.c@8x8#odd_x", (1, 3): "N.c@16x16#wait",
+    }
+    case.frame(config(256, 128, 0x00_5000_0000, 0x00_5001_0000), single_tile(256, 128), recipes)
+    unit = case.finish(folder)
+    require(all(copy.fault is None for copy in case.copies), "stress case has an invalid vector")
+    require(any(copy.block.width == copy.block.height == 64 and copy.block.bv_col % 2
+                for copy in case.copies),
+            "stress case has no 64x64 copy with a half-sample vector")
+    return case, unit
+
+
 CASE_BUILDERS = {
     "palette": palette_case,
     "copy": copy_case,
@@ -819,6 +837,7 @@ CASE_BUILDERS = {
     "workload": workload_case,
     "small": small_case,
     "staging": staging_case,
+    "stress": stress_case,
 }
 
 

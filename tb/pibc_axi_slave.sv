@@ -8,6 +8,7 @@
 module pibc_axi_slave (
   input  logic         clk,
   input  logic         stalls,
+  input  logic         long_stalls,
   input  logic         inject_errors,
   input  logic         block_reads,
   input  logic         hold,
@@ -54,6 +55,17 @@ module pibc_axi_slave (
   localparam logic [1:0] BURST_INCR      = 2'b01;
   localparam logic [1:0] RESP_OKAY       = 2'b00;
   localparam logic [1:0] RESP_SLVERR     = 2'b10;
+
+  // spells of the stress run, in cycles
+  localparam int         CLOSED_LONGEST  = 400;
+  localparam int         OPEN_LONGEST    = 400;
+  localparam int         CLOSED_PCT      = 25;
+  localparam int         LATENCY_LONGEST = 600;
+  localparam int         AW_SPELL        = 0;
+  localparam int         W_SPELL         = 1;
+  localparam int         B_SPELL         = 2;
+  localparam int         AR_SPELL        = 3;
+  localparam int         R_SPELL         = 4;
 
   typedef struct {
     logic [31:0]  strb;
@@ -113,6 +125,14 @@ module pibc_axi_slave (
   int              write_frame_beats;
   int              r_errors;
   int              b_errors;
+  int              reads_most;
+  int              writes_most;
+  int              aw_wait;
+  int              w_wait;
+  int              ar_wait;
+  int              aw_wait_most;
+  int              w_wait_most;
+  int              ar_wait_most;
 
   // current read burst
   bit              r_active;
@@ -136,6 +156,15 @@ module pibc_axi_slave (
   int              r_gap_pct;
   int              b_gap_pct;
 
+  // open and closed spells of each channel in the stress run
+  int              spell_left [5];
+  bit              spell_closed [5];
+  bit              aw_spell_open;
+  bit              w_spell_open;
+  bit              b_spell_open;
+  bit              ar_spell_open;
+  bit              r_spell_open;
+
   initial begin
     aw_ready_draw = 1'b0;
     w_ready_draw  = 1'b0;
@@ -155,6 +184,10 @@ module pibc_axi_slave (
     ar_ready_pct  = 100;
     r_gap_pct     = 0;
     b_gap_pct     = 0;
+    for (int c = 0; c < 5; c++) begin
+      spell_left[c]   = 0;
+      spell_closed[c] = 0;
+    end
     restart();
   end
 
@@ -193,11 +226,30 @@ module pibc_axi_slave (
     endcase
   endfunction
 
+  // A quarter of the responses in the stress run wait 100 to 600 cycles
   function automatic int draw_latency();
+    if (long_stalls) begin
+      return chance(25) ? $urandom_range(LATENCY_LONGEST, 100) : $urandom_range(64, 1);
+    end
     if (stalls) begin
       return $urandom_range(48, 1);
     end
     return latency;
+  endfunction
+
+  // Step a channel's spell, drawing the next one when it runs out. A quarter
+  // of the spells are closed, each for up to CLOSED_LONGEST cycles.
+  function automatic bit spell_open(input int channel);
+    if (!long_stalls) begin
+      return 1;
+    end
+    if (spell_left[channel] == 0) begin
+      spell_closed[channel] = chance(CLOSED_PCT);
+      spell_left[channel]   = spell_closed[channel] ? $urandom_range(CLOSED_LONGEST, 1)
+                                                    : $urandom_range(OPEN_LONGEST, 1);
+    end
+    spell_left[channel]--;
+    return !spell_closed[channel];
   endfunction
 
   // Clear memory and progress at the start of a case
@@ -221,6 +273,14 @@ module pibc_axi_slave (
     write_frame_beats = 0;
     r_errors          = 0;
     b_errors          = 0;
+    reads_most        = 0;
+    writes_most       = 0;
+    aw_wait           = 0;
+    w_wait            = 0;
+    ar_wait           = 0;
+    aw_wait_most      = 0;
+    w_wait_most       = 0;
+    ar_wait_most      = 0;
     r_active          = 0;
     r_beat            = 0;
     aw_waiting        = 0;
@@ -457,6 +517,9 @@ module pibc_axi_slave (
       if (aw_accepted - b_done > MAX_WRITES) begin
         fail("more than 64 writes outstanding on AW");
       end
+      if (aw_accepted - b_done > writes_most) begin
+        writes_most = aw_accepted - b_done;
+      end
       aw_queue.push_back(m_axi_awaddr);
     end
 
@@ -518,6 +581,9 @@ module pibc_axi_slave (
       if (ar_accepted - r_bursts_done > MAX_OUTSTANDING) begin
         fail("more than 16 reads outstanding");
       end
+      if (ar_accepted - r_bursts_done > reads_most) begin
+        reads_most = ar_accepted - r_bursts_done;
+      end
       r_entry.addr  = m_axi_araddr;
       r_entry.beats = int'(m_axi_arlen) + 1;
       r_entry.due   = cycle + longint'(draw_latency());
@@ -544,14 +610,27 @@ module pibc_axi_slave (
     w_last     = w_now;
     ar_last    = ar_now;
 
+    // Measure the longest wait for each ready
+    aw_wait      = aw_waiting ? aw_wait + 1 : 0;
+    w_wait       = w_waiting ? w_wait + 1 : 0;
+    ar_wait      = ar_waiting ? ar_wait + 1 : 0;
+    aw_wait_most = aw_wait > aw_wait_most ? aw_wait : aw_wait_most;
+    w_wait_most  = w_wait > w_wait_most ? w_wait : w_wait_most;
+    ar_wait_most = ar_wait > ar_wait_most ? ar_wait : ar_wait_most;
+
     // Draw ready for the next cycle
-    aw_ready_draw <= chance(aw_ready_pct);
-    w_ready_draw  <= chance(w_ready_pct);
-    ar_ready_draw <= chance(ar_ready_pct);
+    aw_spell_open = spell_open(AW_SPELL);
+    w_spell_open  = spell_open(W_SPELL);
+    b_spell_open  = spell_open(B_SPELL);
+    ar_spell_open = spell_open(AR_SPELL);
+    r_spell_open  = spell_open(R_SPELL);
+    aw_ready_draw <= aw_spell_open && chance(aw_ready_pct);
+    w_ready_draw  <= w_spell_open && chance(w_ready_pct);
+    ar_ready_draw <= ar_spell_open && chance(ar_ready_pct);
 
     // Offer the next write response
     if (!m_axi_bvalid || m_axi_bready) begin
-      if (!hold && b_queue.size() > 0 && b_queue[0].due <= cycle && !chance(b_gap_pct)) begin
+      if (!hold && b_queue.size() > 0 && b_queue[0].due <= cycle && b_spell_open && !chance(b_gap_pct)) begin
         m_axi_bvalid <= 1'b1;
         m_axi_bresp  <= b_queue[0].resp;
       end else begin
@@ -561,7 +640,7 @@ module pibc_axi_slave (
 
     // Offer the next read beat
     if (!m_axi_rvalid || m_axi_rready) begin
-      if (!hold && r_queue.size() > 0 && r_queue[0].due <= cycle && !chance(r_gap_pct)) begin
+      if (!hold && r_queue.size() > 0 && r_queue[0].due <= cycle && r_spell_open && !chance(r_gap_pct)) begin
         r_active = 1;
         m_axi_rvalid <= 1'b1;
         m_axi_rdata  <= read_beat(r_queue[0].addr[39:5] + 35'(r_beat));

@@ -19,6 +19,15 @@ module pibc_tb;
   localparam real PCLK_HALF      = 2.0;
   localparam real PCLK_OFFSET    = 1.3;
 
+  // spells of the stress run, in cycles
+  localparam int STREAM_CLOSED_LONGEST = 300;
+  localparam int SAMPLE_CLOSED_LONGEST = 1000;
+  localparam int OPEN_LONGEST          = 400;
+  localparam int CLOSED_PCT            = 25;
+  localparam int DESC_SPELL            = 0;
+  localparam int RESID_SPELL           = 1;
+  localparam int SAMPLE_SPELL          = 2;
+
   // Cycles a superblock of 8x8 or of 16x16 palette blocks, the larger of the descriptor
   // beats (26 and 65 a block) and the output beats (12 and 48) at LANES samples a cycle
   localparam int SMALL_8X8_BOUND   = 64 * ((96 / pibc_pkg::LANES) > 26 ? (96 / pibc_pkg::LANES) : 26);
@@ -145,6 +154,7 @@ module pibc_tb;
   // run options
   real          clk_period_ns;
   bit           stalls;
+  bit           long_stalls;
   bit           inject_errors;
   int           axi_latency;
   int           write_ready_pct;
@@ -164,6 +174,8 @@ module pibc_tb;
   bit           axi_block_reads;
   bit           axi_hold;
   bit           copy_gaps;
+  int           spell_left [3];
+  bit           spell_closed [3];
 
   // progress
   longint       cycle;
@@ -179,6 +191,8 @@ module pibc_tb;
   int           blocks_sent;
   int           blocks_out;
   int           sample_quiet;
+  int           sample_wait;
+  int           sample_wait_most;
 
   // configuration sequencer
   int           next_frame;
@@ -198,6 +212,7 @@ module pibc_tb;
   pibc_axi_slave frame_memory (
     .clk,
     .stalls          (stalls),
+    .long_stalls     (long_stalls),
     .inject_errors   (inject_errors),
     .block_reads     (axi_block_reads),
     .hold            (axi_hold),
@@ -227,6 +242,22 @@ module pibc_tb;
       2:       return 40;
       default: return 10;
     endcase
+  endfunction
+
+  // Step a stream's spell, drawing the next one when it runs out. A quarter of
+  // the spells are closed, the sample port's for up to SAMPLE_CLOSED_LONGEST cycles.
+  function automatic bit spell_open(input int stream);
+    int longest;
+    if (!long_stalls) begin
+      return 1;
+    end
+    if (spell_left[stream] == 0) begin
+      longest              = stream == SAMPLE_SPELL ? SAMPLE_CLOSED_LONGEST : STREAM_CLOSED_LONGEST;
+      spell_closed[stream] = chance(CLOSED_PCT);
+      spell_left[stream]   = spell_closed[stream] ? $urandom_range(longest, 1) : $urandom_range(OPEN_LONGEST, 1);
+    end
+    spell_left[stream]--;
+    return !spell_closed[stream];
   endfunction
 
   // Core clock from +period_ns, split into whole picoseconds
@@ -313,9 +344,11 @@ module pibc_tb;
   // Descriptor stream
   always @(posedge clk) begin
     int gap_pct;
+    bit open;
     if (cycle % 128 == 0) begin
       gap_pct = stalls ? 100 - draw_pct() : 0;
     end
+    open = spell_open(DESC_SPELL);
     if (desc_epoch != desc_seen_epoch) begin
       desc_seen_epoch = desc_epoch;
       desc_index = 0;
@@ -334,7 +367,7 @@ module pibc_tb;
         desc_index++;
       end
       if (!desc_valid || desc_ready) begin
-        if (desc_enable && desc_index < desc_count && !chance(gap_pct) && !copy_gap()) begin
+        if (desc_enable && desc_index < desc_count && open && !chance(gap_pct) && !copy_gap()) begin
           desc_valid <= 1'b1;
           desc_kind  <= desc_mem[desc_index][130:128];
           desc_data  <= desc_mem[desc_index][127:0];
@@ -372,9 +405,11 @@ module pibc_tb;
   // Residual stream
   always @(posedge clk) begin
     int gap_pct;
+    bit open;
     if (cycle % 128 == 0) begin
       gap_pct = stalls ? 100 - draw_pct() : 0;
     end
+    open = spell_open(RESID_SPELL);
     if (resid_epoch != resid_seen_epoch) begin
       resid_seen_epoch = resid_epoch;
       resid_index = 0;
@@ -384,7 +419,7 @@ module pibc_tb;
         resid_index++;
       end
       if (!resid_valid || resid_ready) begin
-        if (resid_enable && resid_index < resid_count && !chance(gap_pct) && !resid_pause()) begin
+        if (resid_enable && resid_index < resid_count && open && !chance(gap_pct) && !resid_pause()) begin
           resid_valid <= 1'b1;
           resid_data  <= resid_mem[resid_index][127:0];
         end else begin
@@ -403,9 +438,11 @@ module pibc_tb;
     logic [82:0] held;
     logic [82:0] beat;
     logic [82:0] expected;
+    bit         open;
     if (cycle % 128 == 0) begin
       ready_pct = stalls ? draw_pct() : 100;
     end
+    open = spell_open(SAMPLE_SPELL);
     beat = {sample_plane, sample_last, sample_data};
     if (sample_epoch != sample_seen_epoch) begin
       sample_seen_epoch = sample_epoch;
@@ -423,6 +460,9 @@ module pibc_tb;
     end else begin
       if (waiting && rst_n && (!sample_valid || beat != held)) begin
         fail("sample_valid dropped or sample payload changed before sample_ready");
+      end
+      if (rst_n && !sample_valid && sample_last) begin
+        fail("sample_last is 1 while sample_valid is 0");
       end
       if (rst_n && sample_valid && sample_ready) begin
         if (sample_index >= sample_count) begin
@@ -464,7 +504,9 @@ module pibc_tb;
     end
     waiting = rst_n && sample_valid && !sample_ready;
     held    = beat;
-    sample_ready <= !sample_hold && chance(ready_pct);
+    sample_wait      = waiting ? sample_wait + 1 : 0;
+    sample_wait_most = sample_wait > sample_wait_most ? sample_wait : sample_wait_most;
+    sample_ready <= !sample_hold && open && chance(ready_pct);
   end
 
   // APB access with at most max_wait wait states, driven on falling edges of pclk
@@ -1077,6 +1119,14 @@ module pibc_tb;
       end
     end
 
+    // Report how deep the stalls went
+    if (long_stalls) begin
+      $display("stress: up to %0d reads and %0d writes outstanding", frame_memory.reads_most,
+               frame_memory.writes_most);
+      $display("stress: longest waits for ready with the payload held: AR %0d, AW %0d, W %0d, sample %0d cycles",
+               frame_memory.ar_wait_most, frame_memory.aw_wait_most, frame_memory.w_wait_most, sample_wait_most);
+    end
+
     // Report throughput
     if (test_name == "small") begin
       small_8x8   = superblock_cycles(0, sb_count / 2);
@@ -1125,6 +1175,7 @@ module pibc_tb;
     scan_en           = 1'b0;
     scan_in           = '0;
     stalls            = 1'b0;
+    long_stalls       = 1'b0;
     inject_errors     = 1'b0;
     desc_enable       = 1'b0;
     resid_enable      = 1'b0;
@@ -1138,9 +1189,15 @@ module pibc_tb;
     axi_block_reads   = 1'b0;
     axi_hold          = 1'b1;
     copy_gaps         = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      spell_left[i]   = 0;
+      spell_closed[i] = 0;
+    end
     blocks_sent       = 0;
     blocks_out        = 0;
     sample_quiet      = 0;
+    sample_wait       = 0;
+    sample_wait_most  = 0;
     cycle             = 0;
     last_progress     = 0;
     cycle_limit       = 64'd1_000_000;
@@ -1200,6 +1257,11 @@ module pibc_tb;
         case_name       = "staging";
         write_ready_pct = 10;
       end
+      "stress": begin
+        case_name   = "stress";
+        stalls      = 1'b1;
+        long_stalls = 1'b1;
+      end
       default: begin
         fail($sformatf("unknown or missing +test=%s", test_name));
       end
@@ -1210,7 +1272,8 @@ module pibc_tb;
     if (!$value$plusargs("period_ns=%f", clk_period_ns) || clk_period_ns <= 0.0) begin
       fail("missing +period_ns");
     end
-    $display("test %s on case %s, clk %0.3f ns, random stalls %0d", test_name, case_name, clk_period_ns, stalls);
+    $display("test %s on case %s, clk %0.3f ns, random stalls %0d, long stalls %0d", test_name, case_name,
+             clk_period_ns, stalls, long_stalls);
     load_case();
 
     // Reset both domains from power-up, offering the streams once the reset has acted
