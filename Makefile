@@ -320,28 +320,68 @@ check-power-sources-bad: $(FLOORPLAN_DB)
 	  | tee $(BUILD)/tests/power_sources_bad/check.log
 	scripts/expect_findings $(BUILD)/tests/power_sources_bad/check.log "differs from the floorplan"
 
-# Hand-off views: GDS, abstract LEF, a timing model for each corner, netlist,
-# SPEF and the constraints of both modes. Each corner's model is written in a
-# session of its own, since a session with several corners loaded gives the
-# fast model the slow clock-to-output.
+# Hand-off views: GDS, abstract LEF, a timing model and the SPEF for each
+# corner, the final netlist and the constraints of both modes. Each corner's
+# model is written by an OpenROAD run of its own, since a run with several
+# corners loaded gives the fast model the slow clock-to-output. ASAP7 has one
+# set of extraction rules, so the three SPEF files hold the same extraction.
 VIEWS := $(BUILD)/views
-FINAL_SPEF := $(RESULTS)/6_final.spef
+VIEWS_WORK := $(OBJECTS)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := pibc.gds pibc.lef pibc.v func.sdc shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),pibc_$(corner).lib pibc_$(corner).spef)
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 views: $(FINAL_GDS)
-	mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
-	  PIBC_VIEW_CORNER=$$corner PIBC_VIEWS=$(VIEWS) PIBC_FINAL_DB=$(FINAL_DB) PIBC_FINAL_SPEF=$(FINAL_SPEF) \
-	    PIBC_SDC=$(ROOT)/constraints/func.sdc \
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	for corner in $(VIEW_CORNERS); do \
+	  PIBC_VIEW_CORNER=$$corner PIBC_VIEWS=$(VIEWS) PIBC_VIEWS_WORK=$(VIEWS_WORK) \
+	    PIBC_FINAL_DB=$(FINAL_DB) PIBC_FINAL_SPEF=$(FINAL_SPEF) PIBC_SDC=$(ROOT)/constraints/func.sdc \
 	    $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	  cp $(FINAL_SPEF) $(VIEWS)/pibc_$$corner.spef; \
 	done
 	cp $(FINAL_GDS) $(VIEWS)/pibc.gds
-	cp $(FINAL_SPEF) $(VIEWS)/pibc.spef
+	cp $(RESULTS)/6_final.v $(VIEWS)/pibc.v
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	@for view in pibc.gds pibc.lef pibc_slow.lib pibc_typical.lib pibc_fast.lib pibc.v pibc.spef func.sdc shift.sdc; do \
+	@for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
-	@echo "views: $(VIEWS) holds every hand-off view"
+	@test "$$(ls $(VIEWS) | sort)" = "$$(printf '%s\n' $(VIEW_FILES) | sort)" || \
+	  { echo "views: $(VIEWS) holds files beyond the hand-off views"; exit 1; }
+	@echo "views: $(VIEWS) holds the $(words $(VIEW_FILES)) hand-off views"
+
+# The clock table of check-clock, for the insertion delay in the models
+$(CLOCK_TABLE): $(FINAL_DB)
+	$(MAKE) --no-print-directory check-clock
+
+# The views that make views built, against the final database at each corner:
+# outline and pins of the abstract, every port arc of each timing model
+# against STA, and the clock insertion against check-clock
+VIEWS_CHECK = PIBC_CHECK_DB=$(FINAL_DB) PIBC_CHECK_SPEF=$(FINAL_SPEF) PIBC_CHECK_CLOCK_TABLE=$(CLOCK_TABLE) \
+  PIBC_CHECK_WORK=$(VIEWS_WORK)
+
+check-views: $(CLOCK_TABLE)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_CHECK) PIBC_CHECK_VIEWS=$(VIEWS) PIBC_CHECK_CORNER=$$corner \
+	    $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_views RUN_LOG_NAME_STEM=7_check_views_$$corner || status=1; \
+	done; \
+	exit $$status
+
+# The view check must fail on a slow model written with the SDC's driving
+# cell and an abstract with desc_valid moved to the east edge
+VIEWS_BAD := $(BUILD)/tests/views_bad
+
+check-views-bad: $(CLOCK_TABLE)
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	PIBC_FINAL_DB=$(FINAL_DB) PIBC_FINAL_SPEF=$(FINAL_SPEF) PIBC_GOOD_VIEWS=$(VIEWS) PIBC_BAD_VIEWS=$(VIEWS_BAD) \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/tests/cases/views_bad/make_bad_views.tcl RUN_LOG_NAME_STEM=test_make_bad_views
+	! $(VIEWS_CHECK) PIBC_CHECK_VIEWS=$(VIEWS_BAD) PIBC_CHECK_CORNER=slow \
+	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_views RUN_LOG_NAME_STEM=test_check_views_bad
+	scripts/expect_findings $(LOGS)/test_check_views_bad.log "FAIL pin desc_valid is on the east edge" \
+	  "FAIL clk insertion" "FAIL setup desc_valid" "FAIL clock to output desc_ready"
 
 # Picture of the final design for the README, made by scripts/draw_layout
 .PHONY: picture
@@ -352,13 +392,13 @@ picture: $(FINAL_DB)
 	python3 scripts/draw_layout $(BUILD)/picture/boxes.txt doc/pibc_placed.png
 
 # Sign-off: the flow to GDS, the signoff command in both modes on 14 cores
-# (nothing else runs then), then the project's own checks. Every step runs
-# even after a failure, so that one run lists every miss, and the target
-# fails if any step failed.
+# (nothing else runs then), then the project's own checks and the hand-off
+# views with their check. Every step runs even after a failure, so that one
+# run lists every miss, and the target fails if any step failed.
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	@status=0; \
-	for step in signoff-run check-gds-final check-floorplan-final check-power-sources check-targets check-clock check-scan check-xprop check-latency; do \
+	for step in signoff-run check-gds-final check-floorplan-final check-power-sources check-targets check-clock check-scan check-xprop check-latency views check-views; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step FAILED"; status=1; fi; \
