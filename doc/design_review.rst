@@ -9,7 +9,8 @@ come from a review of the plan as changed for four lanes and a faster copy
 path and staging. That review came after the RTL of the change, so each of
 its rows says whether the RTL already behaved as the fix states. DR-42 to
 DR-45 come from a review of the SRAM clock gates, an RTL change after the
-second freeze whose reason is the power report of the 4-lane full pass. A test or
+second freeze whose reason is the power report of the 4-lane full pass.
+DR-46 comes from the stress run of the bench. A test or
 run that has not landed yet is marked planned.
 
 .. list-table::
@@ -500,3 +501,13 @@ run that has not landed yet is marked planned.
      - The change adds about 9 um2 of cells. The outline stays as frozen.
      - Synthesis and the floorplan of the change give the frozen core,
        313.632 x 194.400 um at 47.01%
+   * - DR-46
+     - The interface stated that a FRAME beat is held with ``desc_ready``
+       low until the previous frame is written back. The RTL accepts the
+       beat into its descriptor queue and holds the frame inside, so a port
+       check written from that sentence fails (the ``copy`` run takes frame
+       1's FRAME beat about 1,000 cycles before frame 0's last write beat).
+     - low
+     - The interface now states that the frame waits inside the block and
+       that ``desc_ready`` does not show the wait. The RTL is unchanged.
+     - none needed: no check reads the old sentence

@@ -241,9 +241,11 @@ Descriptor stream
    * - 0
      - ``sb128``: the stream uses 128x128 superblocks
 
-A FRAME beat opens a frame. It is held (``desc_ready`` low) until the previous
-frame is completely written back and a committed configuration (see
-Registers) has been captured that no earlier frame used. If ``sb128`` is 1,
+A FRAME beat opens a frame. The frame starts once the previous frame is
+completely written back and a committed configuration (see Registers) has
+been captured that no earlier frame used. The beat itself can be accepted
+earlier and wait inside the block, so ``desc_ready`` does not show that
+wait. If ``sb128`` is 1,
 STATUS.UNSUPPORTED is set and the frame is processed by the rules below on the
 64x64 grid.
 
