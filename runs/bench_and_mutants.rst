@@ -320,3 +320,57 @@ The tile bit of ``block_seq`` is reloaded by the TILE beat that must precede
 the first block of each tile, and the reference model stops a stream with a
 BLOCK beat before its first TILE beat. The bounds above come from reading
 the design and from the counters, not from a proof.
+
+Stress run
+----------
+
+The ``stress`` run takes the ports to the limits that the *pibc interface*
+allows. Each AXI channel, ``sample_ready`` and both input streams pass
+through spells. A quarter of them close the channel, for up to 400 cycles
+on AXI, 300 on the input streams and 1,000 on ``sample_ready``. The random
+stalls of the other runs apply in the open spells. A quarter of the read
+bursts and write responses come 100 to 600 cycles after their request. The
+case is one 256x128 frame whose lower superblock row holds two 64x64 copies
+with half-sample vectors and 32x32 copies with odd and unaligned vectors.
+At 4 lanes the run reached 16 reads and 64 writes outstanding, and offered
+beats held their payload for up to 624 cycles on AR, 985 on AW, 875 on W
+and 1,633 on the sample port. The bench now also checks that
+``sample_last`` is 0 in every cycle in which ``sample_valid`` is 0. Each
+check failed on a copy of the RTL, outside the repository, with a payload
+bit that toggles while its beat waits, for example:
+
+.. code-block:: text
+
+   BENCH FAIL axi: AR valid dropped or payload changed before arready (cycle 17862)
+
+``signoff run signoff/pibc.toml --only design,bench,coverage,mutants -j 4``
+on f6c4474 with the run gave ``PASS bench 14 of 14 items``, the same
+coverage (lines 99.35%, branches 98.46%), and mutants at 25 of 30 over all
+modules and 19 of 20 in control logic, the same figures as without the run,
+so it catches no mutant that the other runs miss. The SRAM clock gates of
+e633f53 changed the draw. The ``ref_align`` clock-gate enable and the chip
+enable of ``u_ref_bank[0]`` no longer appear. Two reset terms of the new
+wrapper gates took their places, and the check's proof settled neither:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor, as the check printed it
+     - why no run shows it
+   * - ``rtl/sram_1r1w_128x64.sv:35: '!rst_n' stuck at 0, in the logic of
+       u_idx_rd.g_bank[3].u_idx_bank.u_write_gate.enable``
+     - the macro writes only on an edge with ``wen_in`` 1, and the gate
+       opens on it either way, so only clock power in reset changes
+   * - ``rtl/sram_256x128.sv:23: ... rst_n inverted in '!rst_n', in the
+       logic of u_ref_align.u_ref_bank[0].u_gate.enable``
+     - the bank is clocked on every edge out of reset, but the macro acts
+       only with ``ce_in`` 1, so only clock power changes
+
+Both passed all ten runs when applied by hand to every bank. The other
+three survivors are those traced above, and the stress run passed with
+``half_y`` and ``entry_tag[1]`` applied at six seeds. The draw over all
+modules stays one mutant short of the bar. The stress run found one
+statement of the interface that the RTL does not follow, the FRAME beat
+held with ``desc_ready`` low (DR-46); the interface was corrected, not the
+RTL. Gate-level simulation of the stress run was not run here; sign-off's
+gatesim check runs the bench on the netlist.

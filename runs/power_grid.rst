@@ -291,3 +291,159 @@ fields on the north and south edges lose about half of their tracks to the
 straps, and only detailed routing shows whether their escapes stay clean.
 The committed feed points follow the outline of the floorplan that wrote
 them, so ``make power-sources`` must run again on every new outline.
+
+Static drop at the slow corner
+------------------------------
+
+Sign-off's IR check read the routed database of the 4-lane full pass
+(486e0bf) at the slow corner (SS, 0.63 V, 100 C), where the limit is
+18.9 mV:
+
+::
+
+   Net              : VDD
+   Total power      : 1.75e-01 W
+   Supply voltage   : 6.30e-01 V
+   Worstcase IR drop: 2.81e-02 V
+   Percentage drop  : 4.47 %
+   Net              : VSS
+   Worstcase IR drop: 3.00e-02 V
+   Percentage drop  : 4.77 %
+
+The current file of the check at the typical corner locates the drop. At
+the south index banks every M7 strap carries about 4.7 mA from its feed at
+the die edge to the first VDD strap on M6, 5.1 um in, and that run takes
+17.5 mV of the 25.6 mV read at index bank 3. VSS has the same gap at the
+north edge (6.8 um). The worst VSS pin is a clock tree buffer
+(``clkbuf_h_3_7``) in the 4.3 um channel between the two east staging SRAMs.
+No M5 strap reaches into that channel, so its current runs 23 um along the
+M2 rail (10.2 mV). Apart from the channel, both rails peak at the lower east
+staging SRAM (``u_wb_bank[1]``), which draws its current through about
+50 um of M7 and 70 um of M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - index bank 3, VDD
+     - current (mA)
+     - buffer in the channel, VSS
+     - current (mA)
+   * - M7, feed to first V6
+     - 17.49 mV
+     - 4.65
+     - 7.09 mV
+     - 1.42
+   * - V6
+     - 0.58 mV
+     - 3.47
+     - 0.15 mV
+     - 0.87
+   * - M6
+     - 1.46 mV
+     - 4.18 to 0.82
+     - 0.95 mV
+     - 0.41 to 0.08
+   * - V5
+     - 0.31 mV
+     - 0.62
+     - 0.03 mV
+     - 0.06
+   * - M5
+     - 2.90 mV
+     - 2.77 to 0.32
+     - 9.94 mV
+     - 0.75 to 0.01
+   * - V4 (VSS V4 to V2)
+     - 0.29 mV
+     - 0.12
+     - 0.17 mV
+     - 0.011
+   * - M4 pin (VSS M2 rail and V1)
+     - 2.53 mV
+     - 0.21 to 0.47
+     - 10.25 mV
+     - 0.01
+   * - total
+     - 25.55 mV
+     -
+     - 28.57 mV
+     -
+
+The third grid (06075f7, with the halos of e44790e) follows the trace.
+``flow/pdn.tcl`` adds one M6 strap of each net at the edge where that net
+had none (VDD 3.6 um from the south die edge, VSS 3.3 um from the north
+one), spaces the M6 pairs at 4.992 um instead of 5.4 um, and sets the macro
+grids' M5 straps at 2.4 um instead of 3.36 um. M6 straps take 29.6% of the
+M6 tracks (26.7% before) and M7 stays at 29.4%. The staging banks get
+halos of 2.16 um above and below, so that the gap inside each stack holds
+no row. The SRAM wrappers gate each macro clock pin on its bank's enable
+(e633f53).
+
+The flow's analysis rebuilt each grid on the full pass's placement, took
+every instance's power from sign-off's power report with the SRAMs' drawn
+power added, and fed each strap over a square at its end as sign-off does.
+For the gated clocks each SRAM clock pin's energy (1.345 pJ an edge) was
+scaled to its enable's duty in the workload, which lowers the SRAMs from
+142.0 to 97.6 mW and the block to 130.5 mW at SS. On the full pass's grid
+the analysis read 28.1 mV and 27.9 mV at the slow corner, where sign-off
+read 28.1 mV and 27.6 mV at the same pins, so its figures are not scaled.
+Feeding over the last 3 um of every strap, as in the earlier trials, hides
+the M7 run to the first V6 and reads 4 to 5 mV low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid and power (slow corner)
+     - VDD (mV)
+     - VSS (mV)
+     - M6 share
+   * - full pass grid, SRAM clocks free-running
+     - 28.1
+     - 27.9
+     - 26.7%
+   * - full pass grid, SRAM clocks gated
+     - 20.6
+     - 21.6
+     - 26.7%
+   * - edge straps, gated
+     - 20.2
+     - 19.1
+     - 27.4%
+   * - edge straps, macro straps at 2.4 um, gated
+     - 19.5
+     - 18.4
+     - 27.4%
+   * - as above, M6 pairs at 4.992 um, offset 0.513 um
+     - 17.6
+     - 20.6
+     - 29.3%
+   * - as above, offset 0.385 um (built)
+     - 17.6
+     - 18.2
+     - 29.6%
+
+Every worst pin of the gated rows is the lower east staging SRAM
+(``u_wb_bank[1]``). With the M6 pairs at 4.992 um and an offset of 0.513 um,
+two M6 VSS straps fell inside macro halos, where pdngen removed 30 of their
+via arrays to M5 (PDN-0195), and the north edge strap was lost. The offset
+of 0.385 um leaves the eight removals that the full pass's grid also had.
+A macro grid with M6 straps of its own over the index banks read 26.9 mV on
+VDD, worse, because pdngen then cuts the core's M6 straps over the banks.
+
+Global route of the placement with the grid before the M6 pitch change had
+no overflow. M5 capacity fell from 831,158 to 797,308 (4.1%) and M6 from
+918,723 to 911,556. The built grid was not routed in a trial. The figures
+above are estimates. The closing run's sign-off check gives the reading
+(run record *First full pass*, section Closing pass).
+
+A first floorplan with a placement blockage over the gap left the row
+there with its tap cell, and detailed placement stopped on it::
+
+   [WARNING DPL-0004] Placed in rows check failed (1).
+    TAP_TAPCELL_ROW_556_6_7048
+   [ERROR DPL-0033] detailed placement checks failed.
+
+tapcell cuts rows by the macros' own halos, not by its ``-halo_width_y``,
+so the staging banks now carry 2.16 um halos above and below, which meet in
+the 4.32 um gap. The floorplan then holds no row in the gap.
