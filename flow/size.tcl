@@ -17,28 +17,39 @@ foreach inst [$block getInsts] {
 }
 set area [expr {$cells + $macros}]
 
-# The core is 1.6 times as wide as it is tall, and the synthesized cells and
-# the macros fill 47% of it:
+# The outline was fixed at the second RTL freeze (d50c014), where the
+# synthesized cells and the macros filled 47% of a core 1.6 times as wide as
+# it is tall:
 #
-#   area   = cells + macros
 #   height = sqrt(area / 0.47 / 1.6), rounded to a multiple of 2.16 um
 #   width  = area / 0.47 / height, rounded to a multiple of 0.432 um
 #
 # 2.16 um is eight rows and 45 M4 tracks, so macros flush with the north or
 # south core edge keep their M4 pins on track. 0.432 um is eight sites and
-# nine M5 tracks. The die adds 2.16 um on every side for the pins.
+# nine M5 tracks. The die adds 2.16 um on every side for the pins. A later
+# RTL change keeps that outline, so the core is no longer recomputed. The
+# formula is only reported, and a synthesis that moves the utilization of
+# the fixed core by more than half a point stops the flow, as the floorplan
+# check would.
 set utilization 0.47
 set aspect 1.6
 set row_step 2.16
 set column_step 0.432
 set margin 2.16
+set width 313.632
+set height 194.400
 set ideal_height [expr {sqrt($area / $utilization / $aspect)}]
-set height [expr {round($ideal_height / $row_step) * $row_step}]
-set width [expr {round($area / $utilization / $height / $column_step) * $column_step}]
+set formula_height [expr {round($ideal_height / $row_step) * $row_step}]
+set formula_width [expr {round($area / $utilization / $formula_height / $column_step) * $column_step}]
+set filled [expr {100.0 * $area / $width / $height}]
 puts [format "size: cells %.1f um2 + macros %.1f um2 = %.1f um2" $cells $macros $area]
-puts [format "size: sqrt(%.1f / %.2f / %.1f) = %.2f um high" $area $utilization $aspect $ideal_height]
+puts [format "size: the formula gives %.3f x %.3f um, the frozen core is %.3f x %.3f um" \
+  $formula_width $formula_height $width $height]
 puts [format "size: core %.3f x %.3f um, aspect %.3f, utilization %.2f%%" \
-  $width $height [expr {$width / $height}] [expr {100.0 * $area / $width / $height}]]
+  $width $height [expr {$width / $height}] $filled]
+if {abs($filled - 100.0 * $utilization) > 0.5} {
+  error [format "size: utilization %.2f%% of the frozen core is more than half a point from 47%%" $filled]
+}
 
 # Write the die and core boxes for the floorplan step
 set core_ux [expr {$margin + $width}]
