@@ -498,9 +498,12 @@ run that has not landed yet is marked planned.
        about 20 um2 below its next width step, which would make the die
        larger than the frozen 63,184 um2.
      - medium
-     - The change adds about 9 um2 of cells. The outline stays as frozen.
-     - Synthesis and the floorplan of the change give the frozen core,
-       313.632 x 194.400 um at 47.01%
+     - Holds: with the gates open in reset, synthesis gives 16,485.5 um2 of
+       cells against 16,424.6 um2 at the freeze, and the size formula steps
+       the core to 314.496 um. ``flow/size.tcl`` now keeps the frozen
+       outline, reports the formula, and stops if the utilization of the
+       fixed core moves more than half a point from 47%.
+     - The closing pass's floorplan: 313.632 x 194.400 um at 47.10%
    * - DR-46
      - The interface stated that a FRAME beat is held with ``desc_ready``
        low until the previous frame is written back. The RTL accepts the
