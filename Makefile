@@ -259,11 +259,12 @@ clean-flow:
 model:
 	$(MAKE) -C model/murphi model BUILD=$(BUILD)/murphi
 
-# Reference model, committed cases, bench, coverage and mutants
+# Reference model, committed cases, bench, coverage and mutants. The goals
+# wait for the full run, because the die area goal needs a layout.
 ci-function:
 	python3 -m pytest model -q -p no:cacheprovider
 	python3 model/gen_cases.py --check
-	signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
 
 # The bench at a given lane count (LANES=4 or 8), outside signoff
 LANES ?= 4
