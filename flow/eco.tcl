@@ -8,13 +8,19 @@ set fill_db $::env(RESULTS_DIR)/6_1_fill.odb
 file delete $fill_db
 
 # Check the stage's inputs
-foreach name {RCX_RULES CORNERS PIBC_FILL_CELLS PIBC_ROUTE_END_ITERATION OPENROAD_EXE NUM_CORES} {
+foreach name {RCX_RULES CORNERS TC_NLDM_LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS PIBC_FILL_CELLS \
+  PIBC_ROUTE_END_ITERATION OPENROAD_EXE NUM_CORES} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "eco: $name is not set"
   }
 }
 if {![file readable $::env(RCX_RULES)]} {
   error "eco: cannot read the extraction rules $::env(RCX_RULES)"
+}
+foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  if {![file readable $library]} {
+    error "eco: cannot read the typical library $library"
+  }
 }
 foreach name $::env(PIBC_FILL_CELLS) {
   if {[[ord::get_db] findMaster $name] eq "NULL"} {
@@ -27,45 +33,83 @@ foreach name $::env(PIBC_FILL_CELLS) {
 # nets in its database, and detailed_route reads them as thousands of
 # violations and reroutes the whole design, so the database under repair is
 # never extracted.
+#
+# The same process lists the register and SRAM clock pins whose edge is
+# slower than 60 ps at the typical corner, which is where sign-off reads the
+# clock-pin slew of ASAP7. This session holds only the slow and fast corners,
+# and the slow corner's edges put 500 passing pins over a tighter limit.
+set ::clock_slew_limit 60.0
+set ::eco_sdc $::env(OBJECTS_DIR)/6_0_eco.sdc
+write_sdc -no_timestamp $::eco_sdc
+
 proc eco_extract {odb spef} {
   set script [file rootname $spef]_extract.tcl
+  set slow_list [file rootname $spef]_slow_clock_pins.txt
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
   set out [open $script w]
-  puts $out "read_db {$odb}"
-  puts $out "define_process_corner -ext_model_index 0 X"
-  puts $out "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
-  puts $out "write_spef {$spef}"
+  puts $out [string map [list @LIBRARIES@ $libraries @ODB@ $odb @RULES@ $::env(RCX_RULES) @SPEF@ $spef \
+    @SDC@ $::eco_sdc @LIST@ $slow_list @LIMIT@ $::clock_slew_limit] {
+    suppress_message STA 1212
+    foreach library {@LIBRARIES@} {
+      read_liberty $library
+    }
+    read_db {@ODB@}
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file {@RULES@}
+    write_spef {@SPEF@}
+    read_spef {@SPEF@}
+    read_sdc {@SDC@}
+    set_propagated_clock [all_clocks]
+    set slow 0
+    set worst 0.0
+    set list [open {@LIST@} w]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+      if {$slew > @LIMIT@} {
+        puts $list [get_full_name $pin]
+        incr slow
+      }
+    }
+    close $list
+    puts [format "eco: typical corner: worst clock pin %.1f ps, %d over @LIMIT@ ps" $worst $slow]
+  }]
   close $out
-  file delete $spef
+  file delete $spef $slow_list
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   if {![file exists $spef] || [file size $spef] == 0} {
     error "eco: extraction of $odb wrote no SPEF"
   }
+  if {![file exists $slow_list]} {
+    error "eco: the typical clock-pin check of $odb wrote no list"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-}
 
-# Find register clock pins whose edge is slower than 55 ps, SRAMs aside.
-# Sign-off allows 60 ps at typical, and these edges, set by leaf wires, are
-# much the same at every corner.
-proc eco_slow_clock_pins {} {
-  set slow {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    if {[get_property $pin slew_max] > 55.0} {
-      lappend slow $pin
+  # Return the slow clock pins
+  set pins {}
+  set list [open $slow_list]
+  foreach name [split [string trim [read $list]] "\n"] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco: no clock pin $name in this session"
     }
+    lappend pins $pin
   }
-  return $slow
+  close $list
+  return $pins
 }
 
 # Report what sign-off would fail on
-proc eco_report {label} {
+proc eco_report {label slow_pins} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set clock [llength [eco_slow_clock_pins]]
+  set clock [llength $slow_pins]
   puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew and %d load violations, %d slow clock pins" \
     $label $setup $hold $slew $cap $clock]
   return [list $setup $hold $slew $cap $clock]
@@ -119,9 +163,9 @@ set_propagated_clock [all_clocks]
 set routed_db $::env(OBJECTS_DIR)/6_0_eco_routed.odb
 set spef $::env(OBJECTS_DIR)/6_0_eco.spef
 write_db $routed_db
-eco_extract $routed_db $spef
+set slow_pins [eco_extract $routed_db $spef]
 file delete $routed_db
-lassign [eco_report "routed"] setup hold slew cap clock
+lassign [eco_report "routed" $slow_pins] setup hold slew cap clock
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $clock == 0} {
   write_db $fill_db
   puts "eco: nothing to repair, 6_1_fill.odb is the routed design"
@@ -143,7 +187,7 @@ foreach net [$block getNets] {
   dict set wires_before [$net getName] [eco_wire_sum $net]
 }
 
-# Repair on the routed parasitics, with a small margin for the new wires
+# Reopen the placement and global routes
 remove_fillers
 if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
   source $::env(FASTROUTE_TCL)
@@ -153,7 +197,7 @@ global_route -start_incremental
 # Drive the slow clock pins of each leaf from a buffer of their own, placed
 # among them, so that the leaf's long wire ends at one buffer input
 set slow_by_net [dict create]
-foreach pin [eco_slow_clock_pins] {
+foreach pin $slow_pins {
   dict lappend slow_by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set count 0
@@ -174,10 +218,23 @@ dict for {net_name pins} $slow_by_net {
   incr count
 }
 
-# Repair slew and load, then setup and hold by sizing and buffering
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin 5
+# Keep the flow's list of cells not to use. The finish stage sets none, and
+# hold repair then took an HB4xp67 delay cell, which the flow bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair only the kinds of violation that the routed design has. The new
+# nets carry no wires (EST-0027), so every buffer is sized blind. A margin
+# repair of three passing nets left 410 ps against the 320 ps slew limit
+# once they were routed (run record Routed ECO trial).
+if {$slew > 0 || $cap > 0} {
+  repair_design
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
+}
+if {$hold < 0} {
+  repair_timing -hold -hold_margin 5
+}
 
 # Legalize only new and resized cells
 set locked {}
@@ -265,7 +322,11 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed_route failed: $message"
   }
   foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: detailed_route failed at pin $pin, which has no net"
     }
@@ -307,12 +368,12 @@ global_connect
 
 # Keep the result, then report it with fresh parasitics
 write_db $fill_db
-if {[catch {eco_extract $fill_db $spef} message]} {
+if {[catch {eco_extract $fill_db $spef} result]} {
   file delete $fill_db
-  error $message
+  error $result
 }
-lassign [eco_report "after the ECO"] setup hold slew cap clock
-if {$slew > 0 || $cap > 0} {
-  puts "eco: WARNING $slew slew and $cap load violations remain"
+lassign [eco_report "after the ECO" $result] setup hold slew cap clock
+if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $clock > 0} {
+  puts "eco: WARNING the ECO left violations for sign-off to report"
 }
 puts "eco: wrote 6_1_fill.odb"

@@ -1,10 +1,12 @@
 Routed ECO trial
 ================
 
-``flow/eco.tcl`` repairs what routing leaves. It extracts the routed
-design in an ``openroad`` process of its own and reads the SPEF for each corner, buffers
-register clock pins slower than 55 ps, repairs slew, load, setup and hold
-with small margins by sizing and buffering, and legalizes only new and
+``flow/eco.tcl`` repairs what routing leaves. It extracts the routed design
+in an ``openroad`` process of its own. That process also lists register and
+SRAM clock pins slower than 60 ps at the typical corner, where sign-off reads
+them. The ECO then reads the SPEF for each corner and buffers those pins. It
+runs only the repairs (slew and load, setup, hold) that the routed design
+fails, with the flow's list of cells not to use, and legalizes only new and
 resized cells. It then destroys the wires of every net whose pins changed or
 moved, and routes again incrementally. It runs inside the finish stage when
 ``PIBC_ECO=1``, and stops with an error, leaving no ``6_1_fill.odb``, when it
@@ -151,3 +153,112 @@ rerouted nets. The trial was stopped in the second iteration for want of
 time, so whether the incremental route converges on pibc is still not
 known. The stage stays off by default, and its clock-pin criterion should
 read the typical corner, as sign-off does, before it is used.
+
+Clock-pin test at the typical corner
+------------------------------------
+
+Sign-off reads clock-pin slew at the typical corner against 60 ps. The
+ECO's own session holds only the slow and fast corners, so the test now runs
+in the ``openroad`` process that extracts the design. That process reads the
+typical libraries, the SPEF that it has just written and the constraints of
+the ECO's session, and lists every register and SRAM clock pin over 60 ps.
+The ECO buffers only the pins on that list.
+
+The stage also runs only the repairs that the routed design needs (slew and
+load, setup, hold), and takes the flow's list of cells not to use, which the
+finish stage does not set.
+
+Routed database of the full pass
+--------------------------------
+
+The stage ran on a copy of the 4-lane full pass's ``5_route.odb`` (486e0bf)
+with ``PIBC_ECO=1`` and 3 threads. Its figures equal sign-off's on the same
+database, the typical clock pins included:
+
+::
+
+   eco: typical corner: worst clock pin 49.0 ps, 0 over 60.0 ps
+   eco: routed: setup 14.2 ps, hold 7.0 ps, 0 slew and 0 load violations, 0 slow clock pins
+   eco: nothing to repair, 6_1_fill.odb is the routed design
+
+The stage took 6 to 7 minutes, most of it in extraction. The ``6_1_fill.odb``
+that it wrote is identical to ``5_route.odb`` byte for byte. A dump of both
+databases also matched line for line: 340,624 cells with master, place,
+orientation and status (206 masters), and 134,290 nets with their pins,
+2,326,673 wire shapes, special wires and rules.
+
+Planted hold miss
+-----------------
+
+To give the stage work, three cells on the worst fast-corner hold path, to
+``u_ref_align/u_ref_bank[0]`` pin ``wd_in[2]``, were turned from LVT or RVT
+to SLVT in a copy of the same database: the launching flop, an inverter and
+a buffer. A Vt swap keeps every pin and wire, so the copy stays routed, and
+its hold slack fell from 7.0 to -1.3 ps.
+
+The first run still repaired slew and load with a 10% margin. Three nets
+that passed were buffered, and the hold repair added one buffer:
+
+::
+
+   eco: routed: setup 14.2 ps, hold -1.3 ps, 0 slew and 0 load violations, 0 slow clock pins
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 4 new or resized cells
+   eco: rerouting 8 nets
+   [INFO DRT-0199]   Number of violations = 131.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: routed with 0 violations, 8 nets rerouted, 1 other nets touched, 5647 s
+   eco: after the ECO: setup 14.2 ps, hold 6.1 ps, 2 slew and 0 load violations, 0 slow clock pins
+
+The incremental route converged. Pin access for the whole design took 36
+minutes, and the first two iterations took 27 and 26 minutes, since each
+covers the whole die. The whole stage took 105 minutes. A dump of the
+database before and after showed 4 new cells, no other cell moved or
+resized, 13 fill cells replaced around the new ones, 4 new nets and 5
+changed nets, which are the 4 rerouted old nets and one neighbour
+(``u_wb/_29714_``) that the router touched. The other 134,283 nets kept
+their pins and shapes.
+
+Two slew violations were new. The margin repair had put an ``HB1xp67``
+delay cell on ``u_apb/net14953``, 106 um from its load, which read 314.5 ps
+against the 320 ps limit before the ECO and 410.3 ps after it. A buffer
+that the ECO adds is sized without wires (EST-0027). ``HB1xp67`` and the
+hold repair's ``HB4xp67`` are also cells that the flow bars, and the finish
+stage sets no list of cells not to use. The stage now runs each repair only
+when the routed design fails it, and sets the flow's list first. On the same
+copy the present version added one hold buffer and rerouted 2 nets:
+
+::
+
+   eco: routed: setup 14.2 ps, hold -1.3 ps, 0 slew and 0 load violations, 0 slow clock pins
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 1 new or resized cells
+   eco: rerouting 2 nets
+
+That run was stopped in pin access, for want of time. The same hold repair,
+run alone on the copy with the list set, chose ``BUFx2_ASAP7_75t_R`` and
+estimated the hold slack at +6.1 ps.
+
+=============================  ============  ============  ============
+Figure                         Full pass     Planted,      Planted,
+                               (no change)   before        after first run
+=============================  ============  ============  ============
+Setup slack (ps)               14.2          14.2          14.2
+Hold slack (ps)                7.0           -1.3          6.1
+Slew and load violations       0 and 0       0 and 0       2 and 0
+Clock pins over 60 ps (TT)     0             0             0
+Router violations              0             0             0
+Stage run time (3 threads)     7 min                       105 min
+=============================  ============  ============  ============
+
+The stage failed as intended with one typical library missing. It stopped
+within a minute and left no ``6_1_fill.odb``.
+
+Not covered: the present version was not run through its route on the
+planted copy. The clock-pin buffers, the second route after a pin without
+access point (DRT-1231), and sign-off on a repaired database were not run.
+The stage stays off by default.
