@@ -84,8 +84,8 @@ near the root. Feeding each SRAM buffer from the input of its leaf buffer,
 so that the SRAM buffer takes the leaf buffer's place in the path, made a
 register the latest pin and took 13 ps off both figures. That trial came
 after the first routed run had started. It is in the flow from the second
-full pass on (flow/clock.tcl), whose routed figures are in runs/signoff.rst. The insertion delay of the flow's tree on the routed design is
-in runs/signoff.rst. The own trunk that the plan describes is in the
+full pass on (flow/clock.tcl), whose routed figures are in the run record *First full pass*. The insertion delay of the flow's tree on the routed design is
+in the run record *First full pass*. The own trunk that the plan describes is in the
 section on the 4-lane netlist below.
 
 Slow leaf on the first pass

@@ -5,7 +5,7 @@ The specification accepts 4 to 8 lanes after trial synthesis, with the
 throughput goal in proportion (``sb_cycles * lanes / 8 <= 768``), and plans
 about 50,000 cells. ``LANES`` is a define of ``pibc_pkg`` (``PIBC_LANES``), so
 both builds come from the same RTL. Every unit whose width follows the sample
-rate narrows with it, and the ports keep their widths (doc/interface.rst).
+rate narrows with it, and the ports keep their widths (*pibc interface*).
 
 Both builds were synthesized at the slow corner with the same settings
 (``make synth``, with ``PIBC_LANES=8`` on the command line for the 8-lane
@@ -185,17 +185,17 @@ item queue holds 16 items instead of 64. ``ref_align`` (funnel and chroma
 average), ``idx_read`` (reads and color lookup) and ``recon`` narrow with the
 lanes. ``pal_build`` and ``block_seq`` grew from the frozen RTL at both
 counts, by the palette queue and the walkers that take a job ahead, which the
-throughput needed (runs/throughput.rst).
+throughput needed (run record *Workload throughput*).
 
 Choice
 ------
 
 The 4-lane build has 139,082 cells and the 8-lane build 158,068, so
 ``LANES`` is 4, the value nearer 50,000. Both are far above the estimate,
-which the specification's Size section gives as a plan, and doc/plan.rst now
+which the specification's Size section gives as a plan, and the *pibc plan* now
 carries the measured count. Neither build is padded or cut in function.
 
 At 4 lanes the workload run gives 1,536 cycles a superblock, 768 after the
 normalization, which meets the goal with no cycle to spare. At 8 lanes it
-gives 770 (runs/throughput.rst). Every bench run passes at both values
+gives 770 (run record *Workload throughput*). Every bench run passes at both values
 (``make bench LANES=4`` and ``LANES=8``).

@@ -15,7 +15,7 @@ The block drew 201 mW with the workload's activity, 80 mW of it in the SRAMs.
 The drop rose from both edges to about 75 mV in the band 80 to 120 um from
 the south edge, as a strap fed at both ends predicts. No grid within the 30%
 strap share can carry that current 100 um along M7 within 21 mV, so the
-feed had to change (DR-18 in doc/design_review.rst).
+feed had to change (DR-18 of the *pibc design review*).
 
 Feed trials on the first pass
 -----------------------------
@@ -57,7 +57,7 @@ the standard-cell M5 straps at 5.4 um.
 Change
 ------
 
-The grid now follows the plan (doc/plan.rst, Power grid): macro grids of
+The grid now follows the plan (*pibc plan*, section Power grid): macro grids of
 0.984 um M5 straps at 3.36 um, M7 straps at 5.4 um (about 27% of tracks,
 where M7 carried 0.4% of the signal demand at global route in the first
 pass), and standard-cell M5 straps at 2.7 um. Every M7 strap is a pin over
@@ -68,7 +68,7 @@ Feed lines across the block, as in the trials, were considered and dropped
 before any committed run used them: a stack without M8, M9 and V7 has no via
 that lands on M7 from above (DR-19). With the strap ends as the only feed,
 the plan's estimate for the new grid is about 40 mV, twice the limit. The
-result of the second full pass is in runs/signoff.rst.
+result of the second full pass is in the run record *First full pass*.
 
 Grid of the second pass, flow estimate
 --------------------------------------
