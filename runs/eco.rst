@@ -258,7 +258,29 @@ Stage run time (3 threads)     7 min                       105 min
 The stage failed as intended with one typical library missing. It stopped
 within a minute and left no ``6_1_fill.odb``.
 
-Not covered: the present version was not run through its route on the
-planted copy. The clock-pin buffers, the second route after a pin without
+The present version then ran on a fresh planted copy to the end, with 3
+threads while the closing pass routed beside it:
+
+::
+
+   eco: routed: setup 14.2 ps, hold -1.3 ps, 0 slew and 0 load violations, 0 slow clock pins
+   eco: 1 new or resized cells
+   eco: rerouting 2 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: routed with 0 violations, 2 nets rerouted, 0 other nets touched, 4535 s
+   eco: after the ECO: setup 14.2 ps, hold 6.1 ps, 0 slew and 0 load violations, 0 slow clock pins
+   eco: wrote 6_1_fill.odb
+
+The route cleared at its first iteration, and no net beyond the two
+rerouted ones changed. The stage took 88 minutes, most of it in pin access
+for the whole design. Not covered: the final report and GDS of the
+repaired copy and sign-off on it. The clock-pin buffers and the second
+route after a pin without access point (DRT-1231) had nothing to do on
+either copy and were not run.
+
+Not covered before that run: the present version was not run through its
+route on the planted copy. The clock-pin buffers, the second route after a pin without
 access point (DRT-1231), and sign-off on a repaired database were not run.
-The stage stays off by default.
+The stage stays off by default. It was shown end to end only while the
+closing pass was already routing, and on a design with nothing to fix it
+adds about 7 minutes and changes nothing.
