@@ -273,14 +273,11 @@ threads while the closing pass routed beside it:
 
 The route cleared at its first iteration, and no net beyond the two
 rerouted ones changed. The stage took 88 minutes, most of it in pin access
-for the whole design. Not covered: the final report and GDS of the
+for the whole design and in its first iteration (25 minutes, 24 GB peak). Not covered: the final report and GDS of the
 repaired copy and sign-off on it. The clock-pin buffers and the second
 route after a pin without access point (DRT-1231) had nothing to do on
 either copy and were not run.
 
-Not covered before that run: the present version was not run through its
-route on the planted copy. The clock-pin buffers, the second route after a pin without
-access point (DRT-1231), and sign-off on a repaired database were not run.
 The stage stays off by default. It was shown end to end only while the
 closing pass was already routing, and on a design with nothing to fix it
 adds about 7 minutes and changes nothing.
