@@ -11,9 +11,8 @@ and the sizes and margins behind the figures below in the *pibc plan*.
 
 The design is not signed off. Every measured figure below comes from the
 routed database of the full pass of 486e0bf (run record *First full pass*,
-section Full pass at 4 lanes) unless another run is named. A closing run is
-under way, and its static drop and clock figures will replace those of the
-full pass. Each place for one of its figures is marked **[closing run]**.
+section Full pass at 4 lanes) unless another run is named. The closing pass (424e67f at 7fee013, run record *First full pass*, section
+Closing pass) gives the clock and static drop figures in their own columns.
 
 Outline and orientation
 -----------------------
@@ -188,43 +187,43 @@ is the one in the table.
      - 334.2 ps
      - 11.9 ps
      - 55.3 ps
-     - **[closing run]**
-     - **[closing run]**
+     - 334.1 ps
+     - 63.0 ps
    * - ``clk``
      - TT
      - 277.5 ps
      - 8.2 ps
      - 52.7 ps
-     - **[closing run]**
-     - **[closing run]**
+     - 269.8 ps
+     - 50.7 ps
    * - ``clk``
      - FF
      - 250.3 ps
      - 6.1 ps
      - 53.3 ps
-     - **[closing run]**
-     - **[closing run]**
+     - 237.2 ps
+     - 44.5 ps
    * - ``pclk``
      - SS
      - 136.8 ps
      - 49.8 ps
      - 27.9 ps
-     - **[closing run]**
-     - **[closing run]**
+     - 168.4 ps
+     - 50.1 ps
    * - ``pclk``
      - TT
      - 117.7 ps
      - 29.6 ps
      - 26.8 ps
-     - **[closing run]**
-     - **[closing run]**
+     - 143.5 ps
+     - 48.0 ps
    * - ``pclk``
      - FF
      - 107.8 ps
      - 19.3 ps
      - 25.8 ps
-     - **[closing run]**
-     - **[closing run]**
+     - 130.6 ps
+     - 47.0 ps
 
 Take the insertion delay for your balancing from the Liberty model of the
 run that you integrate, because it moves with every routed run.
@@ -267,13 +266,13 @@ together stay within 3%, so your grid gets whatever the block leaves.
    * - VDD
      - 25.6 mV (3.65%)
      - 28.1 mV (4.46%)
-     - **[closing run]**
-     - 18.9 mV less the closing run's figure
+     - 17.4 mV (2.76%)
+     - 1.5 mV
    * - VSS
      - 28.6 mV (4.08%)
      - 30.0 mV (4.76%)
-     - **[closing run]**
-     - 18.9 mV less the closing run's figure
+     - 18.0 mV (2.85%)
+     - 0.9 mV
 
 On the full pass the block alone exceeds the whole limit, so nothing is left
 for your grid. The SS figures were read by sign-off on the same database

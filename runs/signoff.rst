@@ -563,3 +563,188 @@ Every other check gave the results of the first run, structure included
 (154 constant outputs listed). With the committed pending list, the open
 items on this database are the static drop and the mutant bar. That
 verdict was not taken in a run of its own.
+
+Closing pass
+------------
+
+The closing pass ran ``make signoff`` from a clean clone of 424e67f, which
+holds the SRAM clock gates (e633f53), the third grid (06075f7 and e44790e)
+and the outline fixed in ``flow/size.tcl``. The flow ran to GDS first
+(``make gds``). The clone was then brought to 7fee013 by a fast-forward
+before the sign-off steps. The commits in between change the bench (the
+stress run), the checks, the views, the documents, the pending list and
+``flow/eco.tcl``. The ECO stage is off by default and never ran, so its
+script cannot change the final database, and the final database and GDS
+were given new dates so that make would not rebuild them for that file.
+
+Two earlier starts were stopped. The first (06075f7) had a placement
+blockage over the gap inside each staging stack, and detailed placement
+failed on the tap cell of the row in the gap (run record *Power grid and
+feed points*). The second (e44790e) stepped the core to 314.496 um, because
+the gates' synthesis added 61 um2 of cells, and was stopped at global
+placement (DR-45).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 4 min
+     - 16,485.5 um2 of standard cells, 17 macros (12,230.1 um2)
+   * - floorplan
+     - 2 min
+     - core 313.632 x 194.400 um as frozen (47.10%, 1.613:1), no row in
+       the gap inside a staging stack, 80 M6 and 138 M7 straps
+   * - placement
+     - 19 min
+     - 17,601 scan flops in eight chains of 2,200 and 2,201
+   * - clock tree and repair
+     - 10 min
+     - 746 gate clones and 25 SRAM clock gates moved to their pins; the
+       worst setup path started at -166.9 ps at the enable of a reference
+       bank's gate and was repaired to +16.8 ps (10 ps margin); 7,161 hold
+       buffers
+   * - global route and repair
+     - 34 min
+     - no overflow (M2 33.5%, M3 25.2%, M4 21.5%, M5 8.7%, M6 11.9%, M7
+       1.1%); setup +10.3 ps after repair, worst at a staging bank's gate
+       enable; 443 more hold buffers
+   * - detailed route
+     - 81 min on 12 threads
+     - 46,907 violations after the first iteration, then 8,321, 6,934, 520,
+       59, 18, 14, 13, 13, 2, 2 and 0 at the twelfth; 22.3 GB peak
+   * - fill, final report, GDS
+     - 15 min
+     - 132,291 standard cells, 5,962 hold buffers, 782 clock gates and
+       clones
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every project step of ``make signoff`` passed on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-gds-final``
+     - no shape on M8, M9, V7 or V8
+   * - ``check-floorplan-final``
+     - 313.632 x 194.400 um, 47.10%, 1.613:1, pins, macros and chains
+   * - ``check-power-sources``
+     - the 138 feed points of each net equal the committed file
+   * - ``check-targets``
+     - 22,760 SLVT of 132,291 cells (17.2%), M6 straps 29.6%, M7 straps
+       29.4%
+   * - ``check-clock``
+     - ``clk`` skew 63.0 ps and insertion 345.9 ps at SS, 50.7 and 278.0
+       ps at TT, 44.5 and 243.3 ps at FF; ``pclk`` 50.1 and 205.3 ps at SS
+   * - ``check-scan``
+     - 8 chains of 2,200 to 2,201 flops, 1,607 bits compared
+   * - ``check-xprop``
+     - 36 clock gates and 13 control outputs known after each reset
+   * - ``check-latency``
+     - 6 cycles at 4 and at 8 lanes
+   * - ``views``, ``check-views``
+     - 11 views built; the LEF equals the database, 766 clock-to-output
+       and 1,938 setup and hold values of each model equal STA (largest
+       difference 0.00 ps), the clock insertion equals check-clock less its
+       driver; ``check-views-bad`` fails on all 4 planted faults
+
+
+Sign-off run
+~~~~~~~~~~~~
+
+The first ``signoff run`` of ``make signoff`` was killed by the kernel for
+want of memory after 10 minutes, because a ``--record`` run and a
+``--release`` run of the same database had been started beside it::
+
+   Out of memory: Killed process 20734 (python3) total-vm:10463668kB, anon-rss:6735500kB
+
+The ``--record`` run was killed the same way, and the ``--release`` run was
+stopped. The other steps of ``make signoff`` ran on and passed (above). The
+sign-off step then ran alone as ``make signoff-run`` in the same clone
+(49 minutes on 14 threads). The clone had no limits lock beside it. The
+verdict::
+
+   SIGNOFF FAIL pibc (not signed off): 24 passed; failed: ir, clocks; open: mutants, record;
+     not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The static drop now meets the limit on both rails, so the ``pibc:ir`` row
+failed as "nothing fails under the pending row" and is removed::
+
+   FAIL  ir           2 of 3 items passed, 2200 s
+           fail pending/*: nothing fails under the pending row pibc:ir: remove the row
+
+Clock slew is a new miss. Two ``pclk`` register pins, the reset
+synchronizer flops, read 97.0 ps at the typical corner against 60 ps::
+
+   FAIL  clocks       14 of 16 items passed, 2928 s
+           fail slew/func/TT: 96.996 ps (at most 60), u_apb_reset.stages[0]$_DFF_PN0_/CLK; 2 of 17606 pins over
+
+The routed ECO stage lists and buffers exactly such pins, but it was off in
+this pass. It stays a listed miss (``pibc:clocks``) until a pass with the
+stage on. The record check failed on the power of the full pass, which the
+SRAM clock gates lowered by 27%, under its pending row. A ``--record`` run
+on this database was started again afterwards (see the README for whether
+it landed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full pass (486e0bf)
+     - closing pass (424e67f, 7fee013)
+   * - setup slack, SS func
+     - +11.6 ps
+     - +22.3 ps
+   * - hold slack, worst corner
+     - +7.0 ps (FF)
+     - +2.9 ps (FF)
+   * - power at SS (workload)
+     - 174.9 mW (TT 179.5 mW)
+     - 130.4 mW, macros 97.6 mW
+   * - static drop at SS, VDD / VSS
+     - 28.1 / 30.0 mV (4.47% / 4.77%)
+     - 17.4 / 18.0 mV (2.76% / 2.85%)
+   * - flow estimate before the run, VDD / VSS
+     - not made
+     - 17.6 / 18.2 mV
+   * - clock slew, typical
+     - 49.0 ps
+     - 97.0 ps at 2 pclk pins
+   * - ``clk`` skew / insertion, SS
+     - 55.3 / 346.0 ps
+     - 63.0 / 345.9 ps
+   * - placed cells, cell area
+     - 132,225, 17,202.3 um2
+     - 132,291, 17,234.9 um2
+   * - hold buffers
+     - 6,149
+     - 5,962
+   * - SLVT share
+     - 18.4%
+     - 17.2%
+   * - M6 / M7 strap share
+     - 26.7% / 29.4%
+     - 29.6% / 29.4%
+   * - utilization of synthesized area
+     - 47.00%
+     - 47.10%
+   * - wire length
+     - 780,723 um
+     - 782,161 um
+   * - mutants, lines, branches
+     - 83.3%, 99.35%, 98.46%
+     - 83.3%, 99.35%, 98.46%
+   * - gate simulation
+     - 18 of 18
+     - 20 of 20
+
+The static drop is the first figure of the three grid attempts under the
+limit, 0.9 and 1.5 mV (5% and 8%) below 18.9 mV, within 0.2 mV of the
+flow's estimate written into the plan before the run. The SoC's own grid
+gets what is left (*pibc integration notes*, section Supply).
