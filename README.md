@@ -1,107 +1,93 @@
 # pibc
 
+**The design is not signed off. The closing pass gives SIGNOFF FAIL on clock slew at two pclk pins, with the mutant bar and the record open.**
+
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
 left neighbours, maps color indices to samples, or copies samples from an
 already decoded part of the frame (with the bilinear chroma of half-sample
-vectors), adds the residual, clips to 10 bits, streams eight samples a cycle
-out and writes every superblock back to frame memory over AXI. It is one flat
-block on ASAP7 with a seven-metal stack (M1 to M7), clocked at 941 ps, with
-17 SRAM macros.
+vectors), adds the residual, clips to 10 bits, streams samples out and writes
+every superblock back to frame memory over AXI. It is one flat block on ASAP7
+with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
-![placed pibc](doc/pibc_placed.png)
+![routed pibc](doc/pibc_placed.png)
 
-The picture (made by `make picture` with scripts/draw_layout) shows the
-macros dark and the cells colored by unit.
+The picture shows the routed database of the closing pass (`make picture`,
+drawn by scripts/draw_layout from its placement). The macros are dark and the
+cells of each unit have the color of the legend under the layout. The
+palette cache sits in the northwest corner, the four reference banks of
+`u_ref_align` beside it on the north edge, the four staging banks of `u_wb`
+in two stacks in the northeast corner, and the eight index banks of
+`u_idx_rd` in the south row. The AXI pins are on the north edge between the
+macro groups, the streams on the west and east edges, and APB, clocks and
+resets on the south edge.
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the streams between units in
-[doc/units.rst](doc/units.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst) and the notes for the SoC
-integrator in [doc/integration.rst](doc/integration.rst).
+The specification is the [pibc plan](doc/plan.rst), the ports and registers
+are in the [pibc interface](doc/interface.rst), the streams between units in
+the [pibc unit interfaces](doc/units.rst), the review findings in the
+[pibc design review](doc/design_review.rst), the notes for the SoC
+integrator in the [pibc integration notes](doc/integration.rst) and the state
+of the release in the [pibc release note](doc/release.rst).
 
-## Status
+## Targets and results
 
-The design is not signed off. The RTL is frozen for the second time at
-d50c014, with `LANES` = 4 (run record *Lane count*). At that commit synthesis
-at the slow corner gives 136,631 cells and 16,424.6 um2 of standard cells,
-and the 17 macros take 12,230.1 um2. At 47% utilization and 1.6:1 on the row
-and track grid, the size step of the flow makes the core 313.632 x
-194.400 um (47.00%, 1.613:1) and the die 317.952 x 198.720 um, the outline
-fixed as a goal.
-
-`make signoff` ran from a clean clone of 486e0bf (the frozen RTL, the flow of
-this pass) to GDS and its verdict (run record *First full pass*, section Full
-pass at 4 lanes). Its figures below come from that database. The verdict was
-SIGNOFF FAIL: structure failed on 127 AXI bits that the port drives as
-constants and the configuration did not list (now listed, and the check
-passes on the same netlist), and four pending rows of the first pass
-(slack, clocks, electrical, routing) had to be removed because their checks
-passed. check-scan stopped for want of a model of the SLVT reset flop,
-since added, and then passed on the same netlist. Open on that database:
-static IR drop and the mutant bar.
+Every figure comes from the closing pass, `make signoff` from a clean clone
+of 424e67f brought to 7fee013 before its sign-off steps (run record *First
+full pass*, section Closing pass), unless the row names another run. The
+RTL is that of e633f53. The targets stand at the slow corner (SS, 0.63 V,
+100 C).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup slack, SS, func | at least 0 | +11.6 ps | signoff slack, 486e0bf full pass |
-| hold slack, every corner and mode | at least 0 | +7.0 ps (FF) | signoff slack, 486e0bf full pass |
-| slew, load, clock slew | Liberty and SDC limits, 60 ps at registers | no violation; worst slew 0.3145 ns of 0.32, clock slew 49.0 ps | signoff electrical and clocks, 486e0bf full pass |
-| clock skew and insertion, `clk`, slow | 80 ps and 350 ps | 55.3 and 346.0 ps (53.3 and 256.4 ps at fast) | `make check-clock`, 486e0bf full pass |
-| routing and DRC | no violation | 0 router violations, routing and drc pass, LVS 7 of 7 | signoff, 486e0bf full pass |
-| final netlist against the RTL and synthesis | proved | rtl and equiv pass (11 of 56,020 points on random cycles) | signoff, 486e0bf full pass |
-| static IR drop | 3% a rail | VDD 3.65% (25.6 mV), VSS 4.08% (28.6 mV), at 179.5 mW (open) | signoff ir, 486e0bf full pass |
-| bench runs | all pass at both lane counts | 9 of 9 at 4 lanes and at 8 lanes; gate simulation 18 of 18 | `make bench`, signoff gatesim, 486e0bf |
-| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (1,536 cycles at 4 lanes, no cycle to spare); 770 at 8 lanes | workload run, 486e0bf |
-| copy path latency | at most 6 cycles | 6 at 4 lanes and at 8 lanes, every copy beat | `make check-latency`, 486e0bf full pass |
-| line and branch coverage | 90% each | 99.35% and 98.46% | signoff coverage, 486e0bf full pass |
-| mutants caught, all and control | 85% and 70% | 83.3% (open) and 95% | signoff mutants, 486e0bf full pass |
-| standard cells | about 50,000 | 136,631 at synthesis, 132,225 placed (the estimate is replaced by the measured size) | signoff size and placement, 486e0bf full pass |
-| setup slack at placement, ideal clocks, scan, 5% OCV, uncertainty | at least +30 ps | +44.4 ps, TNS 0 | `make place`, d50c014 (run record *Placed timing at 4 lanes*) |
+| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +22.3 ps (SS), hold +2.9 ps (FF) | signoff, closing pass |
+| APB clock `pclk`, asynchronous | 4.0 ns; setup 120 ps, hold 8 ps | met in func at every corner; crossings pass | signoff, closing pass |
+| scan shift clock, both ports | 10 ns | setup +4.10 ns, hold +2.9 ps (FF) | signoff, closing pass |
+| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +22.3 / +104.1 / +142.5 ps, hold +34.9 / +22.3 / +2.9 ps; shift hold the same | signoff, closing pass |
+| I/O budgets | 330, 380, 470 ps and 2.0 ns external | timed as external delays; sdc, constrained and exceptions pass | signoff, closing pass |
+| outline | 1.6:1, 47%, fixed at freeze; die at most 63,184 um2 | 313.632 x 194.400 um core (1.613:1, 47.10%), die 63,183.4 um2 | signoff goals, `make check-floorplan-final` |
+| pin edges, clock pin | streams west/east, AXI north, APB south, `clk` southwest | all 1,137 signal pins on their edges | `make check-floorplan-final` |
+| layers | M1 to M7 only | no shape on M8, M9, V7, V8 | `make check-gds-final` |
+| strap share of M6 and M7 | at most 30% | 29.6% and 29.4% | `make check-targets` |
+| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 63.0 and 345.9 ps (44.5 and 243.3 ps at FF) | `make check-clock` |
+| clock slew at registers, typical | 60 ps | **97.0 ps at 2 pclk pins (open)** | signoff, closing pass |
+| SLVT share | at most 35% | 17.2% | `make check-targets` |
+| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.4 mW | signoff, closing pass |
+| standard cells | about 50,000 | 137,057 at synthesis, 132,291 placed | signoff, closing pass |
+| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, `make bench LANES=8` |
+| copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency` |
+| routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, closing pass |
+| line and branch coverage | 90% each | 99.35% and 98.46% | signoff, closing pass |
+| mutants caught, all and control | 85% and 70% | **83.3% (open)** and 95% | signoff, closing pass |
 
-The layout picture shows the final routed database of the full pass of
-486e0bf (`make picture`, drawn by scripts/draw_layout from its placement):
-macros dark and the cells of each unit in the color of the legend.
+## Closed and open
 
-What is closed: the specification, the reference model and its cases, the
-RTL of every unit at both lane counts (frozen at d50c014), the lane choice
-by trial synthesis, the self-checking bench with its nine runs at both lane
-counts, the copy-path latency bench and its check, coverage in CI, the two
-Murphi models, the four-state reset run, scan swap and stitching with its
-shift simulation, the flow from synthesis to GDS with its checks, timing,
-clock trees, electrical limits, routing, DRC and LVS of the full pass, the
-hand-off views (`make views`), and the project's target scripts
-(`check-clock`, `check-targets`, `check-scan`, `check-xprop`,
-`check-power-sources`, `check-latency`, each seen to fail on its bad input).
+The verdict of the closing pass is SIGNOFF FAIL (24 checks passed; failed:
+ir, clocks; open: mutants, record). The ir failure is the pending row of a
+check that now passes, and the row is removed. Closed in this work: the
+static drop at the slow corner (third grid and SRAM clock gates, estimate
+17.6 and 18.2 mV written into the plan before the run, 17.4 and 18.0 mV
+measured), timing at every corner in both modes, the clock tree targets,
+electrical limits, routing, DRC, LVS, equivalence, gate simulation, the
+project's checks and the hand-off views with their check.
 
-What is open, with the cause where it is known:
+Open, each in signoff/pending with its figure and cause:
 
-- Static IR drop: 3.65% on VDD and 4.08% on VSS against 3%, fed at the 138
-  strap-end points of each net. The worst drops lie at the macros (an index
-  bank of the south row, the east staging stacks), which draw 142 of the
-  179.5 mW; the middle of the core reads about 20 mV. A denser macro grid
-  and more straps over the bank rows need a new run from the floorplan
-  (run record *First full pass*, section Static drop; DR-18, DR-27).
-- Mutants: 25 of 30 caught against 85%. Two survivors change only power,
-  and for the other three no legal stream was found that reaches them: a
-  tile bit that the required TILE beat reloads, a ring slot that only moves
-  AXI reads, and a staging entry that no group keeps open long enough (run
-  record *Bench, coverage and mutants*).
-- The verdict with the committed configuration: `signoff run --record` on
-  the same database from this checkout (3f5a77e's configuration) passed 25
-  checks, structure and lock included, and wrote runs/signoff.csv. It
-  failed only on the clocks and record rows that it had read at its start
-  and that were removed while it ran; open: ir and mutants (run record
-  *First full pass*, section Recorded run). A run with the committed list
-  alone was not made.
-- The routed ECO stage (flow/eco.tcl) reroutes only the nets it changed,
-  shown on a small design. On the full pass's database its first report
-  matched sign-off, but it buffered 500 clock pins that sign-off passes (it
-  reads the slow corner's clock slew, sign-off the typical), and its route
-  was stopped in the second iteration with 604 violations (run record
-  *Routed ECO trial*). It is off by default; the full pass needed no repair
-  after routing.
-- Throughput at 4 lanes meets the goal with no cycle to spare, so any stall
-  that a later change adds fails it (DR-25).
+- Clock slew: 97.0 ps at the typical corner at the two `pclk` reset
+  synchronizer flops, against 60 ps. The routed ECO stage buffers such pins
+  but was off in the closing pass. On a copy of the full pass's routed
+  database it changed nothing, and on a copy with a planted hold miss it
+  rerouted 2 nets with 0 violations (hold -1.3 to +6.1 ps, 88 minutes; run
+  record *Routed ECO trial*). It stays off by default because it was proven
+  only while the closing pass was routing; the next pass runs it.
+- Mutants: 25 of 30 against 85%, after several rounds of better tests, the
+  last a stress run at the limits of the interface. Two survivors change
+  only clock power in the SRAM wrappers' gates, three were traced and no
+  legal stream reaches them (run record *Bench, coverage and mutants*).
+- Record: runs/signoff.csv still holds the full pass; the `--record` run of
+  the closing pass was killed for memory beside two other sign-off runs.
+- Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
+- Release 1.0 is not made: the design is not signed off, and the
+  `--release` run was stopped with the others (pibc release note).
 
 ## Tools
 
@@ -111,34 +97,39 @@ also needs OpenROAD and Yosys with the flow scripts under `$FLOW_HOME`, the
 ASAP7 kit, Verilator 5, Icarus Verilog, Python 3 with pytest, KLayout's
 Python module (`$PYTHON_EXE`), and rumur for the Murphi models.
 
-## Running
+## Building and testing
 
 The test command, which CI runs, is:
 
     make ci
 
 It checks the reference model and the committed cases, runs
-`signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants,goals`,
+`signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants`,
 runs the flow from synthesis through global placement with scan stitching
 and its checks, runs `signoff run --early` on the placed database, holds the
 placement to the floorplan and scan targets, runs the bench at 8 lanes and
 the copy-path latency check at both lane counts with its check on a limit
 below the figure, and checks that the GDS layer check fails on its bad
-input. The four targets run side by side, and the last line counts those
-that passed. The sign-off checks run at the package's lane count, 4. From
-clean clones of 54c1d0f, 985051a, a92c2ec and b5aaa35, `.ci/run` took 30,
-33, 32 and 32 minutes on this machine, each while other runs went on beside
-it, against an aim of 20.
+input. The four targets run side by side, each prints its minutes when it
+ends, and the last line counts those that passed. From a clean clone of
+4e44c9b, `.ci/run` passed in 26 minutes on four cores while the closing
+pass routed beside it: ci-early 25.8, ci-function 12.0, ci-bench 7.7 and
+check-gds-bad 0.0 minutes. It had taken 32 minutes on all cores before the
+CI placement dropped its timing and routability modes (2.7 minutes against
+15.3 for global placement) and the floorplan check kept its scan walks for
+each net (11 seconds against about 10 minutes). The aim is 20 minutes.
 
 | target | what it does |
 | --- | --- |
 | `make synth` | derives the seven-metal platform and synthesizes at the slow corner |
-| `make floorplan` | sizes the core, places macros and pins, taps and the power grid |
+| `make floorplan` | the frozen outline, macros and pins, taps and the power grid |
 | `make place` | placement with scan stitching, and the timing report |
 | `make cts`, `grt`, `route`, `final`, `gds` | clock trees, global and detailed routing, the final database with its SPEF, and the GDS |
-| `make signoff` | all of the above, `signoff run signoff/pibc.toml` and every check below, listing each miss |
+| `make signoff` | all of the above, `signoff run signoff/pibc.toml`, every check below and the hand-off views, listing each miss |
+| `make views` | hand-off views in build/views: GDS, LEF abstract, a Liberty model and a SPEF for each corner, netlist and both SDC files |
+| `make check-views` | the LEF against the database, each model's port arcs against STA, and the clock insertion against `check-clock` |
 | `make check-scan NETLIST=file` | shifts a sequence through every scan chain of a netlist (Verilator) |
-| `make check-xprop` | four-state Icarus run: no control output unknown after reset |
+| `make check-xprop` | four-state Icarus run: no control output and no clock gate enable unknown after reset |
 | `make check-clock` | skew and insertion delay of each clock at each corner |
 | `make check-targets` | SLVT share and M6 and M7 strap share |
 | `make check-floorplan-final` | utilization, outline, pin edges, macros and chains of the final database |
@@ -147,8 +138,8 @@ it, against an aim of 20.
 | `make check-latency` | copy path latency of every copy beat at 4 and 8 lanes, at most 6 cycles |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make picture` | redraws doc/pibc_placed.png from the final database |
-| `make views` | hand-off views in build/views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and both SDC files |
 | `make power-sources` | writes the IR-drop feed points, signoff/pibc.power.toml, from the floorplan (`check-power-sources` compares them) |
 
 Each project check has a `-bad` target that runs it on a spoiled input and
-requires it to fail with the expected findings.
+requires it to fail with the expected findings. The routed ECO stage
+(flow/eco.tcl) runs inside the finish stage with `PIBC_ECO=1`.
