@@ -216,8 +216,9 @@ run that has not landed yet is marked planned.
        ends only and read 11.4% at sign-off.
      - sign-off IR check with the feed points of ``signoff/pibc.power.toml``:
        11.36% on the first pass, 4.08% (VSS) and 3.65% (VDD) on the full
-       pass of 486e0bf, open (run records *Power grid and feed points* and
-       *First full pass*)
+       pass of 486e0bf, and at SS 2.85% (VSS) and 2.76% (VDD) on the closing
+       pass, met (run records *Power grid and feed points* and *First full
+       pass*, section Closing pass)
    * - DR-19
      - Feed lines of a redistribution layer crossing the block cannot reach
        M7: in the kit only V7 lands on M7 from above, and the pad layer joins
@@ -311,8 +312,9 @@ run that has not landed yet is marked planned.
      - high
      - Grid rework, see the run record *Power grid and feed points*.
      - ``make signoff``'s IR check on the full pass of 486e0bf: 25.6 mV on
-       VDD and 28.6 mV on VSS against 21 mV, worst at the macros, open (run
-       record *First full pass*, section Full pass at 4 lanes)
+       VDD and 28.6 mV on VSS against 21 mV, worst at the macros; on the
+       closing pass at SS 17.4 mV and 18.0 mV against 18.9 mV, met (run
+       record *First full pass*, section Closing pass)
    * - DR-28
      - With 4 lanes only the pairs of a 4-wide transform wait for the rows of
        both halves. For any other pair the first half could wait in
@@ -492,7 +494,9 @@ run that has not landed yet is marked planned.
      - medium
      - The plan's stage budgets add the path that ends at an SRAM clock
        gate's enable (about 580 ps).
-     - The closing run's slack at the 25 gate enables (planned)
+     - The closing pass: setup +22.3 ps at SS over all paths, the gate
+       enables included; the worst after global route was a staging bank's
+       gate enable at +10.3 ps
    * - DR-45
      - The outline is sized from the synthesized area, and the core was
        about 20 um2 below its next width step, which would make the die
