@@ -170,7 +170,7 @@ foreach cell $trunk_cells {
 # Double width (0.048 um on M4 and M5, 0.064 um on M6 and M7) is not in
 # the layers' width tables, and in the 4b644c7 trial every violation left
 # after 60 router iterations was Rect Only on the H's double-width M5
-# wires (runs/signoff.rst, Trial of the 4-lane flow). The global router
+# wires (run record *First full pass*, section Trial of the 4-lane flow). The global router
 # puts clock nets on M4 to M7, so the rule keeps the default width on
 # every layer and doubles only the spacing.
 create_ndr -name clock_trunk -spacing {*2}

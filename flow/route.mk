@@ -7,7 +7,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Repair what routing left, on the routed design, before the final report,
 # when PIBC_ECO=1. Off by default until the ECO has run on pibc's routed
-# database (runs/eco.rst). The finish stage drops FILL_CELLS and
+# database (run record *Routed ECO trial*). The finish stage drops FILL_CELLS and
 # DETAILED_ROUTE_END_ITERATION, so the ECO gets them under names of its own.
 ifeq ($(PIBC_ECO),1)
 export POST_DENSITY_FILL_TCL = $(PIBC_ROOT)/flow/eco.tcl
