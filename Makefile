@@ -407,8 +407,10 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 .PHONY: signoff-run check-gds-final check-floorplan-final
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv in the same run
+SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/pibc.toml -j 14
+	signoff run signoff/pibc.toml -j 14 $(SIGNOFF_FLAGS)
 
 check-gds-final: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_gds_layers $(FINAL_GDS)

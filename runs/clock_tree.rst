@@ -292,3 +292,67 @@ without a SPEF, so with placement wires::
 The repair after the tree inserted 7,106 hold buffers. Its setup repair
 stopped with the enable of the ``ref_align`` SRAM clock-gate clone 14.8 ps
 short of its 10 ps margin, so about 5 ps short of the check (estimate).
+
+Split pclk leaf after the closing pass
+--------------------------------------
+
+Sign-off's clocks check on the closing pass failed at two ``pclk`` register
+pins, the reset synchronizer flops ``u_apb_reset.stages[0]`` and
+``stages[1]``, at 97.0 ps against 60 ps at the typical corner. The tree
+database of the same flow, rebuilt with ``make cts`` at 80415c4, shows the
+cause: the tree builder put those two flops, placed at (93.4, 11.9) um beside
+the ``presetn`` pin, on one leaf (``clknet_leaf_16_pclk``) with four APB
+flops at (206, 41) um, 115 um away, and its BUFx16f stood at (168.4, 38.1)
+um between the two groups. The leaf-move step could not help, since the
+center of six such flops is far from both groups. No other of the 17 leaves
+that the tree builder made has register groups more than 25 um apart.
+
+flow/clock.tcl now splits such leaves before it moves the leaf buffers: the
+registers of a leaf are grouped where they stand within 25 um of each other,
+the largest group stays on the leaf buffer, and each other group gets a
+BUFx8 SLVT buffer at its center, driven from the leaf buffer's own input
+net. A first version hung the new buffer below the leaf buffer; the two flops
+then came 46 ps later than the rest of the tree at the slow corner, and
+``pclk`` skew rose to 85.4 ps against 80 ps, so it was replaced by the
+sibling leaf. Figures on the tree database, with placement-estimated wires
+(``scripts/check_clock`` at the slow corner; register clock-pin slew at the
+typical corner from a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree of 80415c4
+     - split below the leaf
+     - sibling leaf (taken)
+   * - slew at ``u_apb_reset.stages[0]/CLK``, typical
+     - 79.7 ps
+     - under 40.9 ps
+     - under 40.9 ps
+   * - worst register clock-pin slew, typical
+     - 79.7 ps
+     - 40.9 ps (``u_wb``)
+     - 40.9 ps (``u_wb``)
+   * - slew at the new buffer's input, typical
+     - none
+     - 138.3 ps
+     - 121.2 ps
+   * - ``pclk`` skew and insertion, slow
+     - 37.2 and 215.9 ps
+     - 85.4 and 261.8 ps
+     - 46.3 and 225.9 ps
+   * - ``clk`` skew and insertion, slow
+     - 60.6 and 378.1 ps
+     - 60.6 and 378.1 ps
+     - 60.6 and 378.1 ps
+
+The ``clk`` tree is unchanged. Its insertion delay reads 378.1 ps with
+placement-estimated wires here and read 345.9 ps on the extracted closing
+pass, so this estimate is not compared with the 350 ps target. The new
+buffer's input edge, 121.2 ps, is within the 320 ps slew limit, and
+sign-off's clock slew bar applies at register and SRAM clock pins. With
+estimated wires the two pins read 79.7 ps where the routed pass read
+97.0 ps, so the 60 ps bar is met by this estimate with margin, but a routed
+pass has not yet confirmed it. The routed ECO stage, now on by default,
+buffers any clock pin that the routed design still reads over 60 ps at the
+typical corner.

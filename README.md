@@ -1,6 +1,6 @@
 # pibc
 
-**The design is not signed off. The closing pass gives SIGNOFF FAIL on clock slew at two pclk pins, with the mutant bar and the record open.**
+**The design is not signed off. The closing pass gives SIGNOFF FAIL on clock slew at two pclk pins, with the mutant bar and the record open. The flow fix for the clock slew (a leaf of their own for the two pins, and the routed ECO stage on) is checked on the clock tree only (run record *Clock tree trials*); no routed pass has run with it.**
 
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
@@ -73,18 +73,26 @@ project's checks and the hand-off views with their check.
 Open, each in signoff/pending with its figure and cause:
 
 - Clock slew: 97.0 ps at the typical corner at the two `pclk` reset
-  synchronizer flops, against 60 ps. The routed ECO stage buffers such pins
-  but was off in the closing pass. On a copy of the full pass's routed
-  database it changed nothing, and on a copy with a planted hold miss it
-  rerouted 2 nets with 0 violations (hold -1.3 to +6.1 ps, 88 minutes; run
-  record *Routed ECO trial*). It stays off by default because it was proven
-  only while the closing pass was routing; the next pass runs it.
+  synchronizer flops, against 60 ps. The tree builder had put them on one
+  leaf with four APB flops 115 um away. flow/clock.tcl now gives such a
+  group a leaf buffer of its own beside the first (estimated slew 79.7 ps
+  to under 40.9 ps on the tree database, `pclk` skew 46.3 ps against 80;
+  run record *Clock tree trials*, section Split pclk leaf after the closing
+  pass). The routed ECO stage is now on by default and buffers any clock
+  pin still over 60 ps at the typical corner. On a copy of the full pass's
+  routed database it changed nothing, and on a copy with a planted hold
+  miss it rerouted 2 nets with 0 violations (hold -1.3 to +6.1 ps, 88
+  minutes on 3 threads; run record *Routed ECO trial*); its clock-pin
+  buffers have not yet had a pin to repair. Neither change has run in a
+  routed pass, so the row stays.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
   legal stream reaches them (run record *Bench, coverage and mutants*).
 - Record: runs/signoff.csv still holds the full pass; the `--record` run of
   the closing pass was killed for memory beside two other sign-off runs.
+  `make signoff SIGNOFF_FLAGS=--record` now renews it in the verdict's own
+  run, so the next pass needs no second run.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
 - Release 1.0 is not made: the design is not signed off, and the
   `--release` run was stopped with the others (pibc release note).
@@ -142,4 +150,4 @@ each net (11 seconds against about 10 minutes). The aim is 20 minutes.
 
 Each project check has a `-bad` target that runs it on a spoiled input and
 requires it to fail with the expected findings. The routed ECO stage
-(flow/eco.tcl) runs inside the finish stage with `PIBC_ECO=1`.
+(flow/eco.tcl) runs inside the finish stage; `PIBC_ECO=0` leaves it out.
