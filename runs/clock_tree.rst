@@ -356,3 +356,12 @@ estimated wires the two pins read 79.7 ps where the routed pass read
 pass has not yet confirmed it. The routed ECO stage, now on by default,
 buffers any clock pin that the routed design still reads over 60 ps at the
 typical corner.
+
+``make grt`` then ran on that tree (15 minutes, 8 threads): no overflow
+(19.4% of resources used), setup +10.3 ps after repair at the slow corner,
+worst at a staging bank's gate enable, and 435 more hold buffers (the
+closing pass: +10.3 ps and 443). With global-route wires, register
+clock-pin slew at the typical corner read 17.7 ps at both reset synchronizer
+pins, and the worst register clock pin 51.4 ps (``u_wb/entry_side[556]``),
+under 60 ps; the new buffer's input read 149.3 ps. Detailed routing,
+extraction and sign-off have not run with the split.

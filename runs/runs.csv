@@ -20,3 +20,4 @@ full pass 486e0bf (sign-off; SS func setup; FF hold),signoff,11.6,0.0,7.0,,0,172
 closing pass 424e67f (global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,
 closing pass 424e67f (detailed route; 12 threads; iteration 12),route,,,,,0,
 closing pass 424e67f at 7fee013 (sign-off; SS func setup; FF hold),signoff,22.3,0.0,2.9,,0,17234.9
+clock tree ad486e1 (split pclk leaf; global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,

@@ -1,6 +1,6 @@
 # pibc
 
-**The design is not signed off. The closing pass gives SIGNOFF FAIL on clock slew at two pclk pins, with the mutant bar and the record open. The flow fix for the clock slew (a leaf of their own for the two pins, and the routed ECO stage on) is checked on the clock tree only (run record *Clock tree trials*); no routed pass has run with it.**
+**The design is not signed off. The closing pass gives SIGNOFF FAIL on clock slew at two pclk pins, with the mutant bar and the record open. The flow fix for the clock slew (a leaf of their own for the two pins, and the routed ECO stage on) is checked to global route only (reset synchronizer pins 17.7 ps, worst clock pin 51.4 ps, setup +10.3 ps; run record *Clock tree trials*); no routed pass has run with it.**
 
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
@@ -76,7 +76,8 @@ Open, each in signoff/pending with its figure and cause:
   synchronizer flops, against 60 ps. The tree builder had put them on one
   leaf with four APB flops 115 um away. flow/clock.tcl now gives such a
   group a leaf buffer of its own beside the first (estimated slew 79.7 ps
-  to under 40.9 ps on the tree database, `pclk` skew 46.3 ps against 80;
+  to under 40.9 ps on the tree database and 17.7 ps with global-route
+  wires, `pclk` skew 46.3 ps against 80;
   run record *Clock tree trials*, section Split pclk leaf after the closing
   pass). The routed ECO stage is now on by default and buffers any clock
   pin still over 60 ps at the typical corner. On a copy of the full pass's
