@@ -281,6 +281,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Where the repairs changed no cell and no net, the routed design stands as
+# it is. Routing again there is not idle: with the fillers taken out, the
+# router lost the access points of two scan-enable pins on nets that nothing
+# had touched (DRT-1231), rerouted those nets among fixed wires and left 53
+# violations (run record *Routed ECO trial*, section Verdict run)
+if {$changed == 0 && [dict size $reroute] == 0} {
+  close $net_report
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $fill_db
+  puts "eco: the repairs changed no cell and no net, 6_1_fill.odb is the routed design"
+  return
+}
+
 # Destroy their wires, so that the router takes only them
 foreach net [dict values $reroute] {
   set wire [$net getWire]
