@@ -281,3 +281,53 @@ either copy and were not run.
 The stage stays off by default. It was shown end to end only while the
 closing pass was already routing, and on a design with nothing to fix it
 adds about 7 minutes and changes nothing.
+
+Verdict run
+-----------
+
+The stage ran, on by default, in ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of db492a9 (12 threads), on a routed database whose
+router had left 0 violations:
+
+::
+
+   eco: typical corner: worst clock pin 51.2 ps, 0 over 60.0 ps
+   eco: routed: setup 22.3 ps, hold 1.5 ps, 55 slew and 0 load violations, 0 slow clock pins
+   [INFO RSZ-0034] Found 2 slew violations.
+   eco: 0 new or resized cells
+   eco: rerouting 0 nets
+   [ERROR DRT-1231] Pin u_ref_align/role_word\[214\]$_DFF_P_/SE does not have access point
+   eco: u_ref_align/role_word\[214\]$_DFF_P_/SE has no access point, rerouting net15197 as well
+   [ERROR DRT-1231] Pin u_resid_in/u_port.out_data\[102\]$_DFFE_PP_/SE does not have access point
+   eco: u_resid_in/u_port.out_data\[102\]$_DFFE_PP_/SE has no access point, rerouting net15398 as well
+   Error: density_fill.tcl, 18 eco: detailed_route left 53 violations (6_0_eco_drc.rpt)
+
+The 55 slew violations are the stage's own count, over the slow and fast
+corners that its session holds. ``repair_design``, which sizes without
+wires (EST-0027), found 2 and changed nothing, so no cell and no net
+changed. The stage still took the fill cells out and ran the router over
+the whole die. Its pin access then found no access point at two scan-enable
+pins on nets that nothing had touched. The stage destroyed those two nets'
+wires, as it is written to, and routed them again among the fixed wires of
+the other 134,000 nets. All 53 violations (20 shorts, 15 end-of-line
+keep-outs, 12 corner spacings, 3 metal spacings, 2 cut shorts, 1 end-of-line
+spacing) lie on ``net15197``. The stage failed as it should, left no
+``6_1_fill.odb``, and the run stopped before sign-off. The stage took about 37
+minutes, three detailed routes of the whole die.
+
+Fix (910a3d1): where the repairs change no cell and no net, the stage copies
+``5_route.odb`` to ``6_1_fill.odb`` and does not route. The same clone,
+brought to 910a3d1, went on from its routed database (only the finish stage
+depends on the stage's script):
+
+::
+
+   eco: routed: setup 22.3 ps, hold 1.5 ps, 55 slew and 0 load violations, 0 slow clock pins
+   eco: 0 new or resized cells
+   eco: the repairs changed no cell and no net, 6_1_fill.odb is the routed design
+
+The second route after a pin without access point (DRT-1231) has now run on
+pibc: it found both pins and rerouted both nets, but the route among fixed
+wires did not clear, so that path still fails on this design wherever it
+is needed. It is not needed where the repairs change nothing, and where
+they do, the stage stops rather than write a database with violations.
