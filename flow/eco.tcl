@@ -420,32 +420,16 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: detailed_route failed at pin $pin, which has no net"
     }
-    # The pin's own net alone, routed again among its neighbours' fixed
-    # wires, left 53 violations with 19 of them on the verdict run's
-    # database: free the nets of every cell within 1 um of the pin's cell too
-    set box [$inst getBBox]
-    set margin [$block getDbUnitsPerMicron]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    set freed {}
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-      foreach other_iterm [$other getITerms] {
-        set net [$other_iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
-        if {[dict exists $reroute [$net getName]]} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set reroute [$net getName] $net
-        lappend freed [$net getName]
-        puts $net_report "rerouted [$net getName] (DRT-1231 at $pin)"
-      }
+    # Only the pin's own net is freed. Freeing the nets of every cell within
+    # 1 um of it as well (171 nets for two pins) left 974 violations in place
+    # of 53 on the verdict run's database (run record *Routed ECO trial*)
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: $pin has no access point, rerouting [llength $freed] nets of the cells around it as well"
+    dict set reroute [$net getName] $net
+    puts $net_report "rerouted [$net getName] (DRT-1231 at $pin)"
+    puts "eco: $pin has no access point, rerouting [$net getName] as well"
   }
 }
 set violations [drt::detailed_route_num_drvs]
