@@ -331,3 +331,49 @@ pibc: it found both pins and rerouted both nets, but the route among fixed
 wires did not clear, so that path still fails on this design wherever it
 is needed. It is not needed where the repairs change nothing, and where
 they do, the stage stops rather than write a database with violations.
+
+Slew repair on the routed database
+----------------------------------
+
+Sign-off on that database failed the data slew at the typical and fast
+corners: 22 and 55 pins over 320 ps, all on two nets in ``u_seq`` (run
+record *First full pass*, section Verdict run). The ECO had counted the
+same 55 pins, but ``repair_design`` sees no wires in this session and found
+2. The stage now reads the violating pins from ``report_check_types
+-max_slew -violators`` with the routed parasitics, and moves the half of
+each such net's loads farthest from its driver behind a ``BUFx12f`` at
+their center (3d55f11). On the same routed database:
+
+::
+
+   eco: routed: setup 22.3 ps, hold 1.5 ps, 55 slew and 0 load violations, 0 slow clock pins
+   eco: 44 of 87 loads of u_seq/net11489 behind slewbuf_eco_0 at (144.6, 62.7) um
+   eco: 45 of 90 loads of u_seq/net11498 behind slewbuf_eco_1 at (144.9, 62.8) um
+   eco: 2 new or resized cells
+   eco: rerouting 4 nets
+   [ERROR DRT-1231] Pin u_ref_align/role_word\[214\]$_DFF_P_/SE does not have access point
+   eco: u_ref_align/role_word\[214\]$_DFF_P_/SE has no access point, rerouting 92 nets of the cells around it as well
+   [ERROR DRT-1231] Pin u_resid_in/u_port.out_data\[102\]$_DFFE_PP_/SE does not have access point
+   eco: u_resid_in/u_port.out_data\[102\]$_DFFE_PP_/SE has no access point, rerouting 79 nets of the cells around it as well
+   [INFO DRT-0199]   Number of violations = 2180.
+   [INFO DRT-0199]   Number of violations = 974.
+   Error: density_fill.tcl, 18 eco: detailed_route left 974 violations (6_0_eco_drc.rpt)
+
+The same two scan-enable pins lost their access points again, on nets that
+the repair had not touched, so the stopping pins do not follow from the
+change. This version freed the nets of every cell within 1 um of each pin
+as well (171 nets), on the reading that the first attempt's 53 violations
+lay between the freed net and its neighbours' fixed wires. The route stayed
+at 974 violations from its 20th iteration to its 64th (390 end-of-line
+keep-outs, 322 shorts, 138 corner spacings), most of them between freed
+nets of ``u_ref_align``, and among them 44 on ``u_seq/net11498``, one of the
+two split nets. Freeing more nets made it worse, and the stage went back to
+freeing the pin's own net only (0ca045e). The stage took about 47 minutes and,
+again, stopped without writing a database.
+
+Where the incremental route stands on pibc: it cleared with 2 nets on the
+full pass's database, and it has not cleared on the verdict run's database,
+where the router loses two pins' access points whatever was changed. The
+cause inside the router was not found. The slew of the two nets is
+therefore repaired before detailed routing instead (run record *First full
+pass*, section Verdict run).

@@ -748,3 +748,104 @@ The static drop is the first figure of the three grid attempts under the
 limit, 0.9 and 1.5 mV (5% and 8%) below 18.9 mV, within 0.2 mV of the
 flow's estimate written into the plan before the run. The SoC's own grid
 gets what is left (*pibc integration notes*, section Supply).
+
+Verdict run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of db492a9,
+alone on the machine: the split ``pclk`` leaf of ad486e1 in the tree, the
+routed ECO stage on, and a pending list that keeps only the mutant row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to global route
+     - 31 min
+     - one leaf group split (``clkbuf_split_015575``, the two reset
+       synchronizer flops); setup +10.3 ps after repair at global route,
+       no overflow, 431 hold endpoints repaired
+   * - detailed route, 12 threads
+     - 30 min
+     - 0 violations at the 19th iteration
+   * - routed ECO
+     - 37 min
+     - failed: 55 slew violations counted, no cell changed, and the
+       reroute left 53 violations on an untouched scan-enable net (run
+       record *Routed ECO trial*, section Verdict run)
+
+With the ECO fixed to keep the routed database where it changes nothing
+(910a3d1), the same clone went on from ``5_route.odb``. Sign-off took
+22 minutes on 14 threads:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 520 s
+           fail slew/func/TT: 22 pins over; worst u_seq/_27649_/B 0.3282 ns (at most 0.32), u_seq/_27650_/A2 0.3282 ns (at most 0.32)
+   OPEN  mutants      1 of 2 items passed, 278 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  clocks       16 of 16 items passed, 1289 s
+   SIGNOFF FAIL pibc (not signed off): 25 passed; failed: electrical; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clock slew that failed the closing pass passes: the worst clock pin
+reads 51.2 ps at the typical corner against 60 ps (``u_wb/entry_side[557]``),
+and no pin is over. The data slew fails at the typical and fast corners
+(22 and 55 pins over 320 ps, worst 328.2 and 350.1 ps) and passes at the
+slow one (317.3 ps). Every pin over lies on two nets in ``u_seq``,
+``u_seq/net11489`` and ``u_seq/net11498``, each driven by a BUFx24 that
+placement's repair added, with 87 and 90 NOR2 and AO21 loads spread over
+33 um east of the driver. Global route's estimate kept them under the flow's
+256 ps (320 ps less 20%); the routed wires read 37% more. The fast corner's
+pin capacitance is higher than the slow one's, so the RC end of the net is
+slowest there. The project's checks all passed on this database
+(``check-gds-final``, ``check-floorplan-final``, ``check-power-sources``,
+``check-targets``, ``check-clock``, ``check-scan``, ``check-xprop``,
+``check-latency``, ``views``, ``check-views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing pass (424e67f, 7fee013)
+     - verdict run (db492a9, 910a3d1)
+   * - setup slack, SS func
+     - +22.3 ps
+     - +22.3 ps
+   * - hold slack, worst corner
+     - +2.9 ps (FF)
+     - +1.5 ps (FF)
+   * - power at SS (workload)
+     - 130.4 mW, macros 97.6 mW
+     - 130.4 mW, macros 97.6 mW
+   * - static drop at SS, VDD / VSS
+     - 17.4 / 18.0 mV (2.76% / 2.85%)
+     - 17.4 / 18.0 mV (2.76% / 2.85%)
+   * - clock slew, typical
+     - 97.0 ps at 2 pclk pins
+     - 51.2 ps, none over
+   * - data slew, TT / FF
+     - no pin over 320 ps
+     - 328.2 / 350.1 ps, 22 / 55 pins over
+   * - ``clk`` skew / insertion, SS
+     - 63.0 / 345.9 ps
+     - 64.6 / 347.2 ps
+   * - ``pclk`` skew / insertion, SS
+     - not recorded
+     - 68.8 / 221.3 ps
+   * - placed cells, cell area
+     - 132,291, 17,234.9 um2
+     - 132,288, 17,235.4 um2
+   * - SLVT share
+     - 17.2%
+     - 17.2%
+   * - M6 / M7 strap share
+     - 29.6% / 29.4%
+     - 29.6% / 29.4%
+   * - wire length
+     - 782,161 um
+     - 781,997 um
+   * - mutants, gate simulation
+     - 83.3%, 20 of 20
+     - 83.3%, 20 of 20
