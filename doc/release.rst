@@ -1,17 +1,18 @@
 pibc release note
 =================
 
-Release 1.0 is not made. The closing pass (``make signoff`` from a clean
-clone of 424e67f brought to 7fee013, run record *First full pass*, section
-Closing pass) gives SIGNOFF FAIL, and ``signoff run --release`` on its
-database was stopped before its verdict, when it ran out of memory beside
-two other sign-off runs.
+Release 1.0 is not made. The verdict run (``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of db492a9, its finish stage at
+910a3d1; run record *First full pass*, section Verdict run) gives SIGNOFF
+FAIL on data slew, with the mutant bar open. ``signoff run --release`` has
+not been run on its database; with the mutant row open it would fail, since
+the release bars allow no open item.
 
 What passes on that database: timing in both modes at SS, TT and FF, the
-clock tree targets, the static drop (17.4 and 18.0 mV against 18.9 mV at
-SS), electrical limits but clock slew, routing, DRC, LVS, equivalence, gate
-simulation, coverage, the project's checks and the hand-off views with
-``make check-views``.
+clock tree targets, the clock slew at the registers (51.2 ps against
+60 ps), the static drop (17.4 and 18.0 mV against 18.9 mV at SS), load
+limits, routing, DRC, LVS, equivalence, gate simulation, coverage, the
+project's checks and the hand-off views with ``make check-views``.
 
 Listed misses:
 
@@ -21,17 +22,16 @@ Listed misses:
    * - item
      - figure
      - cause
-   * - clock slew
-     - 97.0 ps at 2 ``pclk`` pins against 60 ps
-     - the reset synchronizer flops' clock net; the routed ECO stage that
-       buffers such pins was off
+   * - data slew
+     - 350.1 ps at the fast corner and 328.2 ps at the typical one against
+       320 ps, on 55 and 22 pins
+     - two ``u_seq`` nets of 87 and 90 loads whose routed wires read 37%
+       over global route's estimate; the flow's fix (0ca045e) has not
+       reached sign-off
    * - mutants
      - 25 of 30 against 85%
      - two survivors change only clock power, three are unreachable by a
        legal stream
-   * - record
-     - power 130.4 mW against 179.5 mW recorded
-     - the ``--record`` run of the closing pass did not complete
 
 The figures rest on abstract SRAM models with typical-corner Liberty only:
 their timing is the same at every corner and their power is the drawn

@@ -1,6 +1,6 @@
 # pibc
 
-**The design is not signed off. The closing pass gives SIGNOFF FAIL on clock slew at two pclk pins, with the mutant bar and the record open. The flow fix for the clock slew (a leaf of their own for the two pins, and the routed ECO stage on) is checked to global route only (reset synchronizer pins 17.7 ps, worst clock pin 51.4 ps, setup +10.3 ps; run record *Clock tree trials*); no routed pass has run with it.**
+**The design is not signed off. The verdict run (`make signoff` from a clean clone of db492a9, its finish stage at 910a3d1) gives SIGNOFF FAIL on data slew at two `u_seq` nets (350.1 ps against 320 ps at the fast corner), with the mutant bar open. The clock slew of the closing pass is closed (51.2 ps against 60 ps). The flow fix for the data slew (nets held to 64 loads in the repair after global route, 0ca045e) has not reached sign-off yet.**
 
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
@@ -31,72 +31,73 @@ of the release in the [pibc release note](doc/release.rst).
 
 ## Targets and results
 
-Every figure comes from the closing pass, `make signoff` from a clean clone
-of 424e67f brought to 7fee013 before its sign-off steps (run record *First
-full pass*, section Closing pass), unless the row names another run. The
-RTL is that of e633f53. The targets stand at the slow corner (SS, 0.63 V,
-100 C).
+Every figure comes from the verdict run, `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of db492a9 whose finish stage ran at 910a3d1 (run record
+*First full pass*, section Verdict run), unless the row names another run.
+The RTL is that of e633f53. The targets stand at the slow corner (SS,
+0.63 V, 100 C).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +22.3 ps (SS), hold +2.9 ps (FF) | signoff, closing pass |
-| APB clock `pclk`, asynchronous | 4.0 ns; setup 120 ps, hold 8 ps | met in func at every corner; crossings pass | signoff, closing pass |
-| scan shift clock, both ports | 10 ns | setup +4.10 ns, hold +2.9 ps (FF) | signoff, closing pass |
-| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +22.3 / +104.1 / +142.5 ps, hold +34.9 / +22.3 / +2.9 ps; shift hold the same | signoff, closing pass |
-| I/O budgets | 330, 380, 470 ps and 2.0 ns external | timed as external delays; sdc, constrained and exceptions pass | signoff, closing pass |
+| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +22.3 ps (SS), hold +1.5 ps (FF) | signoff, verdict run |
+| APB clock `pclk`, asynchronous | 4.0 ns; setup 120 ps, hold 8 ps | met in func at every corner; crossings pass | signoff, verdict run |
+| scan shift clock, both ports | 10 ns | setup +4.09 ns, hold +1.5 ps (FF) | signoff, verdict run |
+| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +22.3 / +101.3 / +142.0 ps, hold +33.9 / +20.9 / +1.5 ps; shift hold the same | signoff, verdict run |
+| I/O budgets | 330, 380, 470 ps and 2.0 ns external | timed as external delays; sdc, constrained and exceptions pass | signoff, verdict run |
 | outline | 1.6:1, 47%, fixed at freeze; die at most 63,184 um2 | 313.632 x 194.400 um core (1.613:1, 47.10%), die 63,183.4 um2 | signoff goals, `make check-floorplan-final` |
 | pin edges, clock pin | streams west/east, AXI north, APB south, `clk` southwest | all 1,137 signal pins on their edges | `make check-floorplan-final` |
 | layers | M1 to M7 only | no shape on M8, M9, V7, V8 | `make check-gds-final` |
 | strap share of M6 and M7 | at most 30% | 29.6% and 29.4% | `make check-targets` |
-| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 63.0 and 345.9 ps (44.5 and 243.3 ps at FF) | `make check-clock` |
-| clock slew at registers, typical | 60 ps | **97.0 ps at 2 pclk pins (open)** | signoff, closing pass |
+| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 64.6 and 347.2 ps (45.1 and 243.6 ps at FF); `pclk` 68.8 and 221.3 ps | `make check-clock`, verdict run |
+| clock slew at registers, typical | 60 ps | 51.2 ps, no pin over (97.0 ps at 2 `pclk` pins in the closing pass) | signoff, verdict run |
+| data slew and load, each corner | 320 ps, 23.04 fF | **slew 317.3 / 328.2 / 350.1 ps at SS / TT / FF, 22 and 55 pins over at TT and FF (open)**; load 17.5 fF | signoff, verdict run |
 | SLVT share | at most 35% | 17.2% | `make check-targets` |
-| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.4 mW | signoff, closing pass |
-| standard cells | about 50,000 | 137,057 at synthesis, 132,291 placed | signoff, closing pass |
+| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.4 mW | signoff, verdict run |
+| standard cells | about 50,000 | 137,057 at synthesis, 132,288 placed | signoff, verdict run |
 | throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, `make bench LANES=8` |
 | copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency` |
-| routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, closing pass |
-| line and branch coverage | 90% each | 99.35% and 98.46% | signoff, closing pass |
-| mutants caught, all and control | 85% and 70% | **83.3% (open)** and 95% | signoff, closing pass |
+| routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, verdict run |
+| line and branch coverage | 90% each | 99.35% and 98.46% | signoff, verdict run |
+| mutants caught, all and control | 85% and 70% | **83.3% (open)** and 95% | signoff, verdict run |
 
 ## Closed and open
 
-The verdict of the closing pass is SIGNOFF FAIL (24 checks passed; failed:
-ir, clocks; open: mutants, record). The ir failure is the pending row of a
-check that now passes, and the row is removed. Closed in this work: the
-static drop at the slow corner (third grid and SRAM clock gates, estimate
-17.6 and 18.2 mV written into the plan before the run, 17.4 and 18.0 mV
-measured), timing at every corner in both modes, the clock tree targets,
-electrical limits, routing, DRC, LVS, equivalence, gate simulation, the
-project's checks and the hand-off views with their check.
+The verdict run gives SIGNOFF FAIL (25 checks passed; failed: electrical;
+open: mutants). Closed on it: the clock slew that failed the closing pass
+(the two `pclk` reset synchronizer flops now on a leaf buffer of their own,
+run record *Clock tree trials*, section Split pclk leaf after the closing
+pass), timing at every corner in both modes, the clock tree targets, the
+static drop, routing, DRC, LVS, equivalence, gate simulation, coverage, the
+record (runs/signoff.csv renewed by the run's `--record`), the project's
+checks and the hand-off views with their check.
 
-Open, each in signoff/pending with its figure and cause:
+Open:
 
-- Clock slew: 97.0 ps at the typical corner at the two `pclk` reset
-  synchronizer flops, against 60 ps. The tree builder had put them on one
-  leaf with four APB flops 115 um away. flow/clock.tcl now gives such a
-  group a leaf buffer of its own beside the first (estimated slew 79.7 ps
-  to under 40.9 ps on the tree database and 17.7 ps with global-route
-  wires, `pclk` skew 46.3 ps against 80;
-  run record *Clock tree trials*, section Split pclk leaf after the closing
-  pass). The routed ECO stage is now on by default and buffers any clock
-  pin still over 60 ps at the typical corner. On a copy of the full pass's
-  routed database it changed nothing, and on a copy with a planted hold
-  miss it rerouted 2 nets with 0 violations (hold -1.3 to +6.1 ps, 88
-  minutes on 3 threads; run record *Routed ECO trial*); its clock-pin
-  buffers have not yet had a pin to repair. Neither change has run in a
-  routed pass, so the row stays.
+- Data slew: 22 pins at the typical corner and 55 at the fast one over
+  320 ps (worst 328.2 and 350.1 ps), all on two nets in `u_seq` of 87 and
+  90 loads that a BUFx24 drives over 33 um. Global route's estimate kept
+  them under 256 ps; the routed wires read 37% more. The routed ECO stage
+  split both nets but its incremental detailed route did not clear on this
+  database (53, then 974 violations, where the router lost the access
+  points of two scan-enable pins that no repair touched; run record
+  *Routed ECO trial*, sections Verdict run and Slew repair on the routed
+  database). The flow now holds signal nets to 64 loads in the repair after
+  global route (0ca045e); that change has not reached sign-off, and
+  signoff/pending lists the miss.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
   legal stream reaches them (run record *Bench, coverage and mutants*).
-- Record: runs/signoff.csv still holds the full pass; the `--record` run of
-  the closing pass was killed for memory beside two other sign-off runs.
-  `make signoff SIGNOFF_FLAGS=--record` now renews it in the verdict's own
-  run, so the next pass needs no second run.
+- The routed ECO stage is on by default and keeps the routed database where
+  its repairs change nothing. Where they change something, its incremental
+  route has cleared on the full pass's database (2 nets) but not on the
+  verdict run's, and then the stage stops the flow rather than write a
+  database with violations. `PIBC_ECO=0` leaves it out.
+- Hold at the fast corner is +1.5 ps, the smallest margin of the run.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
-- Release 1.0 is not made: the design is not signed off, and the
-  `--release` run was stopped with the others (pibc release note).
+- Release 1.0 is not made: the design is not signed off (pibc release
+  note), and `signoff run --release` has not been run on the verdict run's
+  database.
 
 ## Tools
 
