@@ -21,3 +21,6 @@ closing pass 424e67f (global route parasitics after repair; both corners),grt,10
 closing pass 424e67f (detailed route; 12 threads; iteration 12),route,,,,,0,
 closing pass 424e67f at 7fee013 (sign-off; SS func setup; FF hold),signoff,22.3,0.0,2.9,,0,17234.9
 clock tree ad486e1 (split pclk leaf; global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,
+verdict run db492a9 (global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,
+verdict run db492a9 (detailed route; 12 threads; iteration 19),route,,,,,0,
+verdict run db492a9 at 910a3d1 (sign-off; SS func setup; FF hold),signoff,22.3,0.0,1.5,,0,17235.4
