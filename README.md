@@ -127,7 +127,7 @@ pass routed beside it: ci-early 25.8, ci-function 12.0, ci-bench 7.7 and
 check-gds-bad 0.0 minutes. It had taken 32 minutes on all cores before the
 CI placement dropped its timing and routability modes (2.7 minutes against
 15.3 for global placement) and the floorplan check kept its scan walks for
-each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 730cffe passed in 628 s (10.5 minutes) on this machine with nothing beside it.
+each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 730cffe passed in 628 s (10.5 minutes).
 
 | target | what it does |
 | --- | --- |
