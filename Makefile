@@ -121,7 +121,7 @@ gds: $(FINAL_GDS)
 $(CTS_DB): $(PLACE_DB) flow/cts.mk flow/clock_prep.tcl flow/sram_clocks.tcl flow/gate_clone.tcl flow/clock.tcl flow/flow.sdc
 	$(LATE) do-cts
 
-$(GRT_DB): $(CTS_DB) flow/route.mk flow/grt_fanout.tcl
+$(GRT_DB): $(CTS_DB) flow/route.mk
 	$(LATE) do-grt
 
 # Detailed routing takes 12 threads, the only stage that uses them all

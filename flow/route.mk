@@ -5,10 +5,6 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_REPORT_METRICS = 1
 
-# Buffer nets of more than 64 loads in the repair after global route
-# (flow/grt_fanout.tcl gives the reason)
-export PRE_GLOBAL_ROUTE_TCL = $(PIBC_ROOT)/flow/grt_fanout.tcl
-
 # Repair what routing left, on the routed design, before the final report.
 # On by default: on a copy of the full pass's routed database the stage
 # changed nothing, and on a copy with a planted hold miss it rerouted two
