@@ -218,84 +218,6 @@ dict for {net_name pins} $slow_by_net {
   incr count
 }
 
-# Split each signal net that has a load over its slew limit with the routed
-# parasitics: the half of its loads farthest from the driver moves behind a
-# buffer of its own at their center. repair_design sees no wires here
-# (EST-0027): on the verdict run's routed database it found 2 of the 55 pins
-# that this session and sign-off read over 320 ps, on two buffered nets of
-# 87 and 90 loads in u_seq spread over 33 um, and changed nothing (run
-# record *Routed ECO trial*, section Verdict run).
-set slew_report $::env(REPORTS_DIR)/6_0_eco_slew.rpt
-report_check_types -max_slew -violators > $slew_report
-set slew_nets [dict create]
-set violators 0
-set left 0
-set report [open $slew_report]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-  incr violators
-  set pin [get_pins -quiet $name]
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$net eq ""} {
-    incr left
-    continue
-  }
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ne "SIGNAL" || [dict exists $slow_by_net [get_full_name $net]]} {
-    incr left
-    continue
-  }
-  dict set slew_nets [get_full_name $net] $db_net
-}
-close $report
-if {$slew > 0 && $violators == 0} {
-  error "eco: $slew slew violations counted, but none read from $slew_report"
-}
-set count 0
-dict for {net_name db_net} $slew_nets {
-  set driver ""
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets $net_name]] {
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[get_property $pin direction] eq "output"} {
-      set driver [list $x $y]
-    } elseif {[get_property $pin direction] eq "input"} {
-      lappend loads [list $pin $x $y]
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 4} {
-    puts "eco: $net_name has [llength $loads] loads or no cell driver, left to repair_design"
-    incr left
-    continue
-  }
-  lassign $driver dx dy
-  set ranked {}
-  foreach load $loads {
-    lassign $load pin x y
-    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-  set pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    lassign $load distance pin x y
-    lappend pins $pin
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $far] / double($dbu)}]
-  set y [expr {$sum_y / [llength $far] / double($dbu)}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
-    -location [list $x $y] -buffer_name slewbuf_eco_$count -net_name slewnet_eco_$count
-  puts [format "eco: %d of %d loads of %s behind slewbuf_eco_%d at (%.1f, %.1f) um" \
-    [llength $far] [llength $loads] $net_name $count $x $y]
-  incr count
-}
-
 # Keep the flow's list of cells not to use. The finish stage sets none, and
 # hold repair then took an HB4xp67 delay cell, which the flow bars.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -304,7 +226,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # nets carry no wires (EST-0027), so every buffer is sized blind. A margin
 # repair of three passing nets left 410 ps against the 320 ps slew limit
 # once they were routed (run record Routed ECO trial).
-if {$cap > 0 || $left > 0} {
+if {$slew > 0 || $cap > 0} {
   repair_design
 }
 if {$setup < 0} {
@@ -408,7 +330,7 @@ for {set attempt 1} {1} {incr attempt} {
   set route_log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$pins eq {} || $attempt == 4} {
+  if {$pins eq {} || $attempt == 3} {
     error "eco: detailed_route failed: $message"
   }
   foreach {line pin} $pins {
@@ -420,9 +342,6 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: detailed_route failed at pin $pin, which has no net"
     }
-    # Only the pin's own net is freed. Freeing the nets of every cell within
-    # 1 um of it as well (171 nets for two pins) left 974 violations in place
-    # of 53 on the verdict run's database (run record *Routed ECO trial*)
     set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
