@@ -26,8 +26,9 @@ Listed misses:
      - 350.1 ps at the fast corner and 328.2 ps at the typical one against
        320 ps, on 55 and 22 pins
      - two ``u_seq`` nets of 87 and 90 loads whose routed wires read 37%
-       over global route's estimate; the flow's fix (0ca045e) has not
-       reached sign-off
+       over global route's estimate; three attempts missed (the flow's slew
+       margin, a routed ECO split whose route did not clear, a fanout limit
+       after global route)
    * - mutants
      - 25 of 30 against 85%
      - two survivors change only clock power, three are unreachable by a

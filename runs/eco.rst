@@ -374,6 +374,9 @@ again, stopped without writing a database.
 Where the incremental route stands on pibc: it cleared with 2 nets on the
 full pass's database, and it has not cleared on the verdict run's database,
 where the router loses two pins' access points whatever was changed. The
-cause inside the router was not found. The slew of the two nets is
-therefore repaired before detailed routing instead (run record *First full
-pass*, section Verdict run).
+cause inside the router was not found. A fanout limit in the repair after
+global route was then tried instead, and made the slew worse (run record
+*First full pass*, section Verdict run). The stage is back to its
+verdict-run version (6e85c0c, the script of 910a3d1), which keeps the routed
+database where its blind repair changes nothing; the split of 3d55f11 is
+not in the flow.

@@ -24,3 +24,5 @@ clock tree ad486e1 (split pclk leaf; global route parasitics after repair; both 
 verdict run db492a9 (global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,
 verdict run db492a9 (detailed route; 12 threads; iteration 19),route,,,,,0,
 verdict run db492a9 at 910a3d1 (sign-off; SS func setup; FF hold),signoff,22.3,0.0,1.5,,0,17235.4
+fanout limit 0ca045e (global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,
+fanout limit 0ca045e (detailed route; 12 threads; routed ECO's reading: 3043 slew violations),route,11.4,,2.9,,0,

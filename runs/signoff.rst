@@ -849,3 +849,40 @@ slowest there. The project's checks all passed on this database
    * - mutants, gate simulation
      - 83.3%, 20 of 20
      - 83.3%, 20 of 20
+
+Fanout limit after global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two attempts on the data slew had missed: the flow's 20% slew margin in
+the repairs at placement and global route, and the routed ECO's split of
+the two nets, whose incremental route did not clear (run record *Routed
+ECO trial*, section Slew repair on the routed database). The third held
+signal nets to 64 loads with ``set_max_fanout`` before the repair after
+global route (0ca045e) and ran from the same clone's tree database:
+
+.. code-block:: text
+
+   grt_fanout: signal nets held to 64 loads in the repair after global route
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0035] Found 98 fanout violations.
+   [INFO RSZ-0038] Inserted 168 buffers in 115 nets.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: typical corner: worst clock pin 51.5 ps, 0 over 60.0 ps
+   eco: routed: setup 11.4 ps, hold 2.9 ps, 3043 slew and 0 load violations, 0 slow clock pins
+
+Global route stayed without overflow (19.44% usage) and setup after repair
+at +10.3 ps, and detailed routing cleared. With routed parasitics the ECO
+read 3,043 pins over 320 ps, worst 419.0 ps at ``u_pal_build/_32802_/B``,
+in place of 55 and 350.1 ps. The repair had buffered each net of more than
+64 loads into new nets of exactly 64, whose loads lie as far apart as
+before behind smaller drivers, and global route's estimate again passed
+them. The ECO began to split 51 of them and the run was stopped before its
+incremental route, which had not cleared on this design, and before
+sign-off. The limit was taken out again (ad082bc).
+
+All three attempts missed. The best figure stands: 350.1 ps at the fast
+corner, 328.2 ps at the typical one, on the two ``u_seq`` nets of the
+verdict run. The cause is the gap between global route's estimate and the
+routed wires of wide nets (37% on the two nets), which neither the flow's
+repair nor the routed ECO can close on pibc as they stand. The
+verdict-run database is the project's final database.

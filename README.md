@@ -1,6 +1,6 @@
 # pibc
 
-**The design is not signed off. The verdict run (`make signoff` from a clean clone of db492a9, its finish stage at 910a3d1) gives SIGNOFF FAIL on data slew at two `u_seq` nets (350.1 ps against 320 ps at the fast corner), with the mutant bar open. The clock slew of the closing pass is closed (51.2 ps against 60 ps). The flow fix for the data slew (nets held to 64 loads in the repair after global route, 0ca045e) has not reached sign-off yet.**
+**The design is not signed off. The verdict run (`make signoff` from a clean clone of db492a9, its finish stage at 910a3d1; the flow of 6e85c0c is the same) gives SIGNOFF FAIL on data slew at two `u_seq` nets (350.1 ps against 320 ps at the fast corner), with the mutant bar open. Three attempts on the data slew have missed, and it stays listed with that figure. The clock slew of the closing pass is closed (51.2 ps against 60 ps).**
 
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
@@ -12,7 +12,7 @@ with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
 ![routed pibc](doc/pibc_placed.png)
 
-The picture shows the routed database of the closing pass (`make picture`,
+The picture shows the routed database of the verdict run (`make picture`,
 drawn by scripts/draw_layout from its placement). The macros are dark and the
 cells of each unit have the color of the legend under the layout. The
 palette cache sits in the northwest corner, the four reference banks of
@@ -76,23 +76,26 @@ Open:
 - Data slew: 22 pins at the typical corner and 55 at the fast one over
   320 ps (worst 328.2 and 350.1 ps), all on two nets in `u_seq` of 87 and
   90 loads that a BUFx24 drives over 33 um. Global route's estimate kept
-  them under 256 ps; the routed wires read 37% more. The routed ECO stage
-  split both nets but its incremental detailed route did not clear on this
-  database (53, then 974 violations, where the router lost the access
-  points of two scan-enable pins that no repair touched; run record
-  *Routed ECO trial*, sections Verdict run and Slew repair on the routed
-  database). The flow now holds signal nets to 64 loads in the repair after
-  global route (0ca045e); that change has not reached sign-off, and
-  signoff/pending lists the miss.
+  them under 256 ps; the routed wires read 37% more. Three attempts
+  missed: the flow's 20% slew margin; the routed ECO's split of both nets,
+  whose incremental detailed route did not clear on this database (53,
+  then 974 violations, where the router lost the access points of two
+  scan-enable pins that no repair touched; run record *Routed ECO trial*,
+  sections Verdict run and Slew repair on the routed database); and a
+  fanout limit of 64 in the repair after global route, which left 3,043
+  pins over, worst 419.0 ps (run record *First full pass*, section Verdict
+  run). The row stays in signoff/pending with the best figure and cause.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
   legal stream reaches them (run record *Bench, coverage and mutants*).
 - The routed ECO stage is on by default and keeps the routed database where
-  its repairs change nothing. Where they change something, its incremental
-  route has cleared on the full pass's database (2 nets) but not on the
-  verdict run's, and then the stage stops the flow rather than write a
-  database with violations. `PIBC_ECO=0` leaves it out.
+  its repairs change nothing, as on the verdict run. Its repair sizes
+  without wires, so it does not fix the data slew above, and where it
+  changes something its incremental route has cleared on the full pass's
+  database (2 nets) but not on the verdict run's; the stage then stops the
+  flow rather than write a database with violations. `PIBC_ECO=0` leaves
+  it out.
 - Hold at the fast corner is +1.5 ps, the smallest margin of the run.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
 - Release 1.0 is not made: the design is not signed off (pibc release
