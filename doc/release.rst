@@ -4,9 +4,10 @@ pibc release note
 Release 1.0 is not made. The verdict run (``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of db492a9, its finish stage at
 910a3d1; run record *First full pass*, section Verdict run) gives SIGNOFF
-FAIL on data slew, with the mutant bar open. ``signoff run --release`` has
-not been run on its database; with the mutant row open it would fail, since
-the release bars allow no open item.
+FAIL on data slew, with the mutant bar open. ``signoff run --release`` on
+its database gives SIGNOFF FAIL: 26 checks passed, and the two listed
+misses below fail, since the release bars allow no open item (run record
+*First full pass*, section Release run).
 
 What passes on that database: timing in both modes at SS, TT and FF, the
 clock tree targets, the clock slew at the registers (51.2 ps against

@@ -886,3 +886,26 @@ verdict run. The cause is the gap between global route's estimate and the
 routed wires of wide nets (37% on the two nets), which neither the flow's
 repair nor the routed ECO can close on pibc as they stand. The
 verdict-run database is the project's final database.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/pibc.toml --release -j 14`` with an ``--out`` of its
+own ran on the verdict run's database, in the same clone brought to f0d662c
+(documents and the pending list only; the flow equals 910a3d1's). It took
+25 minutes:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 275 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   FAIL  electrical   9 of 13 items passed, 596 s
+           fail slew/func/TT: 22 pins over; worst u_seq/_27649_/B 0.3282 ns (at most 0.32), u_seq/_27650_/A2 0.3282 ns (at most 0.32)
+           fail slew/func/FF: 55 pins over; worst u_seq/_27649_/B 0.3501 ns (at most 0.32), u_seq/_27650_/A2 0.35 ns (at most 0.32)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL pibc (not signed off): 26 passed; failed: mutants, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the two pending rows fail as they must, and nothing
+else fails: the record check, not applicable in the verdict run, passes
+against the runs/signoff.csv that the verdict run wrote. Release 1.0 is not
+made.

@@ -98,9 +98,11 @@ Open:
   it out.
 - Hold at the fast corner is +1.5 ps, the smallest margin of the run.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
-- Release 1.0 is not made: the design is not signed off (pibc release
-  note), and `signoff run --release` has not been run on the verdict run's
-  database.
+- Release 1.0 is not made: the design is not signed off. `signoff run
+  --release` on the verdict run's database gives SIGNOFF FAIL with 26
+  checks passed and only the two listed misses failing, mutants and
+  electrical (pibc release note; run record *First full pass*, section
+  Release run).
 
 ## Tools
 
