@@ -11,8 +11,10 @@ and the sizes and margins behind the figures below in the *pibc plan*.
 
 The design is not signed off. Every measured figure below comes from the
 routed database of the full pass of 486e0bf (run record *First full pass*,
-section Full pass at 4 lanes) unless another run is named. The closing pass (424e67f at 7fee013, run record *First full pass*, section
-Closing pass) gives the clock and static drop figures in their own columns.
+section Full pass at 4 lanes) unless another run is named. The verdict run (db492a9, its finish stage at 910a3d1; run record *First
+full pass*, section Verdict run) gives the clock figures in their own
+columns, with the driving cell's share taken out as in the Liberty models;
+its static drop equals the closing pass's (17.4 and 18.0 mV at SS).
 
 Outline and orientation
 -----------------------
@@ -180,50 +182,50 @@ is the one in the table.
      - insertion, full pass
      - BUFx2 share in check-clock
      - skew, full pass
-     - insertion, closing run
-     - skew, closing run
+     - insertion, verdict run
+     - skew, verdict run
    * - ``clk``
      - SS
      - 334.2 ps
      - 11.9 ps
      - 55.3 ps
-     - 334.1 ps
-     - 63.0 ps
+     - 335.4 ps
+     - 64.6 ps
    * - ``clk``
      - TT
      - 277.5 ps
      - 8.2 ps
      - 52.7 ps
-     - 269.8 ps
-     - 50.7 ps
+     - 270.4 ps
+     - 51.6 ps
    * - ``clk``
      - FF
      - 250.3 ps
      - 6.1 ps
      - 53.3 ps
-     - 237.2 ps
-     - 44.5 ps
+     - 237.5 ps
+     - 45.1 ps
    * - ``pclk``
      - SS
      - 136.8 ps
      - 49.8 ps
      - 27.9 ps
-     - 168.4 ps
-     - 50.1 ps
+     - 186.0 ps
+     - 68.8 ps
    * - ``pclk``
      - TT
      - 117.7 ps
      - 29.6 ps
      - 26.8 ps
-     - 143.5 ps
-     - 48.0 ps
+     - 159.7 ps
+     - 65.3 ps
    * - ``pclk``
      - FF
      - 107.8 ps
      - 19.3 ps
      - 25.8 ps
-     - 130.6 ps
-     - 47.0 ps
+     - 145.3 ps
+     - 63.0 ps
 
 Take the insertion delay for your balancing from the Liberty model of the
 run that you integrate, because it moves with every routed run.
