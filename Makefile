@@ -96,7 +96,7 @@ $(FLOORPLAN_DB): $(SYNTH_DB) $(SETUP) $(FLOORPLAN_SCRIPTS)
 # Global and detailed placement, then the timing report
 place: $(UNITS_REPORT) $(PLACE_DB) $(PLACE_REPORT)
 
-$(PLACE_DB): $(FLOORPLAN_DB) $(SETUP) flow/place.mk flow/scan_stitch.tcl flow/rc.tcl
+$(PLACE_DB): $(FLOORPLAN_DB) $(SETUP) flow/place.mk flow/scan_stitch.tcl flow/fanout.tcl flow/rc.tcl
 	$(ORFS) do-place
 
 $(PLACE_REPORT): $(PLACE_DB) flow/report_place.tcl
@@ -123,6 +123,29 @@ $(CTS_DB): $(PLACE_DB) flow/cts.mk flow/clock_prep.tcl flow/sram_clocks.tcl flow
 
 $(GRT_DB): $(CTS_DB) flow/route.mk
 	$(LATE) do-grt
+
+# Wire parasitics: the placement estimate against sign-off's extraction on a
+# routed database, at the fast corner (flow/rc.tcl says what came of it).
+# RC_DB, RC_SDC and RC_SPEF name the final database, its constraints and
+# sign-off's extracted SPEF of it.
+RC_DB ?= $(FINAL_DB)
+RC_SDC ?= $(RESULTS)/6_final.sdc
+RC_SPEF ?= $(BUILD)/signoff/pibc/parasitics/FF.spef
+RC_OUT := $(BUILD)/rc
+.PHONY: rc-correlation
+rc-correlation: flow/rc_probe.tcl scripts/rc_correlation
+	PIBC_RC_DB=$(RC_DB) PIBC_RC_SDC=$(RC_SDC) PIBC_RC_SPEF=$(RC_SPEF) PIBC_RC_OUT=$(RC_OUT) \
+	  $(ORFS_RUN) CORNER=BC RUN_SCRIPT=$(ROOT)/flow/rc_probe.tcl RUN_LOG_NAME_STEM=6_rc_probe
+	$(PYTHON_EXE) scripts/rc_correlation $(RC_OUT) $(RC_SPEF) | tee $(RC_OUT)/correlation.txt
+
+# Data slew, slack and clock insertion at global route, at each corner, with
+# global route's estimate and with the fitted placement estimate
+.PHONY: grt-report
+grt-report: $(GRT_DB) flow/report_grt.tcl flow/rc.tcl
+	for corner in WC TC BC; do \
+	  $(ORFS_RUN) CORNER=$$corner RUN_SCRIPT=$(ROOT)/flow/report_grt.tcl RUN_LOG_NAME_STEM=5_4_report_$$corner || exit 1; \
+	done
+	grep -h '^report_grt:' $(LOGS)/5_4_report_WC.log $(LOGS)/5_4_report_TC.log $(LOGS)/5_4_report_BC.log
 
 # Detailed routing takes 12 threads, the only stage that uses them all
 $(ROUTE_DB): $(GRT_DB)
