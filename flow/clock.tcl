@@ -180,53 +180,6 @@ source $::env(PIBC_FLOW_SDC)
 source $::env(PIBC_ROOT)/flow/rc.tcl
 estimate_parasitics -placement
 
-# Give the gate clones of the latest registers a stronger gate
-# In the verdict run of ed14731 the latest clk register arrived 350.1 ps after
-# the clock pin at the slow corner, 0.1 ps over the 350 ps insertion limit
-# (run record *Wire parasitics*, section Verdict run). The latest registers
-# are u_wb's behind ICGx5 clones of 31 registers, whose clock-to-GCLK takes
-# about 45 ps there. ICGx8DC, the SRAM wrappers' gate, has the same pins and
-# takes 28.0 against 43.5 ps at 23 fF and 40 ps input slew in the slow
-# corner's Liberty, for 3.7 fF more on its clock pin. Only the clones whose
-# registers arrive within 15 ps of the latest register get it, so the tree as
-# built keeps its balance elsewhere; the legalization below places them.
-set fast_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-set clone_arrivals {}
-set latest_register 0.0
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && $arrival > $latest_register} {
-    set latest_register $arrival
-  }
-}
-foreach cell [get_cells -hierarchical * -filter "ref_name == ICGx5_ASAP7_75t_SL"] {
-  set gclk [get_pins -of_objects $cell -filter "direction == output"]
-  set latest 0.0
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
-    set arrival [get_property $load arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  lappend clone_arrivals [list $latest $cell]
-}
-if {$latest_register <= 0.0 || ![llength $clone_arrivals]} {
-  error "clock: no clk register arrival or no ICGx5 gate clone to read"
-}
-set upsized 0
-foreach entry $clone_arrivals {
-  lassign $entry arrival cell
-  if {$arrival >= $latest_register - 15.0} {
-    if {![[sta::sta_to_db_inst $cell] swapMaster $fast_gate]} {
-      error "clock: ICGx8DC does not fit in place of [get_full_name $cell]"
-    }
-    incr upsized
-  }
-}
-puts [format "clock: latest clk register %.1f ps at the slow corner; %d of %d gate clones within 15 ps of it now ICGx8DC" \
-  $latest_register $upsized [llength $clone_arrivals]]
-estimate_parasitics -placement
-
 # Buffer the enables of the gate clones, which hang on the nets of the
 # original gates, then repair with the real latencies and legalize
 repair_design_helper
