@@ -11,10 +11,11 @@ and the sizes and margins behind the figures below in the *pibc plan*.
 
 The design is not signed off. Every measured figure below comes from the
 routed database of the full pass of 486e0bf (run record *First full pass*,
-section Full pass at 4 lanes) unless another run is named. The verdict run (db492a9, its finish stage at 910a3d1; run record *First
-full pass*, section Verdict run) gives the clock figures in their own
-columns, with the driving cell's share taken out as in the Liberty models;
-its static drop equals the closing pass's (17.4 and 18.0 mV at SS).
+section Full pass at 4 lanes) unless another run is named. The verdict run
+of ed14731, the release (run record *Wire parasitics*, section Verdict run),
+gives the clock figures in their own columns, with the driving cell's share
+taken out as in its Liberty models; its static drop equals the closing
+pass's (17.4 and 18.0 mV at SS).
 
 Outline and orientation
 -----------------------
@@ -189,43 +190,43 @@ is the one in the table.
      - 334.2 ps
      - 11.9 ps
      - 55.3 ps
-     - 335.4 ps
-     - 64.6 ps
+     - 338.3 ps
+     - 62.5 ps
    * - ``clk``
      - TT
      - 277.5 ps
      - 8.2 ps
      - 52.7 ps
-     - 270.4 ps
-     - 51.6 ps
+     - 276.0 ps
+     - 53.0 ps
    * - ``clk``
      - FF
      - 250.3 ps
      - 6.1 ps
      - 53.3 ps
-     - 237.5 ps
-     - 45.1 ps
+     - 244.7 ps
+     - 48.9 ps
    * - ``pclk``
      - SS
      - 136.8 ps
      - 49.8 ps
      - 27.9 ps
-     - 186.0 ps
-     - 68.8 ps
+     - 171.2 ps
+     - 66.7 ps
    * - ``pclk``
      - TT
      - 117.7 ps
      - 29.6 ps
      - 26.8 ps
-     - 159.7 ps
-     - 65.3 ps
+     - 139.6 ps
+     - 52.2 ps
    * - ``pclk``
      - FF
      - 107.8 ps
      - 19.3 ps
      - 25.8 ps
-     - 145.3 ps
-     - 63.0 ps
+     - 123.1 ps
+     - 44.1 ps
 
 Take the insertion delay for your balancing from the Liberty model of the
 run that you integrate, because it moves with every routed run.

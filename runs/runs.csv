@@ -26,3 +26,10 @@ verdict run db492a9 (detailed route; 12 threads; iteration 19),route,,,,,0,
 verdict run db492a9 at 910a3d1 (sign-off; SS func setup; FF hold),signoff,22.3,0.0,1.5,,0,17235.4
 fanout limit 0ca045e (global route parasitics after repair; both corners),grt,10.3,0.0,,0.00%,,
 fanout limit 0ca045e (detailed route; 12 threads; routed ECO's reading: 3043 slew violations),route,11.4,,2.9,,0,
+global route of the verdict run db492a9 rebuilt (make grt; 8 threads; grt-report SS setup; FF hold),grt,8.3,,10.3,0.00%,,
+fitted wire figures c6617b8 (worktree; 8 threads; grt-report SS setup; FF hold),grt,-3.7,,14.6,0.00%,,
+verdict run ed14731 (global route; the worktree's database; grt-report SS setup; FF hold),grt,-3.7,,14.6,0.00%,,
+verdict run ed14731 (detailed route; 12 threads; iteration 10),route,,,,,0,
+verdict run ed14731 (sign-off; SS func setup; FF hold),signoff,11.1,0.0,5.8,,0,17555.9
+ICGx8DC swap 1b3b3f0 (worktree; 4 threads; tree stage; latest clk register 404.9 ps against 398.7),cts,,,,,,
+ICG clone groups of 16 (worktree only; 4 threads; tree stage; latest clk register 398.9 ps against 398.7),cts,,,,,,

@@ -1,6 +1,6 @@
 # pibc
 
-**The design is not signed off. The verdict run (`make signoff` from a clean clone of db492a9, its finish stage at 910a3d1; the flow of 6e85c0c is the same) gives SIGNOFF FAIL on data slew at two `u_seq` nets (350.1 ps against 320 ps at the fast corner), with the mutant bar open. Three attempts on the data slew have missed, and it stays listed with that figure. The clock slew of the closing pass is closed (51.2 ps against 60 ps).**
+**The design is not signed off. Release 1.0 is made from ed14731, whose verdict run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) gives SIGNOFF OPEN: every sign-off check passes but the mutant bar (25 of 30 against 85%). The data slew is closed (worst 267.4 ps against 320 ps). The project's `make check-clock` fails on the `clk` insertion delay, 350.1 ps against 350 ps at the slow corner. Both misses are listed below and in the release note.**
 
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
@@ -12,8 +12,9 @@ with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
 ![routed pibc](doc/pibc_placed.png)
 
-The picture shows the routed database of the verdict run (`make picture`,
-drawn by scripts/draw_layout from its placement). The macros are dark and the
+The picture shows the routed database of the verdict run of ed14731 (drawn
+by scripts/dump_layout.tcl and scripts/draw_layout from its placement, as
+`make picture` does). The macros are dark and the
 cells of each unit have the color of the legend under the layout. The
 palette cache sits in the northwest corner, the four reference banks of
 `u_ref_align` beside it on the north edge, the four staging banks of `u_wb`
@@ -32,28 +33,29 @@ of the release in the [pibc release note](doc/release.rst).
 ## Targets and results
 
 Every figure comes from the verdict run, `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of db492a9 whose finish stage ran at 910a3d1 (run record
-*First full pass*, section Verdict run), unless the row names another run.
-The RTL is that of e633f53. The targets stand at the slow corner (SS,
-0.63 V, 100 C).
+from a clean clone of ed14731 (run record *Wire parasitics*, section Verdict
+run), unless the row names another run. ed14731 is the release commit; the
+commits after it change documents and run records only, and its flow, RTL,
+constraints and pending list are those of HEAD. The RTL is that of e633f53.
+The targets stand at the slow corner (SS, 0.63 V, 100 C).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +22.3 ps (SS), hold +1.5 ps (FF) | signoff, verdict run |
+| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +11.1 ps (SS), hold +5.8 ps (FF) | signoff, verdict run |
 | APB clock `pclk`, asynchronous | 4.0 ns; setup 120 ps, hold 8 ps | met in func at every corner; crossings pass | signoff, verdict run |
-| scan shift clock, both ports | 10 ns | setup +4.09 ns, hold +1.5 ps (FF) | signoff, verdict run |
-| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +22.3 / +101.3 / +142.0 ps, hold +33.9 / +20.9 / +1.5 ps; shift hold the same | signoff, verdict run |
+| scan shift clock, both ports | 10 ns | setup +4.23 ns, hold +5.8 ps (FF) | signoff, verdict run |
+| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +11.1 / +127.5 / +178.9 ps, hold +31.9 / +20.1 / +5.8 ps; shift hold the same | signoff, verdict run |
 | I/O budgets | 330, 380, 470 ps and 2.0 ns external | timed as external delays; sdc, constrained and exceptions pass | signoff, verdict run |
 | outline | 1.6:1, 47%, fixed at freeze; die at most 63,184 um2 | 313.632 x 194.400 um core (1.613:1, 47.10%), die 63,183.4 um2 | signoff goals, `make check-floorplan-final` |
 | pin edges, clock pin | streams west/east, AXI north, APB south, `clk` southwest | all 1,137 signal pins on their edges | `make check-floorplan-final` |
 | layers | M1 to M7 only | no shape on M8, M9, V7, V8 | `make check-gds-final` |
 | strap share of M6 and M7 | at most 30% | 29.6% and 29.4% | `make check-targets` |
-| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 64.6 and 347.2 ps (45.1 and 243.6 ps at FF); `pclk` 68.8 and 221.3 ps | `make check-clock`, verdict run |
-| clock slew at registers, typical | 60 ps | 51.2 ps, no pin over (97.0 ps at 2 `pclk` pins in the closing pass) | signoff, verdict run |
-| data slew and load, each corner | 320 ps, 23.04 fF | **slew 317.3 / 328.2 / 350.1 ps at SS / TT / FF, 22 and 55 pins over at TT and FF (open)**; load 17.5 fF | signoff, verdict run |
-| SLVT share | at most 35% | 17.2% | `make check-targets` |
-| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.4 mW | signoff, verdict run |
-| standard cells | about 50,000 | 137,057 at synthesis, 132,288 placed | signoff, verdict run |
+| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 62.5 and **350.1 ps (open)** (48.9 and 250.9 ps at FF); `pclk` 66.7 and 217.9 ps | `make check-clock`, verdict run |
+| clock slew at registers, typical | 60 ps | 58.3 ps, no pin over | signoff, verdict run |
+| data slew and load, each corner | 320 ps, 23.04 fF | slew 267.4 / 193.5 / 175.9 ps at SS / TT / FF, no pin over; load 17.9 fF | signoff, verdict run |
+| SLVT share | at most 35% | 17.0% | `make check-targets` |
+| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.86% (18.0 mV) at 130.7 mW | signoff, verdict run |
+| standard cells | about 50,000 | 137,057 at synthesis, 134,986 placed | signoff, verdict run |
 | throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, `make bench LANES=8` |
 | copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency` |
 | routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, verdict run |
@@ -62,47 +64,48 @@ The RTL is that of e633f53. The targets stand at the slow corner (SS,
 
 ## Closed and open
 
-The verdict run gives SIGNOFF FAIL (25 checks passed; failed: electrical;
-open: mutants). Closed on it: the clock slew that failed the closing pass
-(the two `pclk` reset synchronizer flops now on a leaf buffer of their own,
-run record *Clock tree trials*, section Split pclk leaf after the closing
-pass), timing at every corner in both modes, the clock tree targets, the
-static drop, routing, DRC, LVS, equivalence, gate simulation, coverage, the
-record (runs/signoff.csv renewed by the run's `--record`), the project's
-checks and the hand-off views with their check.
+The verdict run gives SIGNOFF OPEN (26 checks passed; open: mutants; the
+record check is not applicable under `--record`, which renewed
+runs/signoff.csv). Closed on it: the data slew, which failed the verdict run
+of db492a9 at two `u_seq` nets (350.1 ps at the fast corner). The flow's
+signal wire figures are now fitted to sign-off's extraction (48 ohm/um and
+0.177 fF/um in flow/rc.tcl, made by `make rc-correlation`), and the
+placement stage's repair bounds the fanout at 32 (flow/fanout.tcl); run
+record *Wire parasitics*. Also passing: timing at every corner in both
+modes, the clock slew at the registers, the static drop, routing, DRC, LVS,
+equivalence, gate simulation, coverage, the project's checks but
+`check-clock`, and the hand-off views with their check.
 
 Open:
 
-- Data slew: 22 pins at the typical corner and 55 at the fast one over
-  320 ps (worst 328.2 and 350.1 ps), all on two nets in `u_seq` of 87 and
-  90 loads that a BUFx24 drives over 33 um. Global route's estimate kept
-  them under 256 ps; the routed wires read 37% more. Three attempts
-  missed: the flow's 20% slew margin; the routed ECO's split of both nets,
-  whose incremental detailed route did not clear on this database (53,
-  then 974 violations, where the router lost the access points of two
-  scan-enable pins that no repair touched; run record *Routed ECO trial*,
-  sections Verdict run and Slew repair on the routed database); and a
-  fanout limit of 64 in the repair after global route, which left 3,043
-  pins over, worst 419.0 ps (run record *First full pass*, section Verdict
-  run). The row stays in signoff/pending with the best figure and cause.
+- `clk` insertion delay: 350.1 ps at the slow corner against 350 ps, at
+  `u_wb/entry_group[65]` (`make check-clock`; skew 62.5 ps passes). It was
+  347.2 ps before the fit; the larger placement repair moved the tree's
+  latest register by 2.9 ps. One attempt, judged at the tree stage, made it
+  worse: a stronger gate (ICGx8DC) on the 292 gate clones nearest the
+  latest arrival put 3.7 fF more on each clone's clock pin, and the latest
+  arrival rose from 398.7 to 404.9 ps on the fitted estimate (1b3b3f0,
+  taken out by 416b6ad); gate clone groups of 16 registers in place of 32
+  left it at 398.9 ps. The tree builder balances every branch up to the
+  slowest, so the trunk and H from the clock pin set the figure (run record
+  *Wire parasitics*, section Clock insertion after the fit). The item stays
+  open with that figure and cause.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
   legal stream reaches them (run record *Bench, coverage and mutants*).
+- Margins that are small: the clock slew at the registers is 58.3 ps of
+  60 ps, hold at the fast corner +5.8 ps, and setup at the slow corner
+  +11.1 ps.
 - The routed ECO stage is on by default and keeps the routed database where
-  its repairs change nothing, as on the verdict run. Its repair sizes
-  without wires, so it does not fix the data slew above, and where it
-  changes something its incremental route has cleared on the full pass's
-  database (2 nets) but not on the verdict run's; the stage then stops the
+  its repairs change nothing, as on both verdict runs. Where it changes
+  something, its incremental route has cleared on the full pass's database
+  (2 nets) but not on the first verdict run's; the stage then stops the
   flow rather than write a database with violations. `PIBC_ECO=0` leaves
   it out.
-- Hold at the fast corner is +1.5 ps, the smallest margin of the run.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
-- Release 1.0 is not made: the design is not signed off. `signoff run
-  --release` on the verdict run's database gives SIGNOFF FAIL with 26
-  checks passed and only the two listed misses failing, mutants and
-  electrical (pibc release note; run record *First full pass*, section
-  Release run).
+- `signoff run --release` on the verdict run's database: SIGNOFF FAIL, 27 checks passed and only the mutant bar failing, since the release bars allow no open item; its record check passes (22 of 22 figures) against the renewed runs/signoff.csv (pibc
+  release note; run record *Wire parasitics*, section Release run).
 
 ## Tools
 
@@ -132,7 +135,7 @@ pass routed beside it: ci-early 25.8, ci-function 12.0, ci-bench 7.7 and
 check-gds-bad 0.0 minutes. It had taken 32 minutes on all cores before the
 CI placement dropped its timing and routability modes (2.7 minutes against
 15.3 for global placement) and the floorplan check kept its scan walks for
-each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 730cffe passed in 628 s (10.5 minutes).
+each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes).
 
 | target | what it does |
 | --- | --- |
@@ -153,6 +156,8 @@ each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 730
 | `make check-latency` | copy path latency of every copy beat at 4 and 8 lanes, at most 6 cycles |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make picture` | redraws doc/pibc_placed.png from the final database |
+| `make grt-report` | data slew, slack and clock insertion at global route at each corner, with global route's estimate and the fitted placement estimate |
+| `make rc-correlation RC_DB=... RC_SDC=... RC_SPEF=...` | the placement estimate against sign-off's extracted SPEF of a routed database, by net class, layer and slew (the source of flow/rc.tcl's figures) |
 | `make power-sources` | writes the IR-drop feed points, signoff/pibc.power.toml, from the floorplan (`check-power-sources` compares them) |
 
 Each project check has a `-bad` target that runs it on a spoiled input and
