@@ -81,8 +81,8 @@ Open:
 - `clk` insertion delay: 350.1 ps at the slow corner against 350 ps, at
   `u_wb/entry_group[65]` (`make check-clock`; skew 62.5 ps passes). It was
   347.2 ps before the fit; the larger placement repair moved the tree's
-  latest register by 2.9 ps. One attempt, judged at the tree stage, made it
-  worse: a stronger gate (ICGx8DC) on the 292 gate clones nearest the
+  latest register by 2.9 ps. Two attempts, judged at the tree stage,
+  missed: a stronger gate (ICGx8DC) on the 292 gate clones nearest the
   latest arrival put 3.7 fF more on each clone's clock pin, and the latest
   arrival rose from 398.7 to 404.9 ps on the fitted estimate (1b3b3f0,
   taken out by 416b6ad); gate clone groups of 16 registers in place of 32
@@ -104,8 +104,11 @@ Open:
   flow rather than write a database with violations. `PIBC_ECO=0` leaves
   it out.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
-- `signoff run --release` on the verdict run's database: SIGNOFF FAIL, 27 checks passed and only the mutant bar failing, since the release bars allow no open item; its record check passes (22 of 22 figures) against the renewed runs/signoff.csv (pibc
-  release note; run record *Wire parasitics*, section Release run).
+- `signoff run --release` on the verdict run's database: SIGNOFF FAIL, 27
+  checks passed and only the mutant bar failing, since the release bars
+  allow no open item; its record check passes (22 of 22 figures) against
+  the renewed runs/signoff.csv (pibc release note; run record *Wire
+  parasitics*, section Release run).
 
 ## Tools
 
