@@ -138,7 +138,7 @@ pass routed beside it: ci-early 25.8, ci-function 12.0, ci-bench 7.7 and
 check-gds-bad 0.0 minutes. It had taken 32 minutes on all cores before the
 CI placement dropped its timing and routability modes (2.7 minutes against
 15.3 for global placement) and the floorplan check kept its scan walks for
-each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes).
+each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes); `.ci/run` from a clean clone of 416b6ad, with an empty HOME and a flow run of 8 threads beside it, passed in 7.9 minutes (4 passed, 0 failed).
 
 | target | what it does |
 | --- | --- |
