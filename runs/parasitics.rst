@@ -351,3 +351,50 @@ open mutant row into a failure; that is the release's recorded verdict.
 ``make views`` and ``make check-views`` had passed on the same database in
 the verdict run, and those views are the release's.
 
+Clock nets on M6 and M7
+-----------------------
+
+The lever that the two attempts above left: ``MIN_CLK_ROUTING_LAYER`` from
+M4 to M6 (flow/floorplan.mk), so that global and detailed routing put every
+clock net, the trunk and the H first, on M6 and M7 (11.9 and 12.5 ohm/um
+against 20.3 and 19.3 on M4 and M5 in the platform's figures; M6 carried
+12.6% of its tracks and M7 1.3% in the verdict run). The setting is read at
+the floorplan, so the worktree ran from the floorplan to global route at
+8 threads; a first try that set it only for the global route stage routed
+the same as before and was stopped. The databases differ from the verdict
+run's from global placement on (its routability estimate reads the layers
+too), though the tree builder's estimate takes M5's figures either way.
+Global route ended with no overflow (M6 13.1%, M7 1.5%). ``make
+grt-report`` against the verdict run's global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route's estimate
+     - verdict run of ed14731
+     - clock nets on M6 and M7
+   * - ``clk`` earliest and latest arrival, SS
+     - 299.3 and 421.3 ps
+     - 272.6 and 383.3 ps
+   * - ``clk`` latest arrival, TT / FF
+     - 343.5 / 304.0 ps
+     - 305.7 / 266.1 ps
+   * - worst data slew, SS / TT / FF
+     - 255.9 / 231.9 / 222.2 ps
+     - 255.1 / 185.0 / 175.4 ps; no pin over 256 ps
+   * - worst setup, SS
+     - -3.7 ps
+     - +10.3 ps
+   * - worst hold, FF / TT
+     - +14.6 / +23.4 ps
+     - +14.6 / +23.3 ps
+
+The verdict run read 350.1 ps extracted where global route's estimate read
+421.3 ps; the same ratio puts the new tree's latest register at about
+319 ps. The change is in the flow after the release commit; no detailed
+route, extraction or sign-off run has read it yet, so the clock slew at the
+registers (58.3 of 60 ps in the verdict run), the router's via stacks from
+M6 down to every clock pin and the extracted insertion are still to be seen
+in a verdict run. The clock estimate of flow/rc.tcl still takes M5's
+figures.
+

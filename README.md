@@ -34,9 +34,11 @@ of the release in the [pibc release note](doc/release.rst).
 
 Every figure comes from the verdict run, `make signoff SIGNOFF_FLAGS=--record`
 from a clean clone of ed14731 (run record *Wire parasitics*, section Verdict
-run), unless the row names another run. ed14731 is the release commit; the
-commits after it change documents and run records only, and its flow, RTL,
-constraints and pending list are those of HEAD. The RTL is that of e633f53.
+run), unless the row names another run. ed14731 is the release commit. The
+commits after it change documents and run records, and one flow setting,
+f9f4c5b (clock nets routed on M6 and M7), that no verdict run has read yet;
+RTL, constraints and pending list are the release's. The RTL is that of
+e633f53.
 The targets stand at the slow corner (SS, 0.63 V, 100 C).
 
 | target | limit | measured | run |
@@ -88,8 +90,14 @@ Open:
   taken out by 416b6ad); gate clone groups of 16 registers in place of 32
   left it at 398.9 ps. The tree builder balances every branch up to the
   slowest, so the trunk and H from the clock pin set the figure (run record
-  *Wire parasitics*, section Clock insertion after the fit). The item stays
-  open with that figure and cause.
+  *Wire parasitics*, section Clock insertion after the fit). A third change,
+  clock nets on M6 and M7 in place of M4 to M7 (f9f4c5b), was judged at
+  global route from the floorplan: the latest arrival on global route's
+  estimate fell from 421.3 to 383.3 ps at the slow corner, about 319 ps
+  extracted by the verdict run's ratio, with setup +10.3 ps and hold
+  unchanged (section Clock nets on M6 and M7). It is in HEAD's flow, and no
+  detailed route or sign-off run has read it yet, so the item stays open at
+  350.1 ps.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
