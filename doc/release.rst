@@ -9,7 +9,7 @@ fails on the ``clk`` insertion delay by 0.1 ps. ``signoff run --release`` on
 that run's database gives SIGNOFF FAIL, 27 checks passed and only the mutant bar failing, since the release bars allow no open item; its record check passes (22 of 22 figures) against the renewed runs/signoff.csv (run record *Wire parasitics*, section
 Release run). The commits after ed14731 change documents and run records,
 and one flow setting (clock nets routed on M6 and M7, f9f4c5b) that is not
-part of the release and that no verdict run has read yet.
+part of the release and that no sign-off run has read yet.
 
 The release's views are those that ``make views`` built from the verdict
 run's database, and ``make check-views`` passed on them: the GDS, the LEF
@@ -41,8 +41,9 @@ Listed misses:
        (404.9 against 398.7 ps on the estimate), since each swapped gate
        loads its tap tree with 3.7 fF more, and smaller gate clone groups
        left it unchanged (398.9 ps): the trunk and H set the figure; clock
-       nets on M6 and M7, after the release, read 38 ps earlier at global
-       route and await a verdict run
+       nets on M6 and M7, after the release (f9f4c5b), gave 331.6 ps on the
+       final database of a clean clone of bef13c2 (``make check-clock``),
+       which no sign-off run has read yet
    * - mutants (sign-off)
      - 25 of 30 against 85%
      - two survivors change only clock power, three are unreachable by a

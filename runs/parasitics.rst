@@ -398,3 +398,26 @@ M6 down to every clock pin and the extracted insertion are still to be seen
 in a verdict run. The clock estimate of flow/rc.tcl still takes M5's
 figures.
 
+Then ``make final`` and ``make check-clock`` ran from a clean clone of
+bef13c2 (HEAD with the setting), 8 threads and 12 for detailed routing, its
+tree database equal to the worktree's (same sha1 digits). Detailed routing
+ended with 0 violations at the eleventh iteration (34 min). The routed ECO
+read its own extraction and changed nothing:
+
+.. code-block:: text
+
+   eco: typical corner: worst clock pin 51.2 ps, 0 over 60.0 ps
+   eco: routed: setup 13.4 ps, hold 3.0 ps, 0 slew and 0 load violations, 0 slow clock pins
+   check_clock: clk latest 331.6 ps at u_recon/pred_q[10]$_DFFE_PP_/CLK
+   check_clock: clk skew 58.1 ps (limit 80), insertion delay 331.6 ps (limit 350, 320 planned)
+   check_clock: PASS
+
+``make check-clock`` passes at every corner: ``clk`` insertion 331.6 /
+263.9 / 229.9 ps and skew 58.1 / 47.0 / 42.2 ps at SS / TT / FF, ``pclk``
+210.2 ps and 63.9 ps at SS. The insertion is 18.5 ps under the verdict
+run's and 11.6 ps over the 320 ps planned. This is the flow's extraction of
+the final database, which ``make check-clock`` reads in the verdict run
+too; ``signoff run`` has not read this database, so its setup, hold (3.0 ps
+at FF on the ECO's reading, against 5.8 ps in the verdict run), slew and the
+rest stand to be seen in a verdict run of bef13c2 or later.
+

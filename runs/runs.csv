@@ -34,3 +34,4 @@ verdict run ed14731 (sign-off; SS func setup; FF hold),signoff,11.1,0.0,5.8,,0,1
 ICGx8DC swap 1b3b3f0 (worktree; 4 threads; tree stage; latest clk register 404.9 ps against 398.7),cts,,,,,,
 ICG clone groups of 16 (worktree only; 4 threads; tree stage; latest clk register 398.9 ps against 398.7),cts,,,,,,
 clock nets on M6 and M7 (worktree; from the floorplan; 8 threads; grt-report SS setup; FF hold; clk latest 383.3 ps against 421.3 at SS),grt,10.3,,14.6,0.00%,,
+clock nets on M6 and M7 bef13c2 (clean clone; make final and check-clock; clk insertion 331.6 ps SS; ECO reading setup and FF hold),route,13.4,,3.0,,0,

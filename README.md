@@ -36,7 +36,7 @@ Every figure comes from the verdict run, `make signoff SIGNOFF_FLAGS=--record`
 from a clean clone of ed14731 (run record *Wire parasitics*, section Verdict
 run), unless the row names another run. ed14731 is the release commit. The
 commits after it change documents and run records, and one flow setting,
-f9f4c5b (clock nets routed on M6 and M7), that no verdict run has read yet;
+f9f4c5b (clock nets routed on M6 and M7), that no sign-off run has read yet;
 RTL, constraints and pending list are the release's. The RTL is that of
 e633f53.
 The targets stand at the slow corner (SS, 0.63 V, 100 C).
@@ -95,9 +95,12 @@ Open:
   global route from the floorplan: the latest arrival on global route's
   estimate fell from 421.3 to 383.3 ps at the slow corner, about 319 ps
   extracted by the verdict run's ratio, with setup +10.3 ps and hold
-  unchanged (section Clock nets on M6 and M7). It is in HEAD's flow, and no
-  detailed route or sign-off run has read it yet, so the item stays open at
-  350.1 ps.
+  unchanged (section Clock nets on M6 and M7). From a clean clone of
+  bef13c2, `make final` and `make check-clock` then passed: `clk`
+  insertion 331.6 ps and skew 58.1 ps at SS, clock pin slew 51.2 ps at TT
+  on the ECO's reading, hold +3.0 ps at FF there. No `signoff run` has
+  read that database, so the release keeps the miss at 350.1 ps, and the
+  next verdict run is of bef13c2 or later.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
@@ -146,7 +149,7 @@ pass routed beside it: ci-early 25.8, ci-function 12.0, ci-bench 7.7 and
 check-gds-bad 0.0 minutes. It had taken 32 minutes on all cores before the
 CI placement dropped its timing and routability modes (2.7 minutes against
 15.3 for global placement) and the floorplan check kept its scan walks for
-each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes); `.ci/run` from a clean clone of 416b6ad, with an empty HOME and a flow run of 8 threads beside it, passed in 7.9 minutes (4 passed, 0 failed).
+each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes); `.ci/run` from a clean clone of bef13c2, with an empty HOME and a flow run of 8 threads beside it, passed in 7.6 minutes (4 passed, 0 failed).
 
 | target | what it does |
 | --- | --- |
