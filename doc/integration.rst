@@ -172,8 +172,10 @@ register or SRAM clock pin, as the Liberty models give it
 (``max_clock_tree_path``), and the skew among the block's registers, both
 without derates. ``make check-clock`` measures the same tree from the input
 of the BUFx2 that the block's SDC assumes at each input, so its insertion
-delay is larger by that driver's share, given in the fourth column. Its skew
-is the one in the table.
+delay is larger by that driver's share, given in the sixth column. Its skew
+is the one in the table. The 1.1 figures are ``make check-views``' reading
+of the release's models in the verdict run of release 1.1 (pibc release
+note).
 
 .. list-table::
    :header-rows: 1
@@ -181,52 +183,52 @@ is the one in the table.
    * - clock
      - corner
      - insertion, full pass
-     - BUFx2 share in check-clock
      - skew, full pass
-     - insertion, verdict run
-     - skew, verdict run
+     - insertion, 1.1 verdict run
+     - BUFx2 share in check-clock, 1.1 verdict run
+     - skew, 1.1 verdict run
    * - ``clk``
      - SS
      - 334.2 ps
-     - 11.9 ps
      - 55.3 ps
-     - 338.3 ps
-     - 62.5 ps
+     - 319.7 ps
+     - 11.9 ps
+     - 58.1 ps
    * - ``clk``
      - TT
      - 277.5 ps
-     - 8.2 ps
      - 52.7 ps
-     - 276.0 ps
-     - 53.0 ps
+     - 255.8 ps
+     - 8.2 ps
+     - 47.0 ps
    * - ``clk``
      - FF
      - 250.3 ps
-     - 6.1 ps
      - 53.3 ps
-     - 244.7 ps
-     - 48.9 ps
+     - 223.8 ps
+     - 6.1 ps
+     - 42.2 ps
    * - ``pclk``
      - SS
      - 136.8 ps
-     - 49.8 ps
      - 27.9 ps
-     - 171.2 ps
-     - 66.7 ps
+     - 158.5 ps
+     - 51.7 ps
+     - 63.9 ps
    * - ``pclk``
      - TT
      - 117.7 ps
-     - 29.6 ps
      - 26.8 ps
-     - 139.6 ps
-     - 52.2 ps
+     - 126.8 ps
+     - 31.1 ps
+     - 48.9 ps
    * - ``pclk``
      - FF
      - 107.8 ps
-     - 19.3 ps
      - 25.8 ps
-     - 123.1 ps
-     - 44.1 ps
+     - 110.3 ps
+     - 20.3 ps
+     - 40.7 ps
 
 Take the insertion delay for your balancing from the Liberty model of the
 run that you integrate, because it moves with every routed run.

@@ -1,6 +1,101 @@
 pibc release note
 =================
 
+The newest release comes first. Each section names its release commit, the
+run that gives its verdict, and its listed misses.
+
+Release 1.1
+-----------
+
+Release 1.1 is made from the commit that brings this section (the release
+commit). The design is not signed off. The verdict run
+(``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 9c002a5,
+whose RTL, constraints and flow the release commit keeps; run record *Release 1.1*, section
+Verdict run) gives SIGNOFF OPEN: every sign-off check passes but the mutant
+bar, and every project check passes, ``make check-clock`` included. The
+release commit holds the runs/signoff.csv that this run renewed and its
+pending list, whose one row is the mutant bar. ``make signoff`` of a
+checkout of the release commit without ``--record``, and ``signoff run
+--release`` on the verdict run's database, had not ended when it was made
+(run record *Release 1.1*).
+
+The change from 1.0 is one flow setting, f9f4c5b: every clock net is routed
+on M6 and M7. The ``clk`` insertion delay is 331.6 ps at the slow corner
+against 350 ps (350.1 ps in 1.0), and the clock slew at the registers
+51.2 ps against 60 ps (58.3 ps in 1.0). Setup at the slow corner is
++12.2 ps, hold at the fast corner +3.6 ps (+5.8 ps in 1.0).
+
+The release's views are those that ``make views`` built from the verdict
+run's database, and ``make check-views`` passed on them: the GDS, the LEF
+abstract, a Liberty model and a SPEF for each corner, the netlist, and the
+SDC files of both modes.
+
+Listed misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - mutants (sign-off)
+     - 25 of 30 against 85%
+     - two survivors change only clock power in the SRAM wrappers' gates,
+       three were traced as unreachable by a legal stream (run record
+       *Bench, coverage and mutants*)
+
+What the sign-off checks leave unread:
+
+- DRC: the ``drc`` check reads a draw of 128 of the die's 640 windows
+  and passed on them in the verdict run, every marker in the 17 rules that
+  stock blocks break too; four more draws had not ended at the release
+  commit (run record *Release 1.1*, section DRC windows).
+- Equivalence: the ``rtl`` check proves 55,955 of its 55,966 compare
+  points and rests 11 on 20,000 random cycles. Each of the 11 is a register
+  bit that holds the low or high bit of a block's kind (pass 0, palette 1,
+  copy 2), or the copy-tree flag that the index walker makes from it, in a
+  queue that only one kind of block reaches, so the bit is constant in use:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - compare points
+       - what each holds
+     * - ``u_seq.u_cp_fifo.store[168]``, ``store[368]``
+       - bit 0 of the kind in both entries of the copy stream's queue, which
+         ``u_seq`` fills with copy blocks only (0 there)
+     * - ``u_bv_check.bv_job[218]``
+       - bit 0 of the kind of the job that the vector check hands on
+         (copy blocks only)
+     * - ``u_ref_align.queue_job[218]``
+       - bit 0 of the kind of the job queued for reference alignment (copy
+         blocks only)
+     * - ``u_seq.u_ir_fifo.store[169]``, ``[369]``, ``[569]``, ``[769]``
+       - bit 1 of the kind in the four entries of the index read stream's
+         queue, which ``u_seq`` fills with palette blocks only (0 there)
+     * - ``u_idx_rd.u_walk.held[22]``, ``u_walk.start_tree_mode``,
+         ``u_walk.next_tree_mode``
+       - the copy-tree flag (a copy block that is not lossless) of the
+         index walker's held, starting and next block; the walker sees
+         palette blocks only (0 there)
+
+  These points are not proved: a difference between the RTL and the netlist
+  in one of them that the random cycles missed would show only with a block
+  of the other kind in the queue, which ``u_seq``'s choice of streams
+  (``targets`` in block_seq.sv) does not let in. That is reasoning from the
+  RTL, not a proof.
+- Mutants: see the listed miss.
+
+The figures rest on abstract SRAM models with typical-corner Liberty only:
+their timing is the same at every corner and their power is the drawn
+figure of the specification plus their Liberty pin power, so the timing of
+paths to and from the 17 macros at SS and FF, the power (130.6 mW) and the
+static drop near the macros are estimates. ASAP7 has one set of extraction
+rules, so the three SPEF views hold the same extraction.
+
+Release 1.0
+-----------
+
 Release 1.0 is made from ed14731. The design is not signed off. The verdict
 run (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ed14731;
 run record *Wire parasitics*, section Verdict run) gives SIGNOFF OPEN: every
@@ -56,3 +151,25 @@ paths to and from the 17 macros at SS and FF, the power (130.7 mW, of which
 97.6 mW in the macros) and the static drop near the macros are estimates.
 ASAP7 has one set of extraction rules, so the three SPEF views hold the same
 extraction.
+
+A clean checkout of ed14731
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``make signoff`` of a clean checkout of ed14731 gives SIGNOFF FAIL, on
+the record check, with the mutant bar open:
+
+::
+
+    FAIL  record       21 of 22 items passed, 0 s
+            fail wire_length_um: 7.9836e+05, recorded as 7.82e+05 (within 1.56e+04)
+
+The flow is deterministic at its pinned thread counts, so the run repeats
+the verdict run's layout and figures. The runs/signoff.csv that the verdict
+run renewed was committed after the release commit, in 5fc6591, and ed14731
+still holds the record of the verdict run of db492a9 (781,997 um of wire
+against 798,364 um, 2.1% more, beyond the check's 2%). The pending list of
+ed14731 also lacks a row for the ``check-clock`` miss that this note and the
+README list. The figures of 1.0 stand as recorded above. From 1.1 on, the
+release commit holds the renewed record and the pending list of its own
+verdict run.
+

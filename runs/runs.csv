@@ -35,3 +35,5 @@ ICGx8DC swap 1b3b3f0 (worktree; 4 threads; tree stage; latest clk register 404.9
 ICG clone groups of 16 (worktree only; 4 threads; tree stage; latest clk register 398.9 ps against 398.7),cts,,,,,,
 clock nets on M6 and M7 (worktree; from the floorplan; 8 threads; grt-report SS setup; FF hold; clk latest 383.3 ps against 421.3 at SS),grt,10.3,,14.6,0.00%,,
 clock nets on M6 and M7 bef13c2 (clean clone; make final and check-clock; clk insertion 331.6 ps SS; ECO reading setup and FF hold),route,13.4,,3.0,,0,
+verdict run 9c002a5 (detailed route; 12 threads; iteration 11; routed ECO's reading of setup and FF hold),route,13.4,,3.0,,0,
+verdict run 9c002a5 of release 1.1 (sign-off; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6

@@ -1,7 +1,5 @@
 # pibc
 
-**The design is not signed off. Release 1.0 is made from ed14731, whose verdict run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) gives SIGNOFF OPEN: every sign-off check passes but the mutant bar (25 of 30 against 85%). The data slew is closed (worst 267.4 ps against 320 ps). The project's `make check-clock` fails on the `clk` insertion delay, 350.1 ps against 350 ps at the slow corner. Both misses are listed below and in the release note.**
-
 `pibc` is the palette and intra block-copy reconstruction unit of an AV1
 decoder pipe. It builds each block's palettes from the cache of its above and
 left neighbours, maps color indices to samples, or copies samples from an
@@ -10,54 +8,62 @@ vectors), adds the residual, clips to 10 bits, streams samples out and writes
 every superblock back to frame memory over AXI. It is one flat block on ASAP7
 with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
+**State: the design is not signed off. Release 1.1 is made from the commit that brings this state line (the
+release commit). Its
+verdict run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+9c002a5, whose flow, RTL and constraints the release commit keeps) gives SIGNOFF OPEN: every
+sign-off check passes but the mutant bar (25 of 30 against 85%), and every
+project check passes, `make check-clock` included (`clk` insertion 331.6 ps
+against 350 ps at the slow corner). The mutant bar is the one listed miss.
+`make signoff` of the release commit without `--record` had not been run
+when it was made.**
+
 ![routed pibc](doc/pibc_placed.png)
 
-The picture shows the routed database of the verdict run of ed14731 (drawn
-by scripts/dump_layout.tcl and scripts/draw_layout from its placement, as
-`make picture` does). The macros are dark and the
-cells of each unit have the color of the legend under the layout. The
-palette cache sits in the northwest corner, the four reference banks of
-`u_ref_align` beside it on the north edge, the four staging banks of `u_wb`
-in two stacks in the northeast corner, and the eight index banks of
-`u_idx_rd` in the south row. The AXI pins are on the north edge between the
-macro groups, the streams on the west and east edges, and APB, clocks and
-resets on the south edge.
+The picture shows the routed database of the 1.1 verdict run (drawn by
+scripts/dump_layout.tcl and scripts/draw_layout from its placement, as
+`make picture` does). The macros are dark and the cells of each unit have the
+color of the legend under the layout. The palette cache sits in the northwest
+corner, the four reference banks of `u_ref_align` beside it on the north edge,
+the four staging banks of `u_wb` in two stacks in the northeast corner, and
+the eight index banks of `u_idx_rd` in the south row. The AXI pins are on the
+north edge between the macro groups, the streams on the west and east edges,
+and APB, clocks and resets on the south edge.
 
 The specification is the [pibc plan](doc/plan.rst), the ports and registers
 are in the [pibc interface](doc/interface.rst), the streams between units in
 the [pibc unit interfaces](doc/units.rst), the review findings in the
 [pibc design review](doc/design_review.rst), the notes for the SoC
 integrator in the [pibc integration notes](doc/integration.rst) and the state
-of the release in the [pibc release note](doc/release.rst).
+of the release in the [pibc release note](doc/release.rst). The runs of 1.1
+are in the run record *Release 1.1*.
 
 ## Targets and results
 
-Every figure comes from the verdict run, `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of ed14731 (run record *Wire parasitics*, section Verdict
-run), unless the row names another run. ed14731 is the release commit. The
-commits after it change documents and run records, and one flow setting,
-f9f4c5b (clock nets routed on M6 and M7), that no sign-off run has read yet;
-RTL, constraints and pending list are the release's. The RTL is that of
-e633f53.
-The targets stand at the slow corner (SS, 0.63 V, 100 C).
+Every figure comes from the 1.1 verdict run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 9c002a5 (run record *Release
+1.1*, section Verdict run), unless the row names another run. The release commit adds to 9c002a5 the record that the run renewed
+(runs/signoff.csv), the picture and documents, and changes no input of the
+flow, so the database is the one that the release commit builds. The RTL is
+that of e633f53. The targets stand at the slow corner (SS, 0.63 V, 100 C).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +11.1 ps (SS), hold +5.8 ps (FF) | signoff, verdict run |
+| core clock `clk`, uncertainty | 941 ps; setup 28 ps, hold 8 ps | setup +12.2 ps (SS), hold +3.6 ps (FF) | signoff, verdict run |
 | APB clock `pclk`, asynchronous | 4.0 ns; setup 120 ps, hold 8 ps | met in func at every corner; crossings pass | signoff, verdict run |
-| scan shift clock, both ports | 10 ns | setup +4.23 ns, hold +5.8 ps (FF) | signoff, verdict run |
-| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +11.1 / +127.5 / +178.9 ps, hold +31.9 / +20.1 / +5.8 ps; shift hold the same | signoff, verdict run |
+| scan shift clock, both ports | 10 ns | setup +4.22 ns, hold +3.6 ps (FF) | signoff, verdict run |
+| setup and hold, func and shift, SS, TT and FF | at least 0 | func setup +12.2 / +122.0 / +178.8 ps, hold +18.6 / +10.9 / +3.6 ps; shift hold the same | signoff, verdict run |
 | I/O budgets | 330, 380, 470 ps and 2.0 ns external | timed as external delays; sdc, constrained and exceptions pass | signoff, verdict run |
 | outline | 1.6:1, 47%, fixed at freeze; die at most 63,184 um2 | 313.632 x 194.400 um core (1.613:1, 47.10%), die 63,183.4 um2 | signoff goals, `make check-floorplan-final` |
 | pin edges, clock pin | streams west/east, AXI north, APB south, `clk` southwest | all 1,137 signal pins on their edges | `make check-floorplan-final` |
 | layers | M1 to M7 only | no shape on M8, M9, V7, V8 | `make check-gds-final` |
 | strap share of M6 and M7 | at most 30% | 29.6% and 29.4% | `make check-targets` |
-| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 62.5 and **350.1 ps (open)** (48.9 and 250.9 ps at FF); `pclk` 66.7 and 217.9 ps | `make check-clock`, verdict run |
-| clock slew at registers, typical | 60 ps | 58.3 ps, no pin over | signoff, verdict run |
-| data slew and load, each corner | 320 ps, 23.04 fF | slew 267.4 / 193.5 / 175.9 ps at SS / TT / FF, no pin over; load 17.9 fF | signoff, verdict run |
+| clock skew and insertion, `clk`, SS | 80 ps and 350 ps | 58.1 and 331.6 ps (42.2 and 229.9 ps at FF); `pclk` 63.9 and 210.2 ps | `make check-clock`, verdict run |
+| clock slew at registers, typical | 60 ps | 51.2 ps, no pin over | signoff, verdict run |
+| data slew and load, each corner | 320 ps, 23.04 fF | slew 270.7 / 221.2 / 204.8 ps at SS / TT / FF, no pin over; load 17.6 fF | signoff, verdict run |
 | SLVT share | at most 35% | 17.0% | `make check-targets` |
-| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.86% (18.0 mV) at 130.7 mW | signoff, verdict run |
-| standard cells | about 50,000 | 137,057 at synthesis, 134,986 placed | signoff, verdict run |
+| static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.6 mW | signoff, verdict run |
+| standard cells | about 50,000 | 137,057 at synthesis, 134,830 placed | signoff, verdict run |
 | throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, `make bench LANES=8` |
 | copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency` |
 | routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, verdict run |
@@ -66,60 +72,50 @@ The targets stand at the slow corner (SS, 0.63 V, 100 C).
 
 ## Closed and open
 
-The verdict run gives SIGNOFF OPEN (26 checks passed; open: mutants; the
-record check is not applicable under `--record`, which renewed
-runs/signoff.csv). Closed on it: the data slew, which failed the verdict run
-of db492a9 at two `u_seq` nets (350.1 ps at the fast corner). The flow's
-signal wire figures are now fitted to sign-off's extraction (48 ohm/um and
-0.177 fF/um in flow/rc.tcl, made by `make rc-correlation`), and the
-placement stage's repair bounds the fanout at 32 (flow/fanout.tcl); run
-record *Wire parasitics*. Also passing: timing at every corner in both
-modes, the clock slew at the registers, the static drop, routing, DRC, LVS,
-equivalence, gate simulation, coverage, the project's checks but
-`check-clock`, and the hand-off views with their check.
+Closed in 1.1: the `clk` insertion delay, which `make check-clock` failed in
+release 1.0 at 350.1 ps. With every clock net routed on M6 and M7 (f9f4c5b)
+it is 331.6 ps at the slow corner, and the clock slew at the registers fell
+from 58.3 to 51.2 ps. The verdict run renewed runs/signoff.csv and the
+release commit holds it with the pending list of the same run, so a clean
+checkout of the release commit passes its own record check. Passing besides:
+timing at every corner in both modes, data slew and load, the static drop,
+routing, DRC on the windows that it draws, LVS, equivalence, gate
+simulation, coverage, every project check, and the hand-off views with
+`make check-views`.
 
 Open:
 
-- `clk` insertion delay: 350.1 ps at the slow corner against 350 ps, at
-  `u_wb/entry_group[65]` (`make check-clock`; skew 62.5 ps passes). It was
-  347.2 ps before the fit; the larger placement repair moved the tree's
-  latest register by 2.9 ps. Two attempts, judged at the tree stage,
-  missed: a stronger gate (ICGx8DC) on the 292 gate clones nearest the
-  latest arrival put 3.7 fF more on each clone's clock pin, and the latest
-  arrival rose from 398.7 to 404.9 ps on the fitted estimate (1b3b3f0,
-  taken out by 416b6ad); gate clone groups of 16 registers in place of 32
-  left it at 398.9 ps. The tree builder balances every branch up to the
-  slowest, so the trunk and H from the clock pin set the figure (run record
-  *Wire parasitics*, section Clock insertion after the fit). A third change,
-  clock nets on M6 and M7 in place of M4 to M7 (f9f4c5b), was judged at
-  global route from the floorplan: the latest arrival on global route's
-  estimate fell from 421.3 to 383.3 ps at the slow corner, about 319 ps
-  extracted by the verdict run's ratio, with setup +10.3 ps and hold
-  unchanged (section Clock nets on M6 and M7). From a clean clone of
-  bef13c2, `make final` and `make check-clock` then passed: `clk`
-  insertion 331.6 ps and skew 58.1 ps at SS, clock pin slew 51.2 ps at TT
-  on the ECO's reading, hold +3.0 ps at FF there. No `signoff run` has
-  read that database, so the release keeps the miss at 350.1 ps, and the
-  next verdict run is of bef13c2 or later.
 - Mutants: 25 of 30 against 85%, after several rounds of better tests, the
   last a stress run at the limits of the interface. Two survivors change
   only clock power in the SRAM wrappers' gates, three were traced and no
-  legal stream reaches them (run record *Bench, coverage and mutants*).
-- Margins that are small: the clock slew at the registers is 58.3 ps of
-  60 ps, hold at the fast corner +5.8 ps, and setup at the slow corner
-  +11.1 ps.
+  legal stream reaches them (run record *Bench, coverage and mutants*). It
+  is the one row of signoff/pending. `signoff run --release` on the verdict
+  run's database, which had not ended at the release commit, gives SIGNOFF
+  FAIL while a row is open, since the release bars allow no open item.
+- Margins that are small: hold at the fast corner +3.6 ps (a scan input to
+  a scan flop's SI pin), the hold of an SRAM data pin +7.2 ps against the
+  macro's 50 ps hold, and setup at the slow corner +12.2 ps.
+- What sign-off samples: `drc` reads a draw of the die's 640 windows
+  (128 in the verdict run; four more draws had not ended at the release
+  commit), and `rtl` rests 11 of 55,966 compare points on 20,000
+  random cycles; each of them holds the block kind, or the copy-tree flag
+  made from it, in a queue that only one kind of block reaches (pibc
+  release note).
+- Tree building prices clock wires at M5's figures (flow/rc.tcl) while the
+  clock routes on M6 and M7: the estimate reads the `clk` insertion 14.5%
+  over the extraction at SS, with the skew within 3.4 ps. No figure is
+  known to be lost to it; M6's figures would be the fix, not made without a
+  run that shows a gain (run record *Release 1.1*).
 - The routed ECO stage is on by default and keeps the routed database where
-  its repairs change nothing, as on both verdict runs. Where it changes
+  its repairs change nothing, as on every verdict run. Where it changes
   something, its incremental route has cleared on the full pass's database
   (2 nets) but not on the first verdict run's; the stage then stops the
   flow rather than write a database with violations. `PIBC_ECO=0` leaves
   it out.
 - Throughput at 4 lanes meets 768 with no cycle to spare (DR-25).
-- `signoff run --release` on the verdict run's database: SIGNOFF FAIL, 27
-  checks passed and only the mutant bar failing, since the release bars
-  allow no open item; its record check passes (22 of 22 figures) against
-  the renewed runs/signoff.csv (pibc release note; run record *Wire
-  parasitics*, section Release run).
+- The SRAMs are abstract models with a typical-corner view only, so every
+  figure through a macro is an estimate (pibc integration notes, section
+  Estimates).
 
 ## Tools
 
