@@ -7,17 +7,21 @@ run that gives its verdict, and its listed misses.
 Release 1.1
 -----------
 
-Release 1.1 is made from the commit that brings this section (the release
-commit). The design is not signed off. The verdict run
+Release 1.1 is made from e485412. The design is not signed off. The verdict run
 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 9c002a5,
-whose RTL, constraints and flow the release commit keeps; run record *Release 1.1*, section
+whose RTL, constraints and flow e485412 keeps; run record *Release 1.1*, section
 Verdict run) gives SIGNOFF OPEN: every sign-off check passes but the mutant
 bar, and every project check passes, ``make check-clock`` included. The
 release commit holds the runs/signoff.csv that this run renewed and its
 pending list, whose one row is the mutant bar. ``make signoff`` of a
-checkout of the release commit without ``--record``, and ``signoff run
---release`` on the verdict run's database, had not ended when it was made
-(run record *Release 1.1*).
+checkout of e485412 without ``--record`` (on the verdict run's clone) gives
+the same verdict, SIGNOFF OPEN with 28 checks passed, the record check
+among them (22 of 22 figures), and every project check and the views pass
+(run record *Release 1.1*, section Plain sign-off of the release commit).
+``signoff run --release`` on the verdict run's database gives SIGNOFF FAIL,
+28 checks passed and only the mutant bar failing, since the release bars
+allow no open item; its record check passes on all 22 figures (section
+Release run).
 
 The change from 1.0 is one flow setting, f9f4c5b: every clock net is routed
 on M6 and M7. The ``clk`` insertion delay is 331.6 ps at the slow corner
@@ -46,10 +50,12 @@ Listed misses:
 
 What the sign-off checks leave unread:
 
-- DRC: the ``drc`` check reads a draw of 128 of the die's 640 windows
-  and passed on them in the verdict run, every marker in the 17 rules that
-  stock blocks break too; four more draws had not ended at the release
-  commit (run record *Release 1.1*, section DRC windows).
+- DRC: the ``drc`` check reads a draw of 128 of the die's 640 windows.
+  The verdict run's draw and four more (``--seed`` 1 to 4, each with an
+  ``--out`` of its own) read 307 of the 640 windows in all. Every draw
+  passed, and every marker lies in the rules that the check counts as
+  broken by stock blocks too; none lies outside them. 333 windows have not
+  been read (run record *Release 1.1*, section DRC windows).
 - Equivalence: the ``rtl`` check proves 55,955 of its 55,966 compare
   points and rests 11 on 20,000 random cycles. Each of the 11 is a register
   bit that holds the low or high bit of a block's kind (pass 0, palette 1,

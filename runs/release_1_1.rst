@@ -13,8 +13,10 @@ Verdict run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of 9c002a5
-(the flow of bef13c2, clock nets on M6 and M7), with nothing else running
-beside it. The run began with an empty build folder.
+(the flow of bef13c2, clock nets on M6 and M7), from an empty build folder.
+Nothing else ran beside the flow; ``make picture`` and the clock estimate
+runs of section Clock wires (2 threads) ran beside its ``signoff run``, and
+the release run and the first DRC draw beside its project checks.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +304,60 @@ release keeps M5's figures.
 Release run
 -----------
 
-``signoff run signoff/pibc.toml --release -j 8 --out`` (a folder of its
-own) started on the verdict run's database when its sign-off step ended,
-beside the project checks. At the release commit it had not ended; its lines
-are added to this section when it ends.
+``signoff run signoff/pibc.toml --release -j 8`` with an ``--out`` of its
+own (shortened to ``build/release`` below) ran on the verdict run's
+database from the end of its sign-off step, beside the project checks and
+the first DRC draw, in 51 minutes (12.8 GB at most). Its lines, the notes
+left out (they are the verdict run's):
+
+.. code-block:: text
+
+   signoff 1.6d: pibc (block, asap7); logs in build/release
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 95 s
+   PASS  placement    4 of 4 items passed, 96 s
+   PASS  structure    7 of 7 items passed, 107 s
+   PASS  bench        14 of 14 items passed, 122 s
+   PASS  design       14 of 14 items passed, 131 s
+   PASS  grid         7 of 7 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 445 s
+   PASS  crossings    5 of 5 items passed, 519 s
+   PASS  lvs          7 of 7 items passed, 768 s
+   PASS  electrical   13 of 13 items passed, 1060 s
+   PASS  parasitics   3 of 3 items passed, 1066 s
+   PASS  slack        42 of 42 items passed, 1070 s
+   PASS  corners      11 of 11 items passed, 1071 s
+   PASS  power        4 of 4 items passed, 1102 s
+   PASS  macros       19 of 19 items passed, 1431 s
+   PASS  gatesim      20 of 20 items passed, 1584 s
+   PASS  ir           2 of 2 items passed, 1933 s
+   PASS  rtl          7 of 7 items passed, 2555 s
+   PASS  routing      7 of 7 items passed, 2990 s
+   PASS  exceptions   3 of 3 items passed, 3023 s
+   PASS  constrained  19 of 19 items passed, 3024 s
+   PASS  clocks       16 of 16 items passed, 3024 s
+   PASS  sdc          21 of 21 items passed, 3025 s
+   FAIL  mutants      1 of 2 items passed, 3026 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside); see build/release/mutants/mutants.csv [open: 25 of 30 mutants caught (83.3%) against 85% at 4 lanes on the RTL of e633f53; the stress run catches none that the other runs miss. Two survivors change only clock power in the SRAM wrappers' gates (a reset term of an index bank's write gate and of a reference bank's gate), and three were traced and no legal stream reaches them: a tile bit that the required TILE beat reloads, a ring slot that only moves AXI reads, and a staging entry that no group keeps open long enough (run record *Bench, coverage and mutants*)]
+   PASS  drc          3 of 3 items passed, 3046 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   figures: bench_sb_cycles=1536 bench_lanes=4 bench_fill_stalls=46 bench_staging_stalls=0 bench_small_8x8_sb_cycles=1663 bench_small_16x16_sb_cycles=1536 synth_cells=1.3706e+05 die_area_um2=63183 core_area_um2=60970 cell_area_um2=17544 wire_length_um=7.9995e+05 power_mw=130.59 period_ns=0.941 setup_slack_ns=0.012216 hold_slack_ns=0.003561 timed_endpoints=76226 exceptions=12 excepted_endpoints=560 max_delays_ns=14.941 superblock_cycles_at_8_lanes=768
+   SIGNOFF FAIL pibc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed as in the verdict run but the mutant bar, which the
+release bars turn from open into failed; that is the release's recorded
+verdict. The record check passed on all 22 figures against the
+runs/signoff.csv that the verdict run renewed, which the release commit
+holds. ``make views`` and ``make check-views`` passed on the same database
+in the verdict run (section Verdict run), and those views are the
+release's.
 
 DRC windows
 -----------
@@ -361,11 +413,76 @@ markers, all in the 17 stock rules, none outside them:
    * - GATE.ACTIVE.S.4
      - 1
 
-Four more draws, ``signoff run signoff/pibc.toml --only drc --seed N -j 4``
-for N of 1 to 4, each with an ``--out`` of its own, run on the same
-database one after another from the end of the verdict run's sign-off step.
-At the release commit they had not all ended; their windows, verdicts and
-markers are added to this section when they end.
+Four more draws ran on the same database, ``signoff run
+signoff/pibc.toml --only drc --seed N`` for N of 1 to 4, each with an
+``--out`` of its own: seed 1 with 4 threads beside the release run, then
+seed 2 with 4 threads and seeds 3 and 4 with 3 threads each, side by side
+and beside the plain sign-off below. ``scripts/drc_windows`` over the five
+``drc`` folders, in this order:
+
+.. code-block:: text
+
+   drc_windows: verdict run: 128 windows, 128 not read by the folders before it
+   drc_windows: seed 1: 128 windows, 82 not read by the folders before it
+   drc_windows: seed 2: 128 windows, 46 not read by the folders before it
+   drc_windows: seed 3: 128 windows, 30 not read by the folders before it
+   drc_windows: seed 4: 128 windows, 21 not read by the folders before it
+   drc_windows: 307 of 640 windows read in all
+
+(the folder names shortened).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - windows, new
+     - markers, rules
+     - in the stock rules (the check's note)
+     - outside them
+     - time
+   * - verdict run
+     - PASS, 3 of 3 items
+     - 128, 128
+     - 298,528 in 17
+     - 298,528 in 17
+     - 0
+     - 25 min (14 threads)
+   * - seed 1
+     - PASS, 3 of 3 items
+     - 128, 82
+     - 299,492 in 17
+     - 299,492 in 17
+     - 0
+     - 40 min
+   * - seed 2
+     - PASS, 3 of 3 items
+     - 128, 46
+     - 295,171 in 16
+     - 295,171 in 16
+     - 0
+     - 60 min
+   * - seed 3
+     - PASS, 3 of 3 items
+     - 128, 30
+     - 294,816 in 16
+     - 294,816 in 16
+     - 0
+     - 70 min
+   * - seed 4
+     - PASS, 3 of 3 items
+     - 128, 21
+     - 297,713 in 16
+     - 297,713 in 16
+     - 0
+     - 70 min
+
+Every draw passed, and every marker of every draw lies in the rules that
+the check counts as broken by stock blocks too; no draw has a marker outside
+them. The rules are those of the verdict run's table, except that seed 1 has
+22 markers of GATE.S.1 and none of GATE.ACTIVE.S.4, and seeds 2 to 4 none of
+LIG.SDT.S.8. Together the five draws read 307 of the die's 640 windows (48%); 333
+windows have not been read by the deck.
 
 Equivalence: compare points that rest on simulation
 ---------------------------------------------------
@@ -396,9 +513,74 @@ the RTL; the check did not prove it.
 Plain sign-off of the release commit
 ------------------------------------
 
-``make signoff`` without ``--record`` runs on the verdict run's clone,
-checked out at the release commit, after the release run. Its lines are
-added to this section when it ends.
+The verdict run's clone was checked out at the release commit e485412
+(``git checkout`` of the two files that the verdict run had written, the
+record and the picture, then ``git pull``; the checkout changes documents,
+the record and the picture, and no input of the flow), and ``make signoff``
+ran without ``--record``. Make rebuilt nothing of the flow, so only
+``signoff run`` and the project's checks and views ran again, in 79 minutes,
+with DRC draws of 3 and 4 threads beside it. Its sign-off lines (the notes
+left out; they equal the verdict run's, as do its ``figures:`` line and
+every line of the project checks quoted in section Verdict run) and its
+steps:
+
+.. code-block:: text
+
+   signoff run signoff/pibc.toml -j 14
+   signoff 1.6d: pibc (block, asap7); logs in build/signoff/pibc
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 107 s
+   PASS  design       14 of 14 items passed, 115 s
+   PASS  placement    4 of 4 items passed, 122 s
+   PASS  bench        14 of 14 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 128 s
+   PASS  coverage     3 of 3 items passed, 151 s
+   PASS  grid         7 of 7 items passed, 196 s
+   PASS  crossings    5 of 5 items passed, 414 s
+   PASS  equiv        6 of 6 items passed, 575 s
+   OPEN  mutants      1 of 2 items passed, 600 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside); see build/signoff/pibc/mutants/mutants.csv [open: 25 of 30 mutants caught (83.3%) against 85% at 4 lanes on the RTL of e633f53; the stress run catches none that the other runs miss. Two survivors change only clock power in the SRAM wrappers' gates (a reset term of an index bank's write gate and of a reference bank's gate), and three were traced and no legal stream reaches them: a tile bit that the required TILE beat reloads, a ring slot that only moves AXI reads, and a staging entry that no group keeps open long enough (run record *Bench, coverage and mutants*)]
+   PASS  lvs          7 of 7 items passed, 1319 s
+   PASS  power        4 of 4 items passed, 1693 s
+   PASS  electrical   13 of 13 items passed, 1823 s
+   PASS  parasitics   3 of 3 items passed, 1832 s
+   PASS  slack        42 of 42 items passed, 1837 s
+   PASS  corners      11 of 11 items passed, 1839 s
+   PASS  gatesim      20 of 20 items passed, 1860 s
+   PASS  macros       19 of 19 items passed, 2032 s
+   PASS  ir           2 of 2 items passed, 2686 s
+   PASS  drc          3 of 3 items passed, 2691 s
+   PASS  rtl          7 of 7 items passed, 2747 s
+   PASS  routing      7 of 7 items passed, 3385 s
+   PASS  exceptions   3 of 3 items passed, 3672 s
+   PASS  clocks       16 of 16 items passed, 3673 s
+   PASS  constrained  19 of 19 items passed, 3673 s
+   PASS  sdc          21 of 21 items passed, 3675 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN pibc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-run passed
+   signoff: check-gds-final passed
+   signoff: check-floorplan-final passed
+   signoff: check-power-sources passed
+   signoff: check-targets passed
+   signoff: check-clock passed
+   signoff: check-scan passed
+   signoff: check-xprop passed
+   signoff: check-latency passed
+   signoff: views passed
+   signoff: check-views passed
+   rc=0 of make signoff
+
+The verdict is the one that the README states: SIGNOFF OPEN with the mutant
+bar the only open check, and the record check passing on all 22 figures
+against the record that the release commit holds. Every project check and
+the views passed.
 
 Against release 1.0
 -------------------

@@ -37,3 +37,5 @@ clock nets on M6 and M7 (worktree; from the floorplan; 8 threads; grt-report SS 
 clock nets on M6 and M7 bef13c2 (clean clone; make final and check-clock; clk insertion 331.6 ps SS; ECO reading setup and FF hold),route,13.4,,3.0,,0,
 verdict run 9c002a5 (detailed route; 12 threads; iteration 11; routed ECO's reading of setup and FF hold),route,13.4,,3.0,,0,
 verdict run 9c002a5 of release 1.1 (sign-off; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6
+release run of release 1.1 (signoff run --release on the verdict run's database; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6
+plain sign-off of the release commit e485412 (make signoff without --record; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6

@@ -8,15 +8,15 @@ vectors), adds the residual, clips to 10 bits, streams samples out and writes
 every superblock back to frame memory over AXI. It is one flat block on ASAP7
 with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
-**State: the design is not signed off. Release 1.1 is made from the commit that brings this state line (the
-release commit). Its
-verdict run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-9c002a5, whose flow, RTL and constraints the release commit keeps) gives SIGNOFF OPEN: every
-sign-off check passes but the mutant bar (25 of 30 against 85%), and every
+**State: the design is not signed off. Release 1.1 is made from e485412,
+the release commit. Its verdict run (`make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of 9c002a5, whose flow, RTL and constraints e485412
+keeps) gives SIGNOFF OPEN: every sign-off check passes but the mutant bar (25 of 30 against 85%), and every
 project check passes, `make check-clock` included (`clk` insertion 331.6 ps
 against 350 ps at the slow corner). The mutant bar is the one listed miss.
-`make signoff` of the release commit without `--record` had not been run
-when it was made.**
+`make signoff` of a checkout of e485412 without `--record` gives the same
+verdict, SIGNOFF OPEN with 28 checks passed, the record check among them
+(run record *Release 1.1*, section Plain sign-off of the release commit).**
 
 ![routed pibc](doc/pibc_placed.png)
 
@@ -42,10 +42,14 @@ are in the run record *Release 1.1*.
 
 Every figure comes from the 1.1 verdict run, `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of 9c002a5 (run record *Release
-1.1*, section Verdict run), unless the row names another run. The release commit adds to 9c002a5 the record that the run renewed
+1.1*, section Verdict run), unless the row names another run. e485412 is the
+release commit: it adds to 9c002a5 the record that the run renewed
 (runs/signoff.csv), the picture and documents, and changes no input of the
-flow, so the database is the one that the release commit builds. The RTL is
-that of e633f53. The targets stand at the slow corner (SS, 0.63 V, 100 C).
+flow. `make signoff` of a checkout of e485412 repeated every figure of that
+run: the same `figures:` line of `signoff run`, the same notes and the same
+lines of every project check (section Plain sign-off of the release
+commit). The RTL is that of e633f53. The targets stand at the slow corner
+(SS, 0.63 V, 100 C).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -64,7 +68,7 @@ that of e633f53. The targets stand at the slow corner (SS, 0.63 V, 100 C).
 | SLVT share | at most 35% | 17.0% | `make check-targets` |
 | static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.6 mW | signoff, verdict run |
 | standard cells | about 50,000 | 137,057 at synthesis, 134,830 placed | signoff, verdict run |
-| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, `make bench LANES=8` |
+| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, verdict run; `make bench LANES=8` in CI of e485412 |
 | copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency` |
 | routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, verdict run |
 | line and branch coverage | 90% each | 99.35% and 98.46% | signoff, verdict run |
@@ -90,17 +94,18 @@ Open:
   only clock power in the SRAM wrappers' gates, three were traced and no
   legal stream reaches them (run record *Bench, coverage and mutants*). It
   is the one row of signoff/pending. `signoff run --release` on the verdict
-  run's database, which had not ended at the release commit, gives SIGNOFF
-  FAIL while a row is open, since the release bars allow no open item.
+  run's database gives SIGNOFF FAIL (28 passed; failed: mutants; record
+  22 of 22), since the release bars allow no open item.
 - Margins that are small: hold at the fast corner +3.6 ps (a scan input to
   a scan flop's SI pin), the hold of an SRAM data pin +7.2 ps against the
   macro's 50 ps hold, and setup at the slow corner +12.2 ps.
-- What sign-off samples: `drc` reads a draw of the die's 640 windows
-  (128 in the verdict run; four more draws had not ended at the release
-  commit), and `rtl` rests 11 of 55,966 compare points on 20,000
-  random cycles; each of them holds the block kind, or the copy-tree flag
-  made from it, in a queue that only one kind of block reaches (pibc
-  release note).
+- What sign-off samples: `drc` reads a draw of 128 of the die's 640
+  windows; the verdict run's draw and four more read 307 of them, all
+  passing with every marker in the rules that stock blocks break too, and
+  333 are unread. `rtl` rests 11 of 55,966 compare points on 20,000 random
+  cycles; each of them holds the block kind, or the copy-tree flag made
+  from it, in a queue that only one kind of block reaches (pibc release
+  note).
 - Tree building prices clock wires at M5's figures (flow/rc.tcl) while the
   clock routes on M6 and M7: the estimate reads the `clk` insertion 14.5%
   over the extraction at SS, with the skew within 3.4 ps. No figure is
@@ -145,7 +150,13 @@ pass routed beside it: ci-early 25.8, ci-function 12.0, ci-bench 7.7 and
 check-gds-bad 0.0 minutes. It had taken 32 minutes on all cores before the
 CI placement dropped its timing and routability modes (2.7 minutes against
 15.3 for global placement) and the floorplan check kept its scan walks for
-each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes); `.ci/run` from a clean clone of bef13c2, with an empty HOME and a flow run of 8 threads beside it, passed in 7.6 minutes (4 passed, 0 failed).
+each net (11 seconds against about 10 minutes). The aim is 20 minutes. CI of 521beec passed in 479 s (8.0 minutes) on a machine of
+this kind. `.ci/run` from a clean clone of the release commit e485412, with
+an empty HOME, passed in 16.5 minutes (991 s; 4 passed, 0 failed: ci-early
+16.3, ci-function 5.9, ci-bench 3.3 and check-gds-bad 0.0 minutes) on a host
+that detailed-routed at about half the speed of earlier runs, with the
+release run (8 threads) and DRC draws (up to three at a time, 10 threads) running beside
+it.
 
 | target | what it does |
 | --- | --- |
