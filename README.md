@@ -156,7 +156,10 @@ an empty HOME, passed in 16.5 minutes (991 s; 4 passed, 0 failed: ci-early
 16.3, ci-function 5.9, ci-bench 3.3 and check-gds-bad 0.0 minutes) on a host
 that detailed-routed at about half the speed of earlier runs, with the
 release run (8 threads) and DRC draws (up to three at a time, 10 threads) running beside
-it.
+it. From a clean clone of d4f484c (documents after the release commit), with
+an empty HOME and nothing beside it, it passed in 15.1 minutes (905 s:
+ci-early 15.0, ci-function 5.3, ci-bench 3.0 and check-gds-bad 0.0
+minutes). The aim of 20 minutes holds on this host.
 
 | target | what it does |
 | --- | --- |
