@@ -59,6 +59,7 @@
     "top": "pibc_tb",
     "files": [
       "tb/pibc_axi_slave.sv",
+      "tb/pibc_clock_rule.sv",
       "tb/pibc_tb.sv"
     ],
     "inc": [],

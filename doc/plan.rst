@@ -1025,6 +1025,65 @@ gate is open for that reason as well. The reference banks and their write
 queues sit in ``ref_align``, whose gate opens while ``ref_fetch`` offers a
 fill word and stays open until every queue has drained into the banks.
 
+Macro clock rule
+^^^^^^^^^^^^^^^^
+
+Each of the 25 macro clock pins has a gate of its own in the memory's
+wrapper (DR-42), an ``ICGx1`` opened by the unit's enable and the port's
+enable together, or by the core reset. The rule below holds at the pins
+of the macro instances, as the macros see them, and the top-level bench
+checks it in every run (tb/README.rst, section Macro clock rule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - instances
+     - clock pin
+     - enable that opens it out of reset
+   * - palette cache, ``fakeram7_64x256``
+     - ``u_pal_build.u_pal_ram.u_macro``
+     - ``clk``
+     - ``ce_in`` (``pal_build``'s ``ram_ce``)
+   * - index banks, read ports, 8 x ``fakeregfile_128x64``
+     - ``u_idx_rd.g_bank[0..7].u_idx_bank.u_macro``
+     - ``rclk``
+     - ``ren_in`` (the bank's address enable while ``idx_read`` is not stalled)
+   * - index banks, write ports
+     - the same
+     - ``wclk``
+     - ``wen_in`` (the bank's write enable from ``idx_write``)
+   * - reference banks, 4 x ``fakeram_256x128``
+     - ``u_ref_align.u_ref_bank[0..3].u_macro``
+     - ``clk``
+     - ``ce_in`` (the bank's chip enable)
+   * - staging banks, 4 x ``fakeram_256x64``
+     - ``u_wb.u_wb_bank[0..3].u_macro``
+     - ``clk``
+     - ``ce_in`` (the bank's chip enable)
+
+- Out of reset, a macro clock pin pulses at an edge of ``clk`` exactly when
+  its port's enable is 1 for that edge. A pulse with the enable at 0 draws
+  clock power for nothing, and the static drop counts on the gating (section
+  Power grid, Static drop): 142 mW in the SRAMs with every pin clocked
+  against about 98 mW gated (estimate). An edge with the enable at 1 and no
+  pulse loses the access. The unit's own enable is 1 in every cycle with a
+  memory access (section Clock gating above), so it never shuts an enabled
+  port.
+- In reset (``rst_n`` at 0), every macro clock pin pulses at every edge of
+  ``clk``. The gate stays open, like the unit's, because the enables come from
+  registers that are unknown until the unit's first reset edge. An open gate
+  gives the macro a known clock from the first edge, where a gate on an
+  unknown enable would give it an unknown one.
+  ``scan_en`` stays 0 in both cases; in scan shift every gate is open.
+- The core reset alone decides. A reset of the APB domain (``presetn``)
+  leaves the core, and the rule, out of reset.
+- The rule leaves out three edges at each reset, which the synchronizers make
+  uncertain at the pins: the first edge after ``rst_n`` falls (the reset
+  reaches the gates at once, but a netlist started from a random state takes
+  its first assertion at that edge), and the first two edges after ``rst_n``
+  rises, while the two-flop ``reset_sync`` still holds the core reset.
+
 Floorplan
 ---------
 

@@ -32,6 +32,26 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The top-level bench with the macro clock rule of the pibc plan (section
+# Clock gating, Macro clock rule) checked at the 25 macro clock pins. The
+# sign-off bench may not reach inside the design, so a bench of its own binds
+# the checkers and runs pibc_tb's ten runs.
+[[extra_bench]]
+top = "pibc_clock_rule_tb"
+files = ["tb/pibc_axi_slave.sv", "tb/pibc_clock_rule.sv", "tb/pibc_tb.sv", "tb/pibc_clock_rule_tb.sv"]
+plusargs = [
+  "+test=palette",
+  "+test=copy",
+  "+test=pass",
+  "+test=axi_error",
+  "+test=reset_core",
+  "+test=reset_apb",
+  "+test=workload",
+  "+test=small",
+  "+test=staging",
+  "+test=stress"
+]
+
 # resets enter through their own synchronizers
 [[crossing]]
 scheme = "reset"

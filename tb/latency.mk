@@ -3,7 +3,7 @@
 LATENCY_BUILD := $(BUILD)/latency
 LATENCY_PERIOD := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 LATENCY_SOURCES := $(sort $(wildcard sim/fake*.sv)) sim/ICGx1_ASAP7_75t_L.sv $(RTL_FILES) \
-  tb/pibc_axi_slave.sv tb/pibc_tb.sv tb/pibc_latency_tb.sv
+  tb/pibc_axi_slave.sv tb/pibc_clock_rule.sv tb/pibc_tb.sv tb/pibc_latency_tb.sv
 
 # A run passes when it ends with code 0, prints no BENCH FAIL and its last line,
 # Verilator's report aside, is BENCH PASS

@@ -270,6 +270,7 @@ module pibc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.0;
     end
+    pibc_clock_rule::period_ns = period_ns;
     high_ps = int'(period_ns * 1000.0) / 2;
     low_ps  = int'(period_ns * 1000.0) - high_ps;
     if (high_ps > 0) begin
@@ -1145,6 +1146,19 @@ module pibc_tb;
         reg_read(REG_STAGING_STALLS, data);
         $display("FIGURE staging_stalls %0d", data);
       end
+    end
+
+    // The macro clock rule, where pibc_clock_rule_tb has bound its checkers
+    if (pibc_clock_rule::bound) begin
+      if (pibc_clock_rule::ports != pibc_clock_rule::PORTS) begin
+        fail($sformatf("macro clock rule: %0d of %0d macro clock pins have a checker", pibc_clock_rule::ports,
+                       pibc_clock_rule::PORTS));
+      end
+      if (pibc_clock_rule::pulses_checked == 0 || pibc_clock_rule::reset_edges_checked == 0) begin
+        fail("macro clock rule: no pulse out of reset or no edge in reset was judged");
+      end
+      $display("macro clock rule: %0d pins, %0d pulses out of reset each at an edge with its enable at 1, %0d pin edges in reset each with a pulse",
+               pibc_clock_rule::ports, pibc_clock_rule::pulses_checked, pibc_clock_rule::reset_edges_checked);
     end
 
     if (!failed && !frame_memory.failed) begin
