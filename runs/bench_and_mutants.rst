@@ -374,3 +374,117 @@ statement of the interface that the RTL does not follow, the FRAME beat
 held with ``desc_ready`` low (DR-46); the interface was corrected, not the
 RTL. Gate-level simulation of the stress run was not run here; sign-off's
 gatesim check runs the bench on the netlist.
+
+Macro clock rule
+----------------
+
+The two survivors above change nothing at the ports, but each breaks the
+rule that the plan now states for every macro clock pin (*pibc plan*,
+section Clock gating, Macro clock rule): out of reset a pin pulses at an
+edge exactly when its port's enable is 1, and in reset every pin pulses at
+every edge. ``tb/pibc_clock_rule.sv`` checks it with one checker on each of
+the 25 clock pins, bound to the four macro modules, and
+``pibc_clock_rule_tb`` runs the ten runs of ``pibc_tb`` with the checkers
+in (tb/README.rst, section Macro clock rule).
+
+The binds first sat in ``pibc_tb`` itself. Sign-off's design check then
+failed, since a sign-off bench may not reach inside the design:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 7 s
+           fail bench/inside: 5 places where the bench reaches inside the design: tb/pibc_tb.sv:309 bind fakeram7_64x256, tb/pibc_tb.sv:310 bind fakeram_256x128, tb/pibc_tb.sv:311 bind fakeram_256x64, tb/pibc_tb.sv:312 bind fakeregfile_128x64, tb/pibc_tb.sv:313 bind fakeregfile_128x64
+
+So the binds sit in ``pibc_clock_rule_tb``, an ``[[extra_bench]]`` of
+signoff/pibc.toml. Sign-off's coverage and mutant runs include an extra
+bench, but a release counts only the design's own bench, and the ``bench``
+and ``gatesim`` checks run only the design's own bench. ``pibc_tb`` reads
+the checkers' counts at the end of a run where ``pibc_clock_rule_tb`` has
+bound them, and fails unless all 25 pins have a checker and both rules have
+judged at least one edge. That guard was seen to fail once, on the first
+version of the checker, which took the bench's clock through a package
+variable that an ``always_comb`` block wrote and Verilator never updated:
+
+.. code-block:: text
+
+   BENCH FAIL macro clock rule: no pulse out of reset or no edge in reset was judged (cycle 9343)
+
+Bad inputs, each a copy of the RTL outside the repository, built with
+``pibc_clock_rule_tb`` and run on all ten runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, applied to every bank of the wrapper
+     - runs failed
+     - first BENCH FAIL line
+   * - survivor 12: ``'!rst_n'`` stuck at 0 in the write gate of
+       ``sram_1r1w_128x64``
+     - 10 of 10
+     - ``BENCH FAIL macro clock rule: pibc_clock_rule_tb.bench.dut.u_idx_rd.g_bank[0].u_idx_bank.u_macro.u_write_clock_rule saw no clock pulse in reset (1.882 ns)``
+   * - survivor 17: ``rst_n`` inverted in ``'!rst_n'`` in the gate of
+       ``sram_256x128``
+     - 10 of 10
+     - ``BENCH FAIL macro clock rule: pibc_clock_rule_tb.bench.dut.u_ref_align.u_ref_bank[3].u_macro.u_clock_rule saw no clock pulse in reset (1.882 ns)``
+   * - the gate of ``sram_256x128`` stuck open (``ce || 1'b1``)
+     - 6 of 10; palette, pass, small and staging hold no copy block, so
+       ``ref_align``'s own gate keeps the banks shut
+     - ``BENCH FAIL macro clock rule: pibc_clock_rule_tb.bench.dut.u_ref_align.u_ref_bank[3].u_macro.u_clock_rule pulsed out of reset with its enable at 0 (1414.794 ns)``
+       (copy)
+   * - the gate of ``sram_256x128`` shut out of reset (``1'b0 || !rst_n``),
+       copy run only
+     - 1 of 1
+     - ``BENCH FAIL macro clock rule: pibc_clock_rule_tb.bench.dut.u_ref_align.u_ref_bank[0].u_macro.u_clock_rule saw no pulse with its enable at 1 (13030.027 ns)``
+
+Mutant 17 shuts the bank's clock in reset as well as opening it out of
+reset, and the reset rule sees it first. Without a change every run passed
+at 4 and 8 lanes, and ``make check-latency``, whose bench wraps ``pibc_tb``
+without the checkers, passed with a copy latency of 6 at both lane counts.
+
+``signoff run signoff/pibc.toml --only design,bench,coverage,mutants -j 6``
+with its own ``--out``, on a clean clone of 0b0c026 (the bench change and
+the pending list without the mutant row), while the verdict run's synthesis
+ran beside it:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        14 of 14 items passed, 67 s
+   PASS  coverage     3 of 3 items passed, 70 s
+           note: 5 points in constant functions, or in code that constants switch off, are not counted
+           note: lines: 99.3% by the design's own bench alone, which is what binds at a release
+           note: branches: 98.5% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 371 s
+           note: all: set aside by rule, without proof, and redrawn: 18. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 2 (all): rtl/ref_fetch.sv:234: u_ref_fetch.half_y stuck at 1 in 'chroma_h + {6'd0, half_y}', in the logic of u_ref_fetch.chroma_rows
+           note: survivor 5 (all): rtl/block_seq.sv:205: u_seq.u_cp_fifo.in_data[68] inverted in 'have_sb <= 1'b0;', in the logic of u_seq.u_cp_fifo.in_data (Yosys's $mux, pin B, bit 34 of 48)
+           note: survivor 29 (all): rtl/wb_stage.sv:559: u_wb.entry_tag[1] stuck at 1 in 'entry_tag[e] == place.tag', in the logic of u_wb.entry_valid (Yosys's $eq, pin A, bit 1 of 2)
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 96 (control): rtl/ref_align.sv:616: 'tag_valid[q] && !first_use && (tag_slot[q] == want_slot[r]) && (tag_word[q] == want_word[r])' stuck at 1 in '!found[MOVE_TO[m]]', in the logic of u_ref_align.move
+
+The items read ``all: 90 % (at least 85), 27 of 30 caught (1 others proved
+equivalent, 1 set aside)`` and ``control: 95 % (at least 70), 19 of 20
+caught``. In mutants.csv both survivors are now caught by
+``pibc_clock_rule_tb.test=staging``, and so is mutant 23 (the gate of a
+staging bank stuck open, ``'ce || !rst_n'`` stuck at 1), which the 1.1 run
+had set aside as changing only a RAM's idle pins and redrawn. With 23 kept
+in the draw, the design's own bench catches 24 of the 30 (80%): 12, 17 and
+23 fall to the clock rule alone, and 2, 5 and 29 survive as traced above.
+The release bar therefore still fails, because a release counts only the
+design's own bench, which may not reach the macro pins.
+
+One pass of each bench, from the mutant check's runs with no mutant on:
+``pibc_tb`` 5.9 s and ``pibc_clock_rule_tb`` 9.8 s of simulation for its
+ten runs, 15.7 s together against the 40 s that sign-off allows.
+
+Gate level: sign-off's ``gatesim`` runs only ``pibc_tb``, so the rule does
+not reach the netlists in sign-off. As a probe, ``signoff run --only
+gatesim -j 6`` with its own ``--out`` ran a scratch copy with the binds in
+``pibc_tb`` on the netlists of the release 1.1 verdict run (synthesis and
+final; 0b0c026 keeps their RTL, constraints and flow): ``PASS gatesim 20 of 20 items
+passed, 708 s``. Every one of its 80 runs (ten runs, three random starts
+and all ones, two netlists) printed the rule's line with 25 pins, for
+example ``macro clock rule: 25 pins, 22267 pulses out of reset each with its
+enable, 3725 pin edges in reset each with a pulse`` (reset_core, final
+netlist).
