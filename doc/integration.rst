@@ -175,7 +175,8 @@ of the BUFx2 that the block's SDC assumes at each input, so its insertion
 delay is larger by that driver's share, given in the sixth column. Its skew
 is the one in the table. The 1.1 figures are ``make check-views``' reading
 of the release's models in the verdict run of release 1.1 (pibc release
-note).
+note). The verdict run of release 1.2 gave the same final database and read
+the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,61 @@ pibc release note
 The newest release comes first. Each section names its release commit, the
 run that gives its verdict, and its listed misses.
 
+Release 1.2
+-----------
+
+Release 1.2 is made from the commit that brings this section (the release
+commit), which adds documents and records to 0b0c026. The design
+is signed off: the verdict run (``make signoff SIGNOFF_FLAGS=--record`` from
+a clean clone of 0b0c026; run record *Release 1.2*, section Verdict run)
+gives SIGNOFF PASS with 28 checks passed, and every project check and the
+views pass. The release commit holds the runs/signoff.csv that this run
+renewed (equal to 1.1's) and its pending list, which is empty.
+
+The change from 1.1 is in the bench alone. The plan now states the macro
+clock rule for all 25 macro clock pins (*pibc plan*, section Clock gating,
+Macro clock rule), and ``pibc_clock_rule_tb`` checks it in each of the ten
+runs, with a checker bound to each pin. It is an extra bench of the
+sign-off configuration, since the sign-off bench may not reach inside the
+design. It catches the two survivors of 1.1 in the SRAM wrappers' gates, so
+the mutant bar passes with 27 of 30 (90%). The RTL, constraints and flow are
+those of 1.1, and the flow gave the same final database byte for byte, so
+every layout and timing figure of 1.1 stands: setup +12.2 ps at SS, hold
++3.6 ps at FF, ``clk`` insertion 331.6 ps at SS.
+
+Listed misses of the release bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - mutants at a release (``signoff run --release``)
+     - 24 of 30 (80%) against 85%
+     - a release counts only the design's own bench, ``pibc_tb``, which
+       sees the ports; the clock rule that catches mutants 12, 17 and 23
+       needs the macro pins, and only the extra bench may reach them. The
+       other three survivors, 2, 5 and 29, were traced as unreachable by a
+       legal stream (run record *Bench, coverage and mutants*)
+
+What the sign-off checks leave unread:
+
+- DRC: seven draws of 128 windows (the verdict run's, which is 1.1's, and
+  ``--seed`` 1 to 6) read 347 of the die's 640 windows; all passed with
+  every marker in the rules that the check does not judge. 293 windows have
+  not been read (run record *Release 1.2*, section DRC windows).
+- Equivalence: the ``rtl`` check rests the same 11 of 55,966 compare points
+  on random cycles as in 1.1 (section Release 1.1 below).
+- Gate level: sign-off's ``gatesim`` runs only ``pibc_tb``, so the clock rule
+  is not checked on the netlists there. A probe with the checkers in
+  ``pibc_tb`` passed ``gatesim`` 20 of 20 on the 1.1 netlists, equal to
+  these, with the rule judged in all 80 runs (run record *Bench, coverage
+  and mutants*, section Macro clock rule).
+
+The figures through the 17 macros rest on their typical-only views, as in
+1.1.
+
 Release 1.1
 -----------
 

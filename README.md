@@ -8,19 +8,19 @@ vectors), adds the residual, clips to 10 bits, streams samples out and writes
 every superblock back to frame memory over AXI. It is one flat block on ASAP7
 with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
-**State: the design is not signed off. Release 1.1 is made from e485412,
-the release commit. Its verdict run (`make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of 9c002a5, whose flow, RTL and constraints e485412
-keeps) gives SIGNOFF OPEN: every sign-off check passes but the mutant bar (25 of 30 against 85%), and every
-project check passes, `make check-clock` included (`clk` insertion 331.6 ps
-against 350 ps at the slow corner). The mutant bar is the one listed miss.
-`make signoff` of a checkout of e485412 without `--record` gives the same
-verdict, SIGNOFF OPEN with 28 checks passed, the record check among them
-(run record *Release 1.1*, section Plain sign-off of the release commit).**
+**State: the design is signed off. Release 1.2 is made from the commit that
+brings this state line (the release commit). Its verdict run (`make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026, whose RTL,
+constraints, flow and bench the release commit keeps) gives SIGNOFF PASS
+with 28 checks passed, and every project check and the hand-off views pass
+(run record *Release 1.2*). `signoff run --release`, whose bars count only
+the design's own bench, fails on the mutant bar: 24 of 30 (80%) against
+85%, the one listed miss of the release bars.**
 
 ![routed pibc](doc/pibc_placed.png)
 
-The picture shows the routed database of the 1.1 verdict run (drawn by
+The picture shows the routed database of the 1.2 verdict run, equal to that
+of 1.1 (drawn by
 scripts/dump_layout.tcl and scripts/draw_layout from its placement, as
 `make picture` does). The macros are dark and the cells of each unit have the
 color of the legend under the layout. The palette cache sits in the northwest
@@ -35,21 +35,21 @@ are in the [pibc interface](doc/interface.rst), the streams between units in
 the [pibc unit interfaces](doc/units.rst), the review findings in the
 [pibc design review](doc/design_review.rst), the notes for the SoC
 integrator in the [pibc integration notes](doc/integration.rst) and the state
-of the release in the [pibc release note](doc/release.rst). The runs of 1.1
-are in the run record *Release 1.1*.
+of the release in the [pibc release note](doc/release.rst). The runs of 1.2
+are in the run record *Release 1.2*, those of 1.1 in *Release 1.1*.
 
 ## Targets and results
 
-Every figure comes from the 1.1 verdict run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of 9c002a5 (run record *Release
-1.1*, section Verdict run), unless the row names another run. e485412 is the
-release commit: it adds to 9c002a5 the record that the run renewed
-(runs/signoff.csv), the picture and documents, and changes no input of the
-flow. `make signoff` of a checkout of e485412 repeated every figure of that
-run: the same `figures:` line of `signoff run`, the same notes and the same
-lines of every project check (section Plain sign-off of the release
-commit). The RTL is that of e633f53. The targets stand at the slow corner
-(SS, 0.63 V, 100 C).
+Every figure comes from the 1.2 verdict run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026 (run record *Release
+1.2*, section Verdict run), unless the row names another run. The release
+commit adds to 0b0c026 the record that the run renewed (runs/signoff.csv,
+equal to 1.1's), the documents and run records, and changes no input of the
+flow or the bench. 0b0c026 keeps the RTL, constraints and flow of 9c002a5,
+the commit of the 1.1 verdict run, and the flow gave the same final
+database byte for byte, so every figure of the layout equals 1.1's. The RTL
+is that of e633f53. The targets stand at the slow corner (SS, 0.63 V,
+100 C).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -68,44 +68,47 @@ commit). The RTL is that of e633f53. The targets stand at the slow corner
 | SLVT share | at most 35% | 17.0% | `make check-targets` |
 | static IR drop, each rail, SS | 3% (18.9 mV) | VDD 2.76% (17.4 mV), VSS 2.85% (18.0 mV) at 130.6 mW | signoff, verdict run |
 | standard cells | about 50,000 | 137,057 at synthesis, 134,830 placed | signoff, verdict run |
-| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, verdict run; `make bench LANES=8` in CI of e485412 |
-| copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency` |
+| throughput, `sb_cycles * lanes / 8` | at most 768 | 768 (no cycle to spare); 770 at 8 lanes | signoff goals, verdict run; `make bench LANES=8` in CI of 0b0c026 |
+| copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency`, verdict run |
 | routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, verdict run |
 | line and branch coverage | 90% each | 99.35% and 98.46% | signoff, verdict run |
-| mutants caught, all and control | 85% and 70% | **83.3% (open)** and 95% | signoff, verdict run |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95%; at a release, by the design's own bench alone, **80% (miss)** and 95% | signoff, verdict run; release run |
+| macro clock rule, 25 macro clock pins | pulse exactly at enabled edges out of reset, at every edge in reset | held in all ten runs of `pibc_clock_rule_tb` | signoff mutants (no mutant on), verdict run |
 
 ## Closed and open
 
-Closed in 1.1: the `clk` insertion delay, which `make check-clock` failed in
-release 1.0 at 350.1 ps. With every clock net routed on M6 and M7 (f9f4c5b)
-it is 331.6 ps at the slow corner, and the clock slew at the registers fell
-from 58.3 to 51.2 ps. The verdict run renewed runs/signoff.csv and the
-release commit holds it with the pending list of the same run, so a clean
-checkout of the release commit passes its own record check. Passing besides:
-timing at every corner in both modes, data slew and load, the static drop,
-routing, DRC on the windows that it draws, LVS, equivalence, gate
-simulation, coverage, every project check, and the hand-off views with
-`make check-views`.
+Closed in 1.2: the mutant bar of sign-off. The plan states the macro clock
+rule for every macro clock pin (*pibc plan*, section Clock gating, Macro
+clock rule), and `pibc_clock_rule_tb`, an extra bench of the sign-off
+configuration, checks it in every run with a checker on each pin. It
+catches the two survivors of 1.1 in the SRAM wrappers' gates, and the draw
+gives 27 of 30 (run record *Bench, coverage and mutants*, section Macro
+clock rule). The pending list is empty. Passing besides, as in 1.1: timing
+at every corner in both modes, data slew and load, the static drop, routing,
+DRC on the windows that it draws, LVS, equivalence, gate simulation,
+coverage, every project check (`make check-clock` included), and the
+hand-off views with `make check-views`.
 
 Open:
 
-- Mutants: 25 of 30 against 85%, after several rounds of better tests, the
-  last a stress run at the limits of the interface. Two survivors change
-  only clock power in the SRAM wrappers' gates, three were traced and no
-  legal stream reaches them (run record *Bench, coverage and mutants*). It
-  is the one row of signoff/pending. `signoff run --release` on the verdict
-  run's database gives SIGNOFF FAIL (28 passed; failed: mutants; record
-  22 of 22), since the release bars allow no open item.
+- The release bars: `signoff run --release` counts only the design's own
+  bench, which may not reach the macro pins, so its mutant bar reads 24 of
+  30 (80%) against 85%. The clock rule catches mutants 12, 17 and 23; 2, 5
+  and 29 were traced and no legal stream reaches them (run record *Bench,
+  coverage and mutants*).
+- The clock rule does not reach the netlists in sign-off, whose `gatesim`
+  runs only `pibc_tb`. A probe with the checkers in `pibc_tb` passed 20 of
+  20 on the netlists of 1.1, equal to those of 1.2.
 - Margins that are small: hold at the fast corner +3.6 ps (a scan input to
   a scan flop's SI pin), the hold of an SRAM data pin +7.2 ps against the
   macro's 50 ps hold, and setup at the slow corner +12.2 ps.
 - What sign-off samples: `drc` reads a draw of 128 of the die's 640
-  windows; the verdict run's draw and four more read 307 of them, all
-  passing with every marker in the rules that stock blocks break too, and
-  333 are unread. `rtl` rests 11 of 55,966 compare points on 20,000 random
-  cycles; each of them holds the block kind, or the copy-tree flag made
-  from it, in a queue that only one kind of block reaches (pibc release
-  note).
+  windows; seven draws (the verdict run's and `--seed` 1 to 6) read 347 of
+  them, all passing with every marker in the rules that stock blocks break
+  too, and 293 are unread. `rtl` rests 11 of 55,966 compare points on
+  20,000 random cycles; each of them holds the block kind, or the copy-tree
+  flag made from it, in a queue that only one kind of block reaches (pibc
+  release note).
 - Tree building prices clock wires at M5's figures (flow/rc.tcl) while the
   clock routes on M6 and M7: the estimate reads the `clk` insertion 14.5%
   over the extraction at SS, with the skew within 3.4 ps. No figure is
@@ -159,7 +162,12 @@ release run (8 threads) and DRC draws (up to three at a time, 10 threads) runnin
 it. From a clean clone of d4f484c (documents after the release commit), with
 an empty HOME and nothing beside it, it passed in 15.1 minutes (905 s:
 ci-early 15.0, ci-function 5.3, ci-bench 3.0 and check-gds-bad 0.0
-minutes). The aim of 20 minutes holds on this host.
+minutes). The aim of 20 minutes holds on this host. Since 0b0c026 the
+function checks run the mutants on two benches, `pibc_tb` and
+`pibc_clock_rule_tb`. `.ci/run` from a clean clone of 0b0c026, with an empty
+HOME, passed in 21.6 minutes (1,297 s; ci-early 21.5, ci-function 6.4,
+ci-bench 3.8 and check-gds-bad 0.0 minutes) while the 1.2 verdict run's
+flow ran beside it on 8 threads.
 
 | target | what it does |
 | --- | --- |
