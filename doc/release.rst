@@ -14,6 +14,11 @@ a clean clone of 0b0c026; run record *Release 1.2*, section Verdict run)
 gives SIGNOFF PASS with 28 checks passed, and every project check and the
 views pass. The release commit holds the runs/signoff.csv that this run
 renewed (equal to 1.1's) and its pending list, which is empty.
+``make signoff`` of a checkout of the release commit, 834a051, without
+``--record`` (on the verdict run's clone) gives the same verdict, SIGNOFF
+PASS with 29 checks passed, the record check among them (22 of 22
+figures), and every project check and the views pass (run record *Release
+1.2*, section Plain sign-off of the release commit).
 
 The change from 1.1 is in the bench alone. The plan now states the macro
 clock rule for all 25 macro clock pins (*pibc plan*, section Clock gating,
@@ -35,12 +40,16 @@ Listed misses of the release bars:
      - figure
      - cause
    * - mutants at a release (``signoff run --release``)
-     - 24 of 30 (80%) against 85%
+     - 25 of 30 (83.3%) against 85%, the draw of 1.1
      - a release counts only the design's own bench, ``pibc_tb``, which
-       sees the ports; the clock rule that catches mutants 12, 17 and 23
-       needs the macro pins, and only the extra bench may reach them. The
-       other three survivors, 2, 5 and 29, were traced as unreachable by a
-       legal stream (run record *Bench, coverage and mutants*)
+       sees the ports; the clock rule that catches mutants 12 and 17 (and
+       23, which a release sets aside) needs the macro pins, and only the
+       extra bench may reach them. The other three survivors, 2, 5 and 29,
+       were traced as unreachable by a legal stream (run record *Bench,
+       coverage and mutants*). ``signoff run --release`` on the verdict
+       run's database gives SIGNOFF FAIL, 28 passed, failed: mutants, with
+       its record check passing on all 22 figures (run record *Release
+       1.2*, section Release run)
 
 What the sign-off checks leave unread:
 

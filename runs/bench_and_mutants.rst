@@ -469,10 +469,12 @@ caught``. In mutants.csv both survivors are now caught by
 ``pibc_clock_rule_tb.test=staging``, and so is mutant 23 (the gate of a
 staging bank stuck open, ``'ce || !rst_n'`` stuck at 1), which the 1.1 run
 had set aside as changing only a RAM's idle pins and redrawn. With 23 kept
-in the draw, the design's own bench catches 24 of the 30 (80%): 12, 17 and
-23 fall to the clock rule alone, and 2, 5 and 29 survive as traced above.
-The release bar therefore still fails, because a release counts only the
-design's own bench, which may not reach the macro pins.
+in the draw, the design's own bench catches 24 of the 30 (the note's 80%):
+12, 17 and 23 fall to the clock rule alone, and 2, 5 and 29 survive as
+traced above. A release counts only the design's own bench, which may not
+reach the macro pins, and then sets 23 aside again: the release run of 1.2
+read 25 of 30 (83.3%), the draw of 1.1, so the release bar still fails (run
+record *Release 1.2*, section Release run).
 
 One pass of each bench, from the mutant check's runs with no mutant on:
 ``pibc_tb`` 5.9 s and ``pibc_clock_rule_tb`` 9.8 s of simulation for its

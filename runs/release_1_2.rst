@@ -4,7 +4,8 @@ Release 1.2
 This record gives the runs of release 1.2: the verdict run of 0b0c026,
 which adds the macro clock rule to the bench and takes the mutant row out
 of the pending list, its comparison with the verdict run of release 1.1,
-and two more draws of the DRC windows. The
+the release run on its database, two more draws of the DRC windows, and
+the plain sign-off of the release commit. The
 bench change and its own runs are in run record *Bench, coverage and
 mutants*, section Macro clock rule. The flow repeats exactly at its pinned
 thread counts (8 threads, 12 for detailed routing, 2 for the checks, 14 for
@@ -237,6 +238,76 @@ The timing at each corner, the hold path and the SRAM hold are those of run
 record *Release 1.1* (sections Verdict run and Hold path): setup +12.2 ps
 at SS, hold +3.6 ps at FF from ``scan_in[7]`` to an SI pin, and +7.2 ps at
 the palette cache's ``wd_in[150]`` against the macro's 50 ps.
+Release run
+-----------
+
+``signoff run signoff/pibc.toml --release -j 8`` with an ``--out`` of its
+own (shortened to ``build/release`` below) ran on the verdict run's
+database from the end of its sign-off step, beside the project checks and
+then beside the plain sign-off below, in 57 minutes (16.2 GB at most). The
+clone was at 0b0c026 when it started. Its lines, the notes left out but
+those of the mutant check:
+
+.. code-block:: text
+
+   signoff 1.6d: pibc (block, asap7); logs in build/release
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 100 s
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  bench        14 of 14 items passed, 121 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  grid         7 of 7 items passed, 155 s
+   PASS  coverage     3 of 3 items passed, 236 s
+   PASS  crossings    5 of 5 items passed, 300 s
+   PASS  equiv        6 of 6 items passed, 492 s
+   PASS  lvs          7 of 7 items passed, 657 s
+   PASS  parasitics   3 of 3 items passed, 887 s
+   PASS  electrical   13 of 13 items passed, 887 s
+   PASS  slack        42 of 42 items passed, 893 s
+   PASS  corners      11 of 11 items passed, 893 s
+   PASS  power        4 of 4 items passed, 1347 s
+   PASS  gatesim      20 of 20 items passed, 1636 s
+   PASS  macros       19 of 19 items passed, 1711 s
+   PASS  ir           2 of 2 items passed, 2457 s
+   PASS  exceptions   3 of 3 items passed, 2583 s
+   PASS  constrained  19 of 19 items passed, 2586 s
+   PASS  clocks       16 of 16 items passed, 2586 s
+   PASS  sdc          21 of 21 items passed, 2590 s
+   FAIL  mutants      1 of 2 items passed, 3102 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside); see build/release/mutants/mutants.csv
+   PASS  drc          3 of 3 items passed, 3119 s
+   PASS  routing      7 of 7 items passed, 3318 s
+   PASS  rtl          7 of 7 items passed, 3418 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   figures: bench_sb_cycles=1536 bench_lanes=4 bench_fill_stalls=46 bench_staging_stalls=0 bench_small_8x8_sb_cycles=1663 bench_small_16x16_sb_cycles=1536 synth_cells=1.3706e+05 die_area_um2=63183 core_area_um2=60970 cell_area_um2=17544 wire_length_um=7.9995e+05 power_mw=130.59 period_ns=0.941 setup_slack_ns=0.012216 hold_slack_ns=0.003561 timed_endpoints=76226 exceptions=12 excepted_endpoints=560 max_delays_ns=14.941 superblock_cycles_at_8_lanes=768
+   SIGNOFF FAIL pibc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant check's notes at the release:
+
+.. code-block:: text
+
+   note: all: set aside by rule, without proof, and redrawn: 18, 23. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   note: survivor 2 (all): rtl/ref_fetch.sv:234: u_ref_fetch.half_y stuck at 1 in 'chroma_h + {6'd0, half_y}', in the logic of u_ref_fetch.chroma_rows
+   note: survivor 5 (all): rtl/block_seq.sv:205: u_seq.u_cp_fifo.in_data[68] inverted in 'have_sb <= 1'b0;', in the logic of u_seq.u_cp_fifo.in_data (Yosys's $mux, pin B, bit 34 of 48)
+   note: survivor 12 (all): rtl/sram_1r1w_128x64.sv:35: '!rst_n' stuck at 0, in the logic of u_idx_rd.g_bank[3].u_idx_bank.u_write_gate.enable
+   note: survivor 17 (all): rtl/sram_256x128.sv:23: u_apb.u_commit_receive.u_req_sync.rst_n inverted in '!rst_n', in the logic of u_ref_align.u_ref_bank[0].u_gate.enable
+   note: survivor 29 (all): rtl/wb_stage.sv:559: u_wb.entry_tag[1] stuck at 1 in 'entry_tag[e] == place.tag', in the logic of u_wb.entry_valid (Yosys's $eq, pin A, bit 1 of 2)
+   note: survivor 96 (control): rtl/ref_align.sv:616: 'tag_valid[q] && !first_use && (tag_slot[q] == want_slot[r]) && (tag_word[q] == want_word[r])' stuck at 1 in '!found[MOVE_TO[m]]', in the logic of u_ref_align.move
+
+At a release the mutant runs use the design's own bench alone. Without the
+clock rule, survivors 12 and 17 stand, and mutant 23 is set aside again as
+changing only a RAM's idle pins, so the draw and its verdicts are those of
+1.1: 25 of 30 (83.3%) against 85%. The verdict run's note, 80.0% by the
+design's own bench alone, counts 23 in the draw as a miss. Every other check
+passed as in the verdict run, and the record check passed on all 22
+figures.
 
 DRC windows
 -----------
@@ -271,3 +342,26 @@ Seeds 3 and 4 read 31 and 20 new windows where the median gave 30 and 21,
 so the median had placed one clip of those draws in a window that another
 draw read; the first five draws still read 307 windows together. 293 of
 the 640 windows (46%) have not been read.
+
+Plain sign-off of the release commit
+------------------------------------
+
+The verdict run's clone was checked out at the release commit 834a051
+(``git pull --ff-only``), and ``make signoff`` ran without ``--record``, in
+63 minutes, with the release run beside it for its first 20 minutes. No
+flow step re-ran, since the release commit changes no input of the flow.
+Its sign-off run ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 520 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the verdict run, with the same notes (in
+another order) and the same ``figures:`` line; the record check passed on
+all 22 figures against the runs/signoff.csv that the release commit holds.
+The project checks printed the lines of the verdict run, times aside, and
+the views and ``make check-views`` passed: ``make signoff`` ended with code
+0.
+

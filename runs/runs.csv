@@ -40,3 +40,5 @@ verdict run 9c002a5 of release 1.1 (sign-off; SS func setup; FF hold),signoff,12
 release run of release 1.1 (signoff run --release on the verdict run's database; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6
 plain sign-off of the release commit e485412 (make signoff without --record; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6
 verdict run 0b0c026 of release 1.2 (sign-off; SS func setup; FF hold; final database equal to 1.1's),signoff,12.2,0.0,3.6,,0,17543.6
+release run of release 1.2 (signoff run --release on the verdict run's database; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6
+plain sign-off of the release commit 834a051 (make signoff without --record; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6

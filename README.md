@@ -8,14 +8,17 @@ vectors), adds the residual, clips to 10 bits, streams samples out and writes
 every superblock back to frame memory over AXI. It is one flat block on ASAP7
 with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
-**State: the design is signed off. Release 1.2 is made from the commit that
-brings this state line (the release commit). Its verdict run (`make signoff
+**State: the design is signed off. Release 1.2 is made from 834a051, the
+release commit. Its verdict run (`make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026, whose RTL,
-constraints, flow and bench the release commit keeps) gives SIGNOFF PASS
+constraints, flow and bench 834a051 keeps) gives SIGNOFF PASS
 with 28 checks passed, and every project check and the hand-off views pass
 (run record *Release 1.2*). `signoff run --release`, whose bars count only
-the design's own bench, fails on the mutant bar: 24 of 30 (80%) against
-85%, the one listed miss of the release bars.**
+the design's own bench, fails on the mutant bar alone: 25 of 30 (83.3%)
+against 85%, the one listed miss of the release bars. `make signoff` of a
+checkout of 834a051 without `--record` gives SIGNOFF PASS, with
+the record check among its 29 passed checks (run record *Release 1.2*,
+section Plain sign-off of the release commit).**
 
 ![routed pibc](doc/pibc_placed.png)
 
@@ -43,7 +46,7 @@ are in the run record *Release 1.2*, those of 1.1 in *Release 1.1*.
 Every figure comes from the 1.2 verdict run, `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026 (run record *Release
 1.2*, section Verdict run), unless the row names another run. The release
-commit adds to 0b0c026 the record that the run renewed (runs/signoff.csv,
+commit 834a051 adds to 0b0c026 the record that the run renewed (runs/signoff.csv,
 equal to 1.1's), the documents and run records, and changes no input of the
 flow or the bench. 0b0c026 keeps the RTL, constraints and flow of 9c002a5,
 the commit of the 1.1 verdict run, and the flow gave the same final
@@ -72,7 +75,7 @@ is that of e633f53. The targets stand at the slow corner (SS, 0.63 V,
 | copy path latency | at most 6 cycles | 6 at 4 and 8 lanes | `make check-latency`, verdict run |
 | routing, DRC, LVS, equivalence | clean, proved | 0 router violations; drc, lvs, rtl, equiv pass; gate simulation 20 of 20 | signoff, verdict run |
 | line and branch coverage | 90% each | 99.35% and 98.46% | signoff, verdict run |
-| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95%; at a release, by the design's own bench alone, **80% (miss)** and 95% | signoff, verdict run; release run |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95%; at a release, with the design's own bench alone, **83.3% (25 of 30, miss)** and 95% | signoff, verdict run; release run |
 | macro clock rule, 25 macro clock pins | pulse exactly at enabled edges out of reset, at every edge in reset | held in all ten runs of `pibc_clock_rule_tb` | signoff mutants (no mutant on), verdict run |
 
 ## Closed and open
@@ -92,10 +95,13 @@ hand-off views with `make check-views`.
 Open:
 
 - The release bars: `signoff run --release` counts only the design's own
-  bench, which may not reach the macro pins, so its mutant bar reads 24 of
-  30 (80%) against 85%. The clock rule catches mutants 12, 17 and 23; 2, 5
-  and 29 were traced and no legal stream reaches them (run record *Bench,
-  coverage and mutants*).
+  bench, which may not reach the macro pins, so its mutant bar reads 25 of
+  30 (83.3%) against 85%, as in 1.1: without the clock rule, survivors 12
+  and 17 stand and mutant 23 is set aside and redrawn. Survivors 2, 5 and
+  29 were traced and no legal stream reaches them (run record *Bench,
+  coverage and mutants*). The release run on the verdict run's database
+  gives SIGNOFF FAIL, 28 passed, failed: mutants, record 22 of 22 (run
+  record *Release 1.2*, section Release run).
 - The clock rule does not reach the netlists in sign-off, whose `gatesim`
   runs only `pibc_tb`. A probe with the checkers in `pibc_tb` passed 20 of
   20 on the netlists of 1.1, equal to those of 1.2.
