@@ -63,7 +63,7 @@ The sign-off run's lines, whole (the build folder's path shortened to
 
 .. code-block:: text
 
-   signoff 1.6d: pibc (block, asap7); logs in /var/cache/pibc-s24/v12-build/signoff/pibc
+   signoff 1.6d: pibc (block, asap7); logs in build/signoff/pibc
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
