@@ -173,7 +173,10 @@ function checks run the mutants on two benches, `pibc_tb` and
 `pibc_clock_rule_tb`. `.ci/run` from a clean clone of 0b0c026, with an empty
 HOME, passed in 21.6 minutes (1,297 s; ci-early 21.5, ci-function 6.4,
 ci-bench 3.8 and check-gds-bad 0.0 minutes) while the 1.2 verdict run's
-flow ran beside it on 8 threads.
+flow ran beside it on 8 threads. From a clean clone of cb947c3 (documents after the
+release commit 834a051), with an empty HOME and nothing beside it, it passed
+in 13.6 minutes (814 s: ci-early 13.5, ci-function 5.0, ci-bench 2.6 and
+check-gds-bad 0.0 minutes).
 
 | target | what it does |
 | --- | --- |
