@@ -284,10 +284,15 @@ model:
 
 # Reference model, committed cases, bench, coverage and mutants. The goals
 # wait for the full run, because the die area goal needs a layout.
+FUNCTION_THREADS := 4
+
 ci-function:
 	python3 -m pytest model -q -p no:cacheprovider
 	python3 model/gen_cases.py --check
-	signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/ci-function
+
+# Watermark ECO: the patched copy and its function checks
+include eco/eco.mk
 
 # The bench at a given lane count (LANES=4 or 8), outside signoff
 LANES ?= 4
@@ -310,10 +315,10 @@ ci-bench:
 	scripts/bench_lanes 8 $(BUILD)/bench-lanes8
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 
-# The test command of the README. The function checks and the flow run side
-# by side, each on 8 threads, and the last line counts the targets that
-# passed.
-CI_TARGETS := ci-function ci-early ci-bench check-gds-bad
+# The test command of the README. The flow takes 8 threads and the function
+# checks of both designs 4 each, all side by side, and the last line counts
+# the targets that passed.
+CI_TARGETS := ci-function ci-eco-function ci-early ci-bench check-gds-bad
 
 ci:
 	scripts/ci_targets $(CI_TARGETS)

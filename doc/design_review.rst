@@ -10,8 +10,11 @@ path and staging. That review came after the RTL of the change, so each of
 its rows says whether the RTL already behaved as the fix states. DR-42 to
 DR-45 come from a review of the SRAM clock gates, an RTL change after the
 second freeze whose reason is the power report of the 4-lane full pass.
-DR-46 comes from the stress run of the bench. A test or
-run that has not landed yet is marked planned.
+DR-46 comes from the stress run of the bench. DR-47 to DR-51 come from a
+review of the superblock watermark, the functional ECO of release 1.3, in its
+first version, in which the watermark was a plain ``pclk`` register compared
+with the APB domain's copy of SB_DONE. A test or run that has not landed yet
+is marked planned, and one that has not run yet is marked to be run.
 
 .. list-table::
    :header-rows: 1
@@ -518,3 +521,58 @@ run that has not landed yet is marked planned.
      - The interface now states that the frame waits inside the block and
        that ``desc_ready`` does not show the wait. The RTL is unchanged.
      - none needed: no check reads the old sentence
+   * - DR-47
+     - SB_DONE counts in decode order, tile by tile, so on a frame of
+       several tile columns a count does not mark complete superblock rows.
+       A 7680x4320 frame in 2x2 tiles of 60 x 34 superblocks: a display path
+       that wants rows 0 to 16 sets 17 x 120 = 2,040, which is reached when
+       only the left tile is written, while row 0 is complete at 2,100.
+     - high
+     - The interface states the count's order and the count at which frame
+       superblock row r is complete (the earlier tile rows, plus the other
+       tile columns of this tile row, plus r - r0 + 1 rows of the last tile
+       column), with that frame as its example. The integration notes state
+       that the early start is only the last tile column's share of a tile
+       row.
+     - the *pibc interface*, section Superblock watermark, and a bench case
+       with two tile columns that checks the event's cycle against the
+       row's completion (to be run)
+   * - DR-48
+     - A new ``pclk`` flop stitched behind a flop on another leaf of the
+       tree sees 25.8 to 40.7 ps of skew at the fast corner, against about
+       20 to 25 ps of clock-to-output and wire, so hold in scan shift misses
+       by 10 to 25 ps. The ECO script had no hold repair.
+     - medium
+     - The ECO script repairs hold and slew on new and reconnected nets
+       before the incremental route, and legalizes only the new cells.
+     - the ECO's sign-off run, hold in mode ``shift`` at FF, and the scan
+       shift simulation of the changed chains (both to be run)
+   * - DR-49
+     - 1.2's final database has a filler in every free site, so detailed
+       placement of about 300 new cells among locked start cells finds no
+       site and stops.
+     - low
+     - The ECO script removes the fillers first and places them again after
+       routing. The frozen check lists the fillers among its exceptions,
+       with that reason.
+     - the frozen check of the ECO's sign-off run (to be run)
+   * - DR-50
+     - With the next set committed, frame N+1 starts a few ``clk`` cycles
+       after frame N's last B response, before FRAME_DONE reaches STATUS.
+       A driver that writes the watermark after FRAME_DONE writes it in
+       mid-frame, and can miss the event or take it for the wrong frame.
+     - medium
+     - SB_WATERMARK joins the configuration set and is committed with its
+       frame. The compare runs in the core domain, on the frame's own
+       watermark, taken by its FRAME beat, and on the exact write-back
+       count.
+     - bench cases of back-to-back frames with different watermarks, of a
+       watermark of 0 and of one above the frame's superblock count (to be
+       run)
+   * - DR-51
+     - With the APB copy of SB_DONE at 50 and a watermark of 60, a write of
+       50 at the edge of a status transfer that brings 50 again sets the
+       event or not, depending on one cycle.
+     - low
+     - Removed by DR-50, since the compare no longer reads the APB copy.
+     - the cases of DR-50 (to be run)

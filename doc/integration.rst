@@ -17,6 +17,14 @@ gives the clock figures in their own columns, with the driving cell's share
 taken out as in its Liberty models; its static drop equals the closing
 pass's (17.4 and 18.0 mV at SS).
 
+Release 1.3 adds the superblock watermark (section Superblock watermark). Its
+layout is a functional ECO of release 1.2's routed database. The cells of
+1.2 stay where they are, apart from the fillers and the gates that the change
+leaves without a load, and the new logic is placed near the south edge and
+routed incrementally. The figures below are those of the databases named
+above, before the ECO. The *pibc plan* describes the ECO, and the ECO's own
+sign-off run gives its figures.
+
 Outline and orientation
 -----------------------
 
@@ -363,6 +371,50 @@ quickly enough. Write-back needs a B response within about 28 cycles (26 ns)
 of its AW at the port on average, and 64-wide copies need read data within
 about 128 cycles of the AR (estimates). Longer latencies lower the rate in
 proportion. The *pibc plan*, section Throughput, derives these figures.
+
+Superblock watermark
+--------------------
+
+Release 1.3 changes no port. The pins, their places and the external delays
+of the constraints are those of release 1.2. The read and write decode of
+the APB registers changes, so take the APB arcs from 1.3's Liberty models.
+The change adds about 70 flops, half on each clock, as scan flops in chains
+that already hold flops of their clock, so the scan ports stay as they are
+while some chains grow (the chain lengths under Scan are 1.2's).
+
+In the registers, 1.3 adds SB_WATERMARK at 0x038, STATUS bit 4
+(SB_WATERMARK, W1C) and IRQ_ENABLE bit 4, and ``apb_irq`` includes bit 4 like
+the other status bits. SB_WATERMARK belongs to the configuration set, so each
+frame carries its own watermark. In release 1.2, 0x038 returns
+``apb_pslverr``. The *pibc interface*, section Superblock watermark, gives
+the count order, the event's timing and every case in which the watermark
+meets a commit, a clear or a reset.
+
+A display driver uses the watermark as follows:
+
+1. From the frame superblock row after which you want to start reading,
+   compute the count with the formula of the *pibc interface*.
+2. Write SB_WATERMARK with the frame's other settings and COMMIT them
+   together. The register keeps its value, so every COMMIT sends the value
+   last written. Write 0 for a frame that needs no early start.
+3. Set IRQ_ENABLE bit 4 once, and again after a ``presetn`` reset.
+4. When ``apb_irq`` rises with STATUS bit 4 set, clear the bit by writing
+   0x10 to STATUS and start reading the frame up to that row.
+
+Write a frame's watermark before its COMMIT, not in answer to the previous
+frame's FRAME_DONE. When its set is already committed, a frame can start a
+few ``clk`` cycles after the last B response of the frame before, long
+before FRAME_DONE reaches STATUS, and a watermark written then goes only
+with the set after.
+
+SB_DONE counts superblocks in decode order, tile by tile. In a frame of one
+tile column this is raster order, and a row is complete as soon as its last
+superblock is written. In a frame of several tile columns a frame superblock row is complete only
+when the last tile column has written it, after the other tile columns have
+written the whole tile row. The early start is therefore only the last tile
+column's share of a tile row. In a 7680x4320 frame of 2x2 tiles, for
+example, row 0 is complete only after about a quarter of the frame has been
+written.
 
 Scan
 ----

@@ -1,8 +1,9 @@
 pibc interface
 ==============
 
-This document specifies what is seen at the ports and registers of ``pibc``.
-It is complete enough to build a testbench and a reference model from.
+This document specifies what is seen at the ports and registers of ``pibc``
+in release 1.3. It is complete enough to build a testbench and a reference
+model from.
 Sizes are in samples unless a unit is given.
 
 Ports
@@ -515,12 +516,12 @@ listed read 0.
    * - 0x004
      - STATUS
      - RO and W1C
-     - 0 FRAME_DONE, 1 AXI_ERROR, 2 BV_ERROR, 3 UNSUPPORTED (W1C); 8 BUSY,
-       9 COMMIT_PENDING (RO)
+     - 0 FRAME_DONE, 1 AXI_ERROR, 2 BV_ERROR, 3 UNSUPPORTED, 4 SB_WATERMARK
+       (W1C); 8 BUSY, 9 COMMIT_PENDING (RO)
    * - 0x008
      - IRQ_ENABLE
      - RW
-     - 3:0, one bit for each W1C bit of STATUS
+     - 4:0, one bit for each W1C bit of STATUS
    * - 0x00C
      - FRAME_SIZE
      - RW
@@ -567,19 +568,24 @@ listed read 0.
      - RO
      - 31:0, cycles in which ``recon`` had a beat but the staging position was
        not free, counted from the FRAME beat
+   * - 0x038
+     - SB_WATERMARK
+     - RW
+     - 15:0, count of written-back superblocks at which STATUS.SB_WATERMARK
+       is set, 0 for none
 
 ``apb_pstrb`` masks the bytes written. ``apb_irq`` is 1 while any STATUS bit
-0 to 3 is set with its IRQ_ENABLE bit.
+0 to 4 is set with its IRQ_ENABLE bit.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-The registers FRAME_SIZE to UV_STRIDE form the configuration set. A write to
-COMMIT copies the set and passes it to the core by a four-phase handshake;
-COMMIT_PENDING is 1 until the core has captured it. A COMMIT while
-COMMIT_PENDING is 1 returns ``apb_pslverr`` and is ignored. Writes to the
-set's registers while a commit is pending change the registers, not the set in
-flight.
+The registers FRAME_SIZE to UV_STRIDE and SB_WATERMARK form the
+configuration set. A write to COMMIT copies the set and passes it to the core
+by a four-phase handshake; COMMIT_PENDING is 1 until the core has captured
+it. A COMMIT while COMMIT_PENDING is 1 returns ``apb_pslverr`` and is
+ignored. Writes to the set's registers while a commit is pending change the
+registers, not the set in flight.
 
 The core holds at most one captured set that no frame has used yet. It
 acknowledges a commit only when that slot is empty, so COMMIT_PENDING stays 1
@@ -587,9 +593,120 @@ while a captured set waits for its FRAME beat. Each FRAME beat takes the
 captured set, which then stays the frame's configuration to its end.
 
 Status returns from the core by a second four-phase handshake: frame done,
-AXI and vector errors, the unsupported flag, SB_DONE and the stall counts arrive in STATUS a few
-``pclk`` cycles after the event. BUSY is 1 from a FRAME beat until its frame
-is completely written back.
+AXI and vector errors, the unsupported flag, the watermark event, SB_DONE and
+the stall counts arrive in STATUS a few ``pclk`` cycles after the event (see
+Superblock watermark for the figures). BUSY is 1 from a FRAME beat until its
+frame is completely written back.
+
+Superblock watermark
+~~~~~~~~~~~~~~~~~~~~
+
+SB_WATERMARK sets STATUS bit 4 once a programmed number of a frame's
+superblocks have been written back, so that a display path can start reading
+the frame before it is done. Release 1.2 has no watermark: there 0x038
+returns ``apb_pslverr``, and STATUS bit 4 and IRQ_ENABLE bit 4 read 0.
+
+You write SB_WATERMARK with the frame's other settings, and COMMIT passes it
+to the core with them. The FRAME beat that takes the captured set also takes
+its watermark, so each frame is compared with its own. A read of
+SB_WATERMARK returns the register, not the watermark of the frame in
+progress, and a write reaches only the sets committed after it.
+
+The core counts the frame's written-back superblocks as SB_DONE does. The
+count steps at the ``clk`` edge after the one at which the AXI port accepts
+the B response that completes a superblock. In the cycle after the edge at
+which the count steps onto the frame's watermark, the core raises the
+watermark event, and the status transfer carries it to STATUS bit 4. A
+watermark of 0, or one above the frame's superblock count
+``ceil(width / 64) * ceil(height / 64)``, never sets the bit. A watermark
+equal to the superblock count sets bit 4 in the same status transfer as
+FRAME_DONE. You clear the bit by writing 1 to it.
+
+SB_DONE counts superblocks in decode order, tile by tile. Tiles arrive in the
+standard's order, tile rows from the top and the tiles of a tile row from the
+left, each after its TILE beat, and the superblocks of a tile arrive in raster
+order within the tile. Write-back retires superblocks in that order, so a
+count of ``k`` means that the first ``k`` superblocks of the order are in
+frame memory. In a frame of one tile column this is the frame's raster order,
+and frame superblock row ``r`` is complete at a count of
+``(r + 1) * sb_cols``, with ``sb_cols = ceil(width / 64)``. In a frame of
+several tile columns a row is complete only when the last tile column has
+written it. For row ``r`` of a tile row whose first superblock row is ``r0``
+and which is ``h`` superblock rows high, the count is::
+
+   sb_cols * r0 + (sb_cols - w_last) * h + (r - r0 + 1) * w_last
+
+where ``w_last`` is the last tile column's width in superblocks (its
+``tile_sb_cols``, see Copy function) and ``r0`` is ``row_start / 16`` of the
+tile row's TILE beats. The three terms are the superblocks of
+the earlier tile rows, all superblocks of the other tile columns of this tile
+row, and rows ``r0`` to ``r`` of the last tile column. A 7680x4320 frame has
+120 x 68 superblocks. In 2x2 tiles of 60 x 34 superblocks its rows complete
+at these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame superblock row
+     - ``r0``, ``h``
+     - complete at
+   * - 0
+     - 0, 34
+     - 2,100
+   * - 16
+     - 0, 34
+     - 3,060
+   * - 33
+     - 0, 34
+     - 4,080
+   * - 34
+     - 34, 34
+     - 6,180
+   * - 67
+     - 34, 34
+     - 8,160
+
+A raster count for rows 0 to 16 would be 2,040, which this frame reaches when
+its left tile is complete and row 0 still lacks its right half.
+
+Status transfers follow one another without a gap, and each carries the
+events raised up to its start and the counts of that cycle. Its request
+reaches the APB side through two ``pclk`` flops, the APB side captures the
+data in the next cycle and updates STATUS in the cycle after, and the
+acknowledge returns through two ``clk`` flops. With ``clk`` at 941 ps and
+``pclk`` at 4.0 ns a transfer starts every six ``pclk`` cycles (24 ns), and
+STATUS changes 13.2 to 14.1 ns after the ``clk`` edge at which a transfer
+starts. An event waits for the next start, so STATUS bit 4 is set 14.1 to
+38.1 ns (3.5 to 9.5 ``pclk`` cycles) after the edge at which the count steps
+onto the watermark. ``apb_irq`` follows one ``pclk`` cycle later. A
+synchronizer flop that resolves late adds one cycle of its clock to a
+crossing, which these figures leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - back-to-back frames with different watermarks
+     - each frame sets bit 4 at its own watermark. The earlier frame's
+       count stands still until it returns to 0 at the new frame's start,
+       and the new frame takes its watermark in between, so the last count
+       of one frame never raises the next frame's event, even when the two
+       are equal. If bit 4 is still set from the earlier
+       frame, the later event leaves it set
+   * - watermark of 0
+     - no event in that frame
+   * - watermark above the frame's superblock count
+     - no event in that frame. The count stops at the superblock count and
+       returns to 0 when the next frame starts
+   * - COMMIT while a captured set waits for its FRAME beat
+     - the new set and its watermark wait in the handshake, with
+       COMMIT_PENDING 1, until a FRAME beat takes the waiting set. The
+       waiting set keeps its own watermark, and the new set is captured
+       next, for the frame after
+   * - write to SB_WATERMARK while a frame runs or a commit is pending
+     - the frame and the set in flight keep their watermarks. The new value
+       goes with the next COMMIT
 
 Resets
 ------
@@ -616,7 +733,13 @@ the APB domain.
        AXI port is idle or together with the interconnect's reset of that port.
        A descriptor offered in the first cycle after reset is accepted only
        when ``desc_ready`` is 1, which it is for TILE, BLOCK, PALETTE and INDEX
-       beats at once, and for a FRAME beat once a set is captured
+       beats at once, and for a FRAME beat once a set is captured.
+       The frame in progress loses its watermark with the rest of its
+       state, so it raises no watermark event, and an event whose status
+       transfer has not completed may be lost. A watermark in a commit in
+       flight is captured again with its set, and one in a captured set is
+       lost with it. SB_WATERMARK keeps its value, so the next COMMIT sends
+       it again
    * - ``presetn`` alone
      - the registers return to their reset values (0, ID aside), pending
        status is cleared and ``apb_irq`` falls. A commit in flight is
@@ -624,7 +747,17 @@ the APB domain.
        core keeps it. The core's frame in progress continues. An APB access
        that starts in the first ``pclk`` cycle after ``presetn`` rises waits
        with ``apb_pready`` 0 until the reset synchronizer releases (at most
-       three cycles) and then completes normally
+       three cycles) and then completes normally. At 0x038 such an access
+       reads 0 or writes the register, with ``apb_pslverr`` 0.
+       SB_WATERMARK, STATUS bit 4 and IRQ_ENABLE bit 4 return to 0 with the
+       other registers, so you write the watermark again before the next
+       COMMIT. The core keeps the watermark of the frame in progress and of
+       a captured set. An event that has not reached the APB side when the
+       reset starts, or that is raised later, sets STATUS bit 4 after the
+       reset ends, and ``apb_irq`` stays 0 until you set IRQ_ENABLE bit 4
+       again. An event that had reached the APB side is cleared with the
+       pending status, and a watermark in a withdrawn commit is lost with
+       its set
 
 Shared resources
 ----------------
@@ -659,8 +792,12 @@ Where requests can meet on one address or resource, the outcome is:
      - the copy waits until the pointer passes the reference's last superblock
    * - configuration
      - a commit arrives while a frame runs
-     - the running frame keeps its set; the new set waits for the next FRAME
-       beat
+     - the running frame keeps its set and its watermark; the new set waits
+       for the next FRAME beat
+   * - STATUS bits 0 to 4
+     - a W1C write clears a bit in the ``pclk`` cycle in which a status
+       transfer sets it
+     - the bit stays 1, because the new event wins over the clear
    * - AXI reads and writes
      - reference reads and write-back writes to the same address
      - cannot meet, since a copy reads only superblocks whose writes have
