@@ -293,6 +293,7 @@ ci-function:
 
 # Watermark ECO: the patched copy and its function checks
 include eco/eco.mk
+include flow/watermark.mk
 
 # The bench at a given lane count (LANES=4 or 8), outside signoff
 LANES ?= 4
@@ -420,14 +421,30 @@ picture: $(FINAL_DB)
 	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/dump_layout.tcl RUN_LOG_NAME_STEM=6_picture
 	python3 scripts/draw_layout $(BUILD)/picture/boxes.txt doc/pibc_placed.png
 
-# Sign-off: the flow to GDS, the signoff command in both modes on 14 cores
-# (nothing else runs then), then the project's own checks and the hand-off
-# views with their check. Every step runs even after a failure, so that one
-# run lists every miss, and the target fails if any step failed.
+# Sign-off of release 1.2 and of the watermark ECO built on its database:
+# both flows to GDS, the signoff command on each, side by side on 7 cores
+# each (nothing else runs then), then the project's own checks and the
+# hand-off views with their check on each. Every step runs even after a
+# failure, so that one run lists every miss, and the target fails if any step
+# failed.
+SIGNOFF_THREADS ?= 14
+ECO_SIGNOFF_THREADS ?= 14
+CHECK_STEPS := check-gds-final check-floorplan-final check-power-sources check-targets check-clock check-scan \
+  check-xprop check-latency views check-views
+ECO_CHECK_STEPS := eco-check-gds-final eco-check-floorplan-final eco-check-targets eco-check-clock eco-check-scan \
+  eco-check-xprop eco-check-latency eco-views eco-check-views
+
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(ECO_GDS)
 	@status=0; \
-	for step in signoff-run check-gds-final check-floorplan-final check-power-sources check-targets check-clock check-scan check-xprop check-latency views check-views; do \
+	echo "signoff: signoff-run and eco-signoff-run side by side"; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_THREADS=7 > $(BUILD)/signoff-run.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory eco-signoff-run ECO_SIGNOFF_THREADS=7 > $(BUILD)/eco-signoff-run.log 2>&1 & second=$$!; \
+	if wait $$first; then echo "signoff: signoff-run passed"; else echo "signoff: signoff-run FAILED"; status=1; fi; \
+	tail -n 40 $(BUILD)/signoff-run.log; \
+	if wait $$second; then echo "signoff: eco-signoff-run passed"; else echo "signoff: eco-signoff-run FAILED"; status=1; fi; \
+	tail -n 40 $(BUILD)/eco-signoff-run.log; \
+	for step in $(CHECK_STEPS) $(ECO_CHECK_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step FAILED"; status=1; fi; \
@@ -438,7 +455,7 @@ signoff: $(FINAL_GDS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv in the same run
 SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/pibc.toml -j 14 $(SIGNOFF_FLAGS)
+	signoff run signoff/pibc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 check-gds-final: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_gds_layers $(FINAL_GDS)

@@ -1522,6 +1522,104 @@ chain ends on the first stage of a synchronizer, because that flop captures
 asynchronous data and would drive ``scan_out`` directly. The scan ports are
 declared in the RTL, with the outputs tied low until insertion.
 
+Watermark ECO
+-------------
+
+Release 1.3 adds the superblock watermark (SB_WATERMARK, STATUS bit 4 and
+IRQ_ENABLE bit 4, see the *pibc interface*) to ``apb_regs`` as a functional
+ECO of release 1.2's routed database. The RTL of 1.2, its bench and its flow
+stay as they are, so that make rebuilds 1.2's final database. The change is a
+patch (``eco/watermark.patch``) that make applies to a copy, and the ECO is a
+script of eight steps on a copy of 1.2's final database (``flow/watermark.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - database
+     - what it does
+   * - 1
+     - ``1_2_yosys.v``
+     - synthesizes the patched RTL with 1.2's settings, which is the ECO's
+       ``files.synth``
+   * - 2
+     - ``7_1_cones.odb``
+     - proves each ``apb_regs`` register of 1.2 equal or changed (Yosys
+       ``equiv_simple``, then SAT), copies the patched fan-in cones of the
+       changed and new registers into the database, and removes the gates
+       that then drive nothing
+   * - 3
+     - ``7_2_unfill.odb``
+     - removes the fillers, so that the new cells find free sites (W-3)
+   * - 4
+     - ``7_3_place.odb``
+     - places each new cell among the cells it connects to, then legalizes
+       with every start cell locked
+   * - 5
+     - ``7_4_scan.odb``
+     - makes the new flops scan flops, clocks each from the nearest leaf buffer
+       of its own tree that already clocks ``apb_regs`` flops, and stitches
+       each clock's new flops into the chain of a ``apb_regs`` flop of that
+       clock, with no new port
+   * - 6
+     - ``7_5_repair.odb``
+     - repairs slew, load and hold (15 ps margin, both corners) on the new and
+       reconnected nets only, with every other net held (W-2)
+   * - 7
+     - ``7_6_route.odb``
+     - destroys the wires of every net whose pins changed or moved and routes
+       them incrementally, including nets whose pins lose their access point
+       (DRT-1231)
+   * - 8
+     - ``6_final.odb``
+     - fills, then runs the flow's final report and GDS step
+
+The synthesis buffers of the patched netlist are left out of the copied cones,
+as the floorplan removes them in the full flow, and step 6 buffers where
+needed.
+
+Frozen goals
+~~~~~~~~~~~~
+
+The goals on the frozen check's figures follow from the patch, before the ECO
+runs on 1.2's database. Step 2 on the patched synthesis finds 70 new registers
+(35 on each clock) and 18 changed ones (``apb_prdata[15:0]``,
+``apb_pslverr`` and ``apb_irq``). The other 645 registers of ``apb_regs``
+keep their next state: 620 are proved by ``equiv_simple`` and 25 more by SAT.
+The cones of the 88 registers hold 677 gates and 747 new nets, and read 158
+outputs of 1.2's registers and 52 inputs of the unit. On 1.2's placed
+database, 56 gates of the old cones are left without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - cells_added
+     - 890
+     - 677 cone gates and 70 flops, plus one hold buffer for each new flop and
+       one slew buffer for every ten new cells (138)
+   * - cells_removed
+     - 100
+     - the 56 dead gates, plus up to two hold buffers that the 1.2 flow put
+       on each of the 18 changed registers' inputs
+   * - cells_resized
+     - 25
+     - one in ten of the 210 drivers whose nets gain loads
+   * - cells_moved
+     - 25
+     - only resized start cells can move, since every other one is locked
+   * - nets_rerouted
+     - 1,400
+     - 747 new nets, 210 nets that gain loads, about 140 input nets of the
+       removed gates, 2 chain joints, about 20 clock leaves and 20 scan enable
+       nets, and one net for each repair buffer (138)
+
+The fillers that step 3 removes and step 8 places again, the new flops on
+the clock trees, and the start cells that the repair resizes or moves are
+listed as exceptions of the frozen check.
+
 Verification
 ------------
 
