@@ -85,8 +85,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_6_route.odb flow/watermark_fill.tc
 	$(call ECO_STEP,$<,$@,,watermark_fill.tcl)
 	cp $(ECO_RESULTS)/7_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
+# The flow's own copy of the final constraints reads 5_route.sdc, which the
+# ECO has not, so the start's constraints are copied here
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) PIBC_CORNERS=1 do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/7_0_start.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) PIBC_CORNERS=1 do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_FLOW) PIBC_CORNERS=1 do-gds

@@ -37,6 +37,10 @@ proc report_worst {label} {
     $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 report_worst "before"
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair slew and load, then hold with the flow's margin. Setup is only
 # reported: the new paths are APB paths of 4 ns and one compare at the core
@@ -56,16 +60,18 @@ wm_unlock $locked
 check_placement -verbose
 
 # List what the repairs added or resized
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![dict exists $wm_start_cells $name]} {
-    if {[string match *repair* $name] || [string match *hold* $name] || [string match *split* $name] || \
-        [string match *rebuffer* $name] || [string match *clone* $name]} {
-      puts $wm_log "added $name $master"
-    }
-  } elseif {[lindex [dict get $wm_start_cells $name] 0] ne $master} {
-    puts $wm_log "resized $name [lindex [dict get $wm_start_cells $name] 0] -> $master"
+  if {![dict exists $before_repair $name]} {
+    puts $wm_log "added $name $master"
+    incr added
+  } elseif {[dict get $before_repair $name] ne $master} {
+    puts $wm_log "resized $name [dict get $before_repair $name] -> $master"
+    incr resized
   }
 }
+puts "wm_repair: $added cells added and $resized resized by the repairs"
 wm_close 5_repair

@@ -1,15 +1,9 @@
-# Watermark ECO: incremental route
+# Watermark ECO: route the change
 
 source $::env(PIBC_ROOT)/flow/watermark_common.tcl
 wm_open 6_route
 wm_read_start
 set start [clock seconds]
-
-# Reopen the global routes
-if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-}
-global_route -start_incremental -allow_congestion
 
 # Find the nets to route again: new nets, nets whose pins changed, and the
 # nets of new, resized or moved cells
@@ -36,7 +30,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Destroy their wires, so that the router takes only them
+# Route every net globally, which gives the new nets their guides. An
+# incremental window opened on a database read from disk holds no routes,
+# so the global router then routed none of the new nets, and the detailed
+# router left them without wires and without a violation. The nets that keep
+# their wires keep them: the detailed router takes only nets without wires
+# and what is in violation.
+if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -allow_congestion
+
+# Destroy the wires of the nets to route again, so that the router takes
+# them whole
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -47,7 +53,17 @@ puts "wm_route: rerouting [dict size $reroute] nets"
 foreach name [lsort [dict keys $reroute]] {
   puts $wm_log "rerouted $name"
 }
-global_route -end_incremental -allow_congestion
+
+# Check that every net to route has its guides
+set unguided {}
+foreach net [dict values $reroute] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "wm_route: [llength $unguided] nets have no global route, among them [lrange $unguided 0 4]"
+}
 
 # Take the rules off the nets that keep their wires. The router reads the
 # clock trunks' double spacing against pins that the first route passed and
@@ -102,6 +118,19 @@ dict for {name rule} $ruled {
 puts "wm_route: [dict size $reroute] nets rerouted, $violations violations, [expr {[clock seconds] - $start}] s"
 if {$violations > 0} {
   error "wm_route: detailed_route left $violations violations (7_6_route_drc.rpt)"
+}
+
+# Check that no net with two pins or more is left without wires, which the
+# router does not count as a violation
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "wm_route: [llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
 }
 
 # Report antennas, which sign-off judges

@@ -9,8 +9,59 @@ synth = "build/eco/pibc/results/asap7/pibc/base/1_2_yosys.v"
 odb = "build/eco/pibc/results/asap7/pibc/base/6_final.odb"
 gds = "build/eco/pibc/results/asap7/pibc/base/6_final.gds"
 
-# frozen start
-# The [frozen] table, with release 1.2's final database as its start, goes here.
+# The ECO keeps 1.2's ports, pins, outline, placement and clock tree. The
+# exceptions, by kind:
+# - FILLER*: the fillers and decaps of the filler step, which the ECO removes
+#   so that new cells find free sites and places again after routing (W-3);
+# - the 56 gates that read only the old next state of the 18 changed
+#   registers and drive nothing once the registers take their new cones
+#   (flow/watermark_cones.tcl lists them in 7_1_cones.rpt);
+# - the 70 new registers, which join the clock trees at existing leaves.
+# The repair of the ECO resized and moved no start cell in the run of the
+# run record *Watermark ECO*, so none is listed.
+[frozen]
+start = "build/pibc/results/asap7/pibc/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "FILLER*",
+  "u_apb._3716_", "u_apb._3717_", "u_apb._3727_", "u_apb._3728_", "u_apb._3738_",
+  "u_apb._3739_", "u_apb._3748_", "u_apb._3749_", "u_apb._3758_", "u_apb._3759_",
+  "u_apb._3768_", "u_apb._3769_", "u_apb._3794_", "u_apb._3795_", "u_apb._3796_",
+  "u_apb._3825_", "u_apb._3826_", "u_apb._3850_", "u_apb._3851_", "u_apb._3862_",
+  "u_apb._3863_", "u_apb._3864_", "u_apb._3878_", "u_apb._3879_", "u_apb._3894_",
+  "u_apb._3895_", "u_apb._3904_", "u_apb._3905_", "u_apb._3914_", "u_apb._3915_",
+  "u_apb._3932_", "u_apb._3933_", "u_apb._3951_", "u_apb._3952_", "u_apb._6063_",
+  "u_apb._6064_", "u_apb._6065_", "u_apb._6066_", "u_apb._6067_", "u_apb._6068_",
+  "u_apb._6069_", "u_apb._6070_", "u_apb._6071_", "u_apb._6072_", "u_apb._6073_",
+  "u_apb._6074_", "u_apb._6075_", "u_apb._6076_", "u_apb._6077_", "u_apb._6078_",
+  "u_apb._6079_", "u_apb._6080_", "u_apb._6104_", "u_apb._6105_", "u_apb._6106_",
+  "u_apb.place16468",
+  "u_apb.irq_enable_wm$_SDFFE_PN0P_", "u_apb.sb_done_lsb$_SDFF_PN0_", "u_apb.set[120]$_SDFFE_PN0P_",
+  "u_apb.set[121]$_SDFFE_PN0P_", "u_apb.set[122]$_SDFFE_PN0P_", "u_apb.set[123]$_SDFFE_PN0P_",
+  "u_apb.set[124]$_SDFFE_PN0P_", "u_apb.set[125]$_SDFFE_PN0P_", "u_apb.set[126]$_SDFFE_PN0P_",
+  "u_apb.set[127]$_SDFFE_PN0P_", "u_apb.set[128]$_SDFFE_PN0P_", "u_apb.set[129]$_SDFFE_PN0P_",
+  "u_apb.set[130]$_SDFFE_PN0P_", "u_apb.set[131]$_SDFFE_PN0P_", "u_apb.set[132]$_SDFFE_PN0P_",
+  "u_apb.set[133]$_SDFFE_PN0P_", "u_apb.set[134]$_SDFFE_PN0P_", "u_apb.set[135]$_SDFFE_PN0P_",
+  "u_apb.status_wm$_SDFF_PN0_", "u_apb.sticky_wm$_SDFF_PN0_", "u_apb.u_commit_receive.data[120]$_SDFFE_PN0P_",
+  "u_apb.u_commit_receive.data[121]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[122]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[123]$_SDFFE_PN0P_",
+  "u_apb.u_commit_receive.data[124]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[125]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[126]$_SDFFE_PN0P_",
+  "u_apb.u_commit_receive.data[127]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[128]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[129]$_SDFFE_PN0P_",
+  "u_apb.u_commit_receive.data[130]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[131]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[132]$_SDFFE_PN0P_",
+  "u_apb.u_commit_receive.data[133]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[134]$_SDFFE_PN0P_", "u_apb.u_commit_receive.data[135]$_SDFFE_PN0P_",
+  "u_apb.u_commit_send.data[120]$_DFFE_PP_", "u_apb.u_commit_send.data[121]$_DFFE_PP_", "u_apb.u_commit_send.data[122]$_DFFE_PP_",
+  "u_apb.u_commit_send.data[123]$_DFFE_PP_", "u_apb.u_commit_send.data[124]$_DFFE_PP_", "u_apb.u_commit_send.data[125]$_DFFE_PP_",
+  "u_apb.u_commit_send.data[126]$_DFFE_PP_", "u_apb.u_commit_send.data[127]$_DFFE_PP_", "u_apb.u_commit_send.data[128]$_DFFE_PP_",
+  "u_apb.u_commit_send.data[129]$_DFFE_PP_", "u_apb.u_commit_send.data[130]$_DFFE_PP_", "u_apb.u_commit_send.data[131]$_DFFE_PP_",
+  "u_apb.u_commit_send.data[132]$_DFFE_PP_", "u_apb.u_commit_send.data[133]$_DFFE_PP_", "u_apb.u_commit_send.data[134]$_DFFE_PP_",
+  "u_apb.u_commit_send.data[135]$_DFFE_PP_", "u_apb.u_status_receive.data[85]$_SDFFE_PN0P_", "u_apb.u_status_send.data[85]$_DFFE_PP_",
+  "u_apb.wm_frame[0]$_SDFFE_PN0P_", "u_apb.wm_frame[10]$_SDFFE_PN0P_", "u_apb.wm_frame[11]$_SDFFE_PN0P_",
+  "u_apb.wm_frame[12]$_SDFFE_PN0P_", "u_apb.wm_frame[13]$_SDFFE_PN0P_", "u_apb.wm_frame[14]$_SDFFE_PN0P_",
+  "u_apb.wm_frame[15]$_SDFFE_PN0P_", "u_apb.wm_frame[1]$_SDFFE_PN0P_", "u_apb.wm_frame[2]$_SDFFE_PN0P_",
+  "u_apb.wm_frame[3]$_SDFFE_PN0P_", "u_apb.wm_frame[4]$_SDFFE_PN0P_", "u_apb.wm_frame[5]$_SDFFE_PN0P_",
+  "u_apb.wm_frame[6]$_SDFFE_PN0P_", "u_apb.wm_frame[7]$_SDFFE_PN0P_", "u_apb.wm_frame[8]$_SDFFE_PN0P_",
+  "u_apb.wm_frame[9]$_SDFFE_PN0P_",
+]
+reason = "fillers are removed for the new cells and placed again after routing; the listed gates are dead once the changed registers take their new cones; the listed registers are the watermark's new flops, clocked from existing leaves of their own trees"
 
 [[mode]]
 name = "func"
@@ -196,3 +247,25 @@ lef = [
   "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
+
+# Frozen figures of the ECO, derived from the patch in the pibc plan (section
+# Watermark ECO, Frozen goals)
+[[goal]]
+figure = "cells_added"
+max = 890
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_resized"
+max = 25
+
+[[goal]]
+figure = "cells_moved"
+max = 25
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
