@@ -534,9 +534,10 @@ is marked planned, and one that has not run yet is marked to be run.
        column), with that frame as its example. The integration notes state
        that the early start is only the last tile column's share of a tile
        row.
-     - the *pibc interface*, section Superblock watermark, and a bench case
-       with two tile columns that checks the event's cycle against the
-       row's completion (to be run)
+     - the *pibc interface*, section Superblock watermark, and the patched
+       bench, whose ``palette`` and ``copy`` runs check the event of a frame
+       of two tile columns against the last B response of every superblock
+       of the row (run record *Watermark ECO*, section Function)
    * - DR-48
      - A new ``pclk`` flop stitched behind a flop on another leaf of the
        tree sees 25.8 to 40.7 ps of skew at the fast corner, against about
@@ -566,13 +567,13 @@ is marked planned, and one that has not run yet is marked to be run.
        frame. The compare runs in the core domain, on the frame's own
        watermark, taken by its FRAME beat, and on the exact write-back
        count.
-     - bench cases of back-to-back frames with different watermarks, of a
-       watermark of 0 and of one above the frame's superblock count (to be
-       run)
+     - the patched bench's watermark case in the ``pass`` run: 17
+       back-to-back frames with their own watermarks, 0 and one above the
+       count among them (run record *Watermark ECO*, section Function)
    * - DR-51
      - With the APB copy of SB_DONE at 50 and a watermark of 60, a write of
        50 at the edge of a status transfer that brings 50 again sets the
        event or not, depending on one cycle.
      - low
      - Removed by DR-50, since the compare no longer reads the APB copy.
-     - the cases of DR-50 (to be run)
+     - the cases of DR-50

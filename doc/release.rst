@@ -4,6 +4,24 @@ pibc release note
 The newest release comes first. Each section names its release commit, the
 run that gives its verdict, and its listed misses.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is to add the superblock watermark interrupt (SB_WATERMARK at
+0x038, STATUS bit 4 and IRQ_ENABLE bit 4; *pibc interface*, section
+Superblock watermark) as a functional ECO of release 1.2's routed database,
+while 1.2 stays buildable and signed off. It has not been released: no
+verdict run from a clean clone has been made of it yet, and there is no
+release commit. Release 1.2 lacks the register, and its hand-off views are
+the current ones.
+
+The work so far, in the run record *Watermark ECO*: the patch under eco/ and
+its bench pass the function checks of ``signoff/pibc_watermark.toml``
+(bench, coverage, and mutants at 27 of 30), and the ECO script
+(``flow/watermark.mk``) builds the ECO's database from 1.2's final database
+in eight steps, with 0 router violations. The sign-off runs of both designs
+on the development build are given there, with what is still open.
+
 Release 1.2
 -----------
 

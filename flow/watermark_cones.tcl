@@ -90,7 +90,10 @@ set added 0
 set changed 0
 foreach {name kind master_name clock connections} $wm_registers {
   if {$kind eq "added"} {
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    # Escape the brackets as the database does in the names of 1.2's
+    # registers. The parasitics' reader found no pin of a new register
+    # whose name kept them plain (STA-1648).
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [string map {[ \\[ ] \\]} $name]]
     foreach {pin reference} $connections {
       [$inst findITerm $pin] connect [wm_net $reference]
     }

@@ -45,6 +45,36 @@ if {[dict size $placed] < [llength $new]} {
   error "wm_place: [expr {[llength $new] - [dict size $placed]}] new cells reach no placed cell"
 }
 
+# Relax the new cells toward the cells they connect to, new ones included,
+# with each net weighted by one over its other pins. A single pass left
+# chains of new cells stretched between far ends, and an inverter 90 um from
+# its one load broke the slew limit after routing.
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new {
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pins [$net getITerms]
+      set count [llength $pins]
+      if {$count < 2 || $count > 40} continue
+      foreach other $pins {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+        lassign [$neighbour getLocation] x y
+        set sum_x [expr {$sum_x + double($x) / ($count - 1)}]
+        set sum_y [expr {$sum_y + double($y) / ($count - 1)}]
+        set weight [expr {$weight + 1.0 / ($count - 1)}]
+      }
+    }
+    if {$weight > 0} {
+      $inst setLocation [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]
+    }
+  }
+}
+
 # Legalize with every start cell locked
 set locked [wm_lock_start]
 detailed_placement

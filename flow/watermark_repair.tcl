@@ -15,8 +15,11 @@ foreach net [$block getNets] {
 }
 puts "wm_repair: [dict size $changed_nets] new or reconnected nets"
 
-# Time the new nets by their placement. The held nets keep what the
-# estimate gives them, since nothing below may change them.
+# Time the new nets by their placement. A repair with global-route
+# parasitics stopped on the first buffer it inserted (RSZ-0074, a net whose
+# route reached 1 of its 25 pins), also inside an incremental window. The
+# placement estimate read 2 slew violations where the routed design had 30,
+# so repair_design keeps a margin of 30%.
 estimate_parasitics -placement
 
 # Hold every other net, so that the repairs buffer and resize only at the
@@ -42,11 +45,12 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew and load, then hold with the flow's margin. Setup is only
+# Repair slew and load with margin for the detailed route's detours, then
+# hold with the flow's margin. Setup is only
 # reported: the new paths are APB paths of 4 ns and one compare at the core
 # clock, and a setup repair would reach into held paths.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst "after"
 

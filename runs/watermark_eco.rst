@@ -183,3 +183,166 @@ build passed, but the bench check failed to compile it:
 
 The watermark service now calls a transfer task that serves nothing, and the
 bench check passes.
+
+Release 1.2's database
+----------------------
+
+The ECO starts from 1.2's final database, which make rebuilds from the
+committed RTL, constraints and flow of 1.2. This session's build folder
+was empty when ``make gds`` started on the lock commit 926b8b6, and every
+later commit of this record keeps 1.2's RTL (the lock holds it byte for
+byte), bench, constraints and flow scripts. No copy of 1.2's earlier
+database is left to compare bytes with, so the rebuild is compared by its
+figures:
+
+- The flow's routed ECO stage read the same slacks as in 1.2's verdict run
+  (``eco: routed: setup 13.4 ps, hold 3.0 ps, 0 slew and 0 load violations,
+  0 slow clock pins``) and kept the routed database.
+- ``signoff run signoff/pibc.toml -j 6 --record`` on it gave SIGNOFF PASS,
+  28 passed, and left runs/signoff.csv unchanged, so every recorded figure
+  equals 1.2's: setup +12.2 ps at SS, hold +3.6 ps at FF, 134,830 placed
+  cells, 17.98 mV of static drop, mutants 27 of 30.
+- Every project check passed on it: floorplan, power sources, GDS layers,
+  targets (SLVT 17.0%, straps 29.6% and 29.4%), clock (below), scan shift
+  (8 chains of 2,200 to 2,201 flops), four-state run, copy latency (6
+  cycles at 4 and 8 lanes), and the views with their check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` skew, insertion (ps)
+     - ``pclk`` skew, insertion (ps)
+   * - slow
+     - 58.1, 331.6
+     - 63.9, 210.2
+   * - fast
+     - 42.2, 229.9
+     - 40.7, 130.7
+   * - typical
+     - 47.0, 263.9
+     - 48.9, 157.9
+
+For later comparison, the SHA-256 sums of the rebuilt files:
+
+::
+
+   da2bd7d921a818dcc7224fb12c94e6df17a8cceb24e0428a7e21db09bb6dd3bb  1_2_yosys.v
+   929c5a657bac4bca68f45506ed02145b3b377d0954f807d120e40af86ff9061d  6_final.odb
+
+ECO script
+----------
+
+``make eco-gds`` ran the eight steps of ``flow/watermark.mk`` on a copy of
+the final database above, at 8 threads and 12 for the route. Each step saves its database (``7_1_cones.odb`` to
+``7_6_route.odb``, then ``6_1_fill.odb`` and the flow's ``6_final.*``). The
+figures below are those of the last run, with the script of the commit
+that brings this section.
+
+Step 2 proved 645 of ``apb_regs``'s 663 registers unchanged (620 by
+``equiv_simple``, 25 more by SAT) and found the 18 that the patch changes:
+
+::
+
+   watermark_cones: 25 more proved equal by SAT, 18 changed
+   watermark_cones: 70 new registers, 18 changed: apb_irq apb_prdata[0] ... apb_prdata[9] apb_pslverr
+   watermark_cones: 677 cone cells, 52 leaf nets
+   wm_cones: created 677 cone cells and 70 registers, moved 18 registers to new cones, removed 56 dead gates
+
+Steps 3 to 6:
+
+::
+
+   wm_unfill: removed 200689 fillers
+   wm_place: placed 747 new cells with 134756 start cells locked
+   wm_scan: 35 clk flops stitched behind u_apb/u_commit_receive.strobe$_SDFF_PN0_, ahead of u_apb/u_status_send.data\[78\]$_DFFE_PP_
+   wm_scan: 35 pclk flops stitched behind u_apb/apb_pready$_DFF_P_, ahead of u_apb/apb_prdata\[3\]$_SDFFE_PN0P_
+   wm_scan: chain lengths before: 2200 2200 2200 2201 2200 2200 2200 2200
+   wm_scan: chain lengths after: 2235 2200 2200 2201 2200 2200 2200 2235
+   wm_repair: before: setup 10.2 ps, hold 5.5 ps, 2 slew and 0 load violations
+   [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+   [INFO RSZ-0046] Found 31 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   wm_repair: after: setup 10.2 ps, hold 5.5 ps, 0 slew and 0 load violations
+   wm_repair: 9 cells added and 0 resized by the repairs
+
+The repair's figures use placement parasitics on every net, and the worst
+hold is that of held start paths, below the 15 ps margin that the repair
+aims at (RSZ-0064) but above 0. Legalization moved the new cells by 12.2 um
+at most. The longest chain grew by 1.6%, within the 10% that the plan
+allows.
+
+Step 7 destroyed the wires of 1,038 nets (the new nets, the nets that gained
+or lost a pin, and the nets of the new cells) after a global route of the
+whole design, and the detailed router cleared them in eight iterations
+(23.1 GB at most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 5,451
+     - 769
+     - 560
+     - 134
+     - 17
+     - 7
+     - 7
+     - 0
+
+::
+
+   wm_route: 1038 nets rerouted, 0 violations, 1185 s
+   wm_route: 0 nets break the antenna rules
+
+No pin lost its access point (no DRT-1231), so no untouched net was
+rerouted. Step 8 placed 200,568 fillers and decaps again, and the flow's
+final report and GDS step wrote ``6_final.odb``, its SPEF and the GDS.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Step 2 looked for each input of the unit at the base cells that read it.
+  The floorplan removes the synthesis buffers, so a reader behind one was
+  gone (``no reader of apb_pstrb[0] is left in the database``). The script
+  now follows the base netlist through its buffers, and leaves the patched
+  netlist's synthesis buffers out of the copied cones.
+- A trial of step 6 on 1.2's tree database held the start cells as well as
+  the start nets, and the resizer stopped on a new scan enable load
+  (``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+  net17188``, a held load pin). Only nets are held now.
+- The first route used an incremental global route window. Opened on a
+  database read from disk it held no routes, so the global router routed
+  none of the 756 new nets, and the detailed router ended with 0 violations
+  and the new nets without wires. A second try connected the changed nets'
+  pins again inside the window, and the new guide check stopped it: ``wm_route:
+  756 nets have no global route``. The step now routes the whole design
+  globally and keeps the wires of the nets it does not reroute, and it
+  fails on a net without guides or without wires. The same wire check, run
+  alone on the database of the first route, fails with ``756 nets have no
+  wires``, and passes on the database above.
+- The flow's final step copies ``5_route.sdc``, which the ECO has not
+  (``cp: cannot stat ... 5_route.sdc``). The ECO copies the start's
+  constraints instead.
+- The new registers first kept the plain brackets of the netlist in their
+  names, while 1.2's registers carry them escaped. The parasitics' reader
+  then found none of their pins (1,331 STA-1648 and STA-1650 warnings in
+  the final report). On the first route's database, ``make
+  eco-check-clock`` failed on the five clock leaves that the new registers
+  joined (``clk net clk_free_18 has no wires in the SPEF``), which had wires
+  in the database; that is taken to be the same cause, which was not
+  proved. With escaped names the final report gives none of the warnings
+  and the clock check passes.
+- The first ``[frozen]`` table excepted ``FILLER*``. The check does not count
+  fillers as changes, and failed it as an exception that matches no change
+  (``fail listed: 1 frozen.except names that match no change: FILLER*``).

@@ -10,20 +10,22 @@ odb = "build/eco/pibc/results/asap7/pibc/base/6_final.odb"
 gds = "build/eco/pibc/results/asap7/pibc/base/6_final.gds"
 
 # The ECO keeps 1.2's ports, pins, outline, placement and clock tree. The
-# exceptions, by kind:
-# - FILLER*: the fillers and decaps of the filler step, which the ECO removes
-#   so that new cells find free sites and places again after routing (W-3);
+# fillers and decaps of the filler step, which the ECO removes so that new
+# cells find free sites and places again after routing (W-3), are not listed:
+# the check does not count them as a change, and an exception that matches
+# no change fails it. The exceptions, by kind:
 # - the 56 gates that read only the old next state of the 18 changed
 #   registers and drive nothing once the registers take their new cones
 #   (flow/watermark_cones.tcl lists them in 7_1_cones.rpt);
 # - the 70 new registers, which join the clock trees at existing leaves.
-# The repair of the ECO resized and moved no start cell in the run of the
-# run record *Watermark ECO*, so none is listed.
+# - fanout17185, the one start cell that the repair resized (BUFx3 to
+#   BUFx4, on a net that gained loads), which legalization moved by
+#   0.054 um in the run of the run record *Watermark ECO*.
 [frozen]
 start = "build/pibc/results/asap7/pibc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "FILLER*",
+  "fanout17185",
   "u_apb._3716_", "u_apb._3717_", "u_apb._3727_", "u_apb._3728_", "u_apb._3738_",
   "u_apb._3739_", "u_apb._3748_", "u_apb._3749_", "u_apb._3758_", "u_apb._3759_",
   "u_apb._3768_", "u_apb._3769_", "u_apb._3794_", "u_apb._3795_", "u_apb._3796_",
@@ -61,7 +63,7 @@ except = [
   "u_apb.wm_frame[6]$_SDFFE_PN0P_", "u_apb.wm_frame[7]$_SDFFE_PN0P_", "u_apb.wm_frame[8]$_SDFFE_PN0P_",
   "u_apb.wm_frame[9]$_SDFFE_PN0P_",
 ]
-reason = "fillers are removed for the new cells and placed again after routing; the listed gates are dead once the changed registers take their new cones; the listed registers are the watermark's new flops, clocked from existing leaves of their own trees"
+reason = "fanout17185 is resized and moved by the repair of a net that gained loads; the listed gates are dead once the changed registers take their new cones; the listed registers are the watermark's new flops, clocked from existing leaves of their own trees"
 
 [[mode]]
 name = "func"
