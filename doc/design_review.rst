@@ -546,8 +546,10 @@ is marked planned, and one that has not run yet is marked to be run.
      - medium
      - The ECO script repairs hold and slew on new and reconnected nets
        before the incremental route, and legalizes only the new cells.
-     - the ECO's sign-off run, hold in mode ``shift`` at FF, and the scan
-       shift simulation of the changed chains (both to be run)
+     - the ECO's sign-off run, hold in mode ``shift`` at FF (+3.6 ps, the
+       start's worst path), and ``make eco-check-scan``, which shifts
+       through all eight chains, the changed chains 0 and 7 included (run
+       record *Watermark ECO*, section ECO sign-off)
    * - DR-49
      - 1.2's final database has a filler in every free site, so detailed
        placement of about 300 new cells among locked start cells finds no
@@ -556,7 +558,9 @@ is marked planned, and one that has not run yet is marked to be run.
      - The ECO script removes the fillers first and places them again after
        routing. The frozen check lists the fillers among its exceptions,
        with that reason.
-     - the frozen check of the ECO's sign-off run (to be run)
+     - the frozen check of the ECO's sign-off run, which passes. It does not
+       count fillers as a change, so they are not among its exceptions (run
+       record *Watermark ECO*, section ECO sign-off)
    * - DR-50
      - With the next set committed, frame N+1 starts a few ``clk`` cycles
        after frame N's last B response, before FRAME_DONE reaches STATUS.

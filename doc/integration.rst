@@ -9,7 +9,7 @@ memory interconnect and its APB port to the register bus. The ports, beat
 formats, registers and reset outcomes are specified in the *pibc interface*,
 and the sizes and margins behind the figures below in the *pibc plan*.
 
-The design is not signed off. Every measured figure below comes from the
+Release 1.2 is signed off (*pibc release note*). Every measured figure below comes from the
 routed database of the full pass of 486e0bf (run record *First full pass*,
 section Full pass at 4 lanes) unless another run is named. The verdict run
 of ed14731, the release (run record *Wire parasitics*, section Verdict run),

@@ -255,28 +255,32 @@ Steps 3 to 6:
 
    wm_unfill: removed 200689 fillers
    wm_place: placed 747 new cells with 134756 start cells locked
-   wm_scan: 35 clk flops stitched behind u_apb/u_commit_receive.strobe$_SDFF_PN0_, ahead of u_apb/u_status_send.data\[78\]$_DFFE_PP_
-   wm_scan: 35 pclk flops stitched behind u_apb/apb_pready$_DFF_P_, ahead of u_apb/apb_prdata\[3\]$_SDFFE_PN0P_
+   wm_scan: 35 clk flops stitched behind u_apb/u_status_send.data\[73\]$_DFFE_PP_, ahead of u_apb/u_status_send.data\[69\]$_DFFE_PP_
+   wm_scan: 35 pclk flops stitched behind u_apb/irq_enable\[3\]$_SDFFE_PN0P_, ahead of u_apb/status_bits\[2\]$_SDFF_PN0_
    wm_scan: chain lengths before: 2200 2200 2200 2201 2200 2200 2200 2200
    wm_scan: chain lengths after: 2235 2200 2200 2201 2200 2200 2200 2235
-   wm_repair: before: setup 10.2 ps, hold 5.5 ps, 2 slew and 0 load violations
-   [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
-   [INFO RSZ-0046] Found 31 endpoints with hold violations.
+   wm_repair: before: setup -9.3 ps, hold 5.3 ps, 52 slew and 0 load violations
+   [INFO RSZ-0034] Found 14 slew violations.
+   [INFO RSZ-0039] Resized 4 instances.
+   [INFO RSZ-0038] Inserted 20 buffers in 11 nets.
+   [INFO RSZ-0046] Found 35 endpoints with hold violations.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-   [INFO RSZ-0032] Inserted 5 hold buffers.
-   wm_repair: after: setup 10.2 ps, hold 5.5 ps, 0 slew and 0 load violations
-   wm_repair: 9 cells added and 0 resized by the repairs
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   wm_repair: after: setup -9.3 ps, hold 11.2 ps, 0 slew and 0 load violations
+   wm_repair: 29 cells added and 4 resized by the repairs
 
-The repair's figures use placement parasitics on every net, and the worst
-hold is that of held start paths, below the 15 ps margin that the repair
-aims at (RSZ-0064) but above 0. Legalization moved the new cells by 12.2 um
-at most. The longest chain grew by 1.6%, within the 10% that the plan
-allows.
+The repair's figures use placement parasitics on every net, and its slew
+repair keeps a margin of 30% (below). Its slack figures are those of the
+whole design under that estimate, and sign-off judges the routed design.
+Three of the four resized cells are new, and one is a start cell
+(``fanout17185``, BUFx3 to BUFx4), which legalization moved by 0.054 um.
+Legalization moved the new cells by 9.9 um at most. The longest chain grew
+by 1.6%, within the 10% that the plan allows.
 
-Step 7 destroyed the wires of 1,038 nets (the new nets, the nets that gained
-or lost a pin, and the nets of the new cells) after a global route of the
-whole design, and the detailed router cleared them in eight iterations
-(23.1 GB at most):
+Step 7 destroyed the wires of 1,064 nets (the new nets, the nets that
+gained or lost a pin, and the nets of the new and resized cells) after a
+global route of the whole design, and the detailed router cleared them in
+eleven iterations (22.8 GB at most):
 
 .. list-table::
    :header-rows: 1
@@ -290,24 +294,144 @@ whole design, and the detailed router cleared them in eight iterations
      - 5
      - 6
      - 7
+     - 8
+     - 9
+     - 10
    * - violations
-     - 5,451
-     - 769
-     - 560
-     - 134
-     - 17
-     - 7
-     - 7
+     - 4,298
+     - 1,164
+     - 865
+     - 310
+     - 96
+     - 16
+     - 9
+     - 6
+     - 6
+     - 12
      - 0
 
 ::
 
-   wm_route: 1038 nets rerouted, 0 violations, 1185 s
+   wm_route: 1064 nets rerouted, 0 violations, 1065 s
    wm_route: 0 nets break the antenna rules
 
 No pin lost its access point (no DRT-1231), so no untouched net was
-rerouted. Step 8 placed 200,568 fillers and decaps again, and the flow's
-final report and GDS step wrote ``6_final.odb``, its SPEF and the GDS.
+rerouted. Step 8 placed the fillers and decaps again, and the flow's final
+report and GDS step wrote ``6_final.odb``, its SPEF and the GDS.
+
+ECO sign-off
+------------
+
+``signoff run signoff/pibc_watermark.toml -j 13 --record`` on the ECO's
+database of the section above (scripts of a4150f2) took 28 minutes and gave
+SIGNOFF FAIL, 27 passed, failed: slack, goals. Every other check passed:
+equivalence with the patched synthesis and with the patched RTL, gate
+simulation (20 of 20), crossings, frozen, routing, DRC, LVS, the static
+drop, data slew and load, clocks and every constraint check. The two misses
+stand in signoff/pending.
+
+Timing, in both modes, against the same check on 1.2's rebuilt database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - 1.2
+     - ECO
+   * - setup, func, SS / TT / FF
+     - +12.2 / +122.0 / +178.8 ps
+     - **-14.1** / +121.8 / +178.7 ps
+   * - hold, func, SS / TT / FF
+     - +18.6 / +10.9 / +3.6 ps
+     - +18.3 / +10.8 / +3.6 ps
+   * - setup, shift, SS
+     - +4,216.7 ps
+     - +4,170.1 ps
+   * - hold, shift, SS / TT / FF
+     - +18.6 / +10.9 / +3.6 ps
+     - +18.3 / +10.8 / +3.6 ps
+
+The setup miss is a path that the ECO made: from the FRAME beat in
+``u_desc_in``'s command register through ``block_seq``'s decode of
+``cap_take`` to the load of ``u_apb.wm_frame``. Its last stage is a new
+INVx1 that drives the 16 load enables:
+
+::
+
+   16   19.4142    0.2232    0.1437    1.1234 ^ u_apb/eco__5034_/Y (INVx1_ASAP7_75t_SL)
+    1    2.0001    0.0672    0.0632    1.1866 v u_apb/eco__5056_/Y (AOI21x1_ASAP7_75t_R)
+                                       -0.0141   slack (VIOLATED)
+
+Synthesis had buffered that net, the cone copy leaves synthesis buffers out,
+the slew repair found it under its margin (223 ps against 224), and step 6
+repairs no setup. Hold in shift at FF, the hazard of W-2, stays at +3.6 ps,
+the start's worst path.
+
+The clock trees, by ``make eco-check-clock`` against ``make check-clock``
+on 1.2's database, with the SPEF of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` skew, insertion (ps), 1.2 / ECO
+     - ``pclk`` skew, insertion (ps), 1.2 / ECO
+   * - slow
+     - 58.1, 331.6 / 58.2, 331.9
+     - 63.9, 210.2 / 63.4, 210.1
+   * - fast
+     - 42.2, 229.9 / 42.2, 230.0
+     - 40.7, 130.7 / 40.4, 130.6
+   * - typical
+     - 47.0, 263.9 / 47.0, 264.1
+     - 48.9, 157.9 / 48.5, 157.9
+
+The frozen check's figures against the goals of the pibc plan (section
+Watermark ECO, Frozen goals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - ECO
+   * - cells_added
+     - 890
+     - 776 (677 cone gates, 70 flops, 29 repair cells)
+   * - cells_removed
+     - 100
+     - 56
+   * - cells_resized
+     - 25
+     - 1
+   * - cells_moved
+     - 25
+     - 1
+   * - nets_rerouted
+     - 1,400
+     - **1,640**
+
+The route destroyed the wires of 1,064 nets, and the detailed router
+rerouted 576 more, neighbours that it ripped up to clear its own
+violations. The derivation counted the first kind only.
+
+The project checks on the ECO's database all passed: ``make
+eco-check-gds-final``, ``eco-check-floorplan-final`` (utilization 47.20%,
+chains of 2,200 to 2,235 flops), ``eco-check-targets`` (135,550 cells,
+SLVT 17.0%, straps 29.6% and 29.4%), ``eco-check-clock``,
+``eco-check-scan`` (8 chains, 1,809 bits compared, the changed chains 0 and
+7 included), ``eco-views`` and ``eco-check-views``; ``eco-check-xprop`` and
+``eco-check-latency`` passed on the patched RTL (section Function).
+
+Not run yet
+~~~~~~~~~~~
+
+- ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone. A clean clone
+  of a5c588d was started, and its detailed route ended on signal 9 at
+  22.8 GB, with the ECO's route (23 GB) and a sign-off run beside it on the
+  48 GB machine; it was not restarted. The figures above come from the development build.
+- ``signoff run --release`` of either configuration, and a plain ``make
+  signoff`` of a release commit, since there is none.
 
 What failed on the way
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -343,6 +467,18 @@ What failed on the way
   in the database; that is taken to be the same cause, which was not
   proved. With escaped names the final report gives none of the warnings
   and the clock check passes.
+- The first complete ECO database failed sign-off's slew limit at 30 pins
+  (``fail slew/func/SS: 30 pins over; worst u_apb/eco__4217_/C 0.4 ns (at
+  most 0.32)``), all on new nets. Each worst pin was an INVx1 driving its
+  only load 88 to 98 um away: step 4 had placed each new cell once, at the
+  mean of its placed neighbours, which left chains of new cells stretched
+  between far ends, and step 6 read 2 slew misses with placement
+  parasitics. Step 4 now relaxes the new cells toward all their
+  neighbours, new ones too, for 40 rounds, and step 6 repairs slew with a
+  margin of 30%. A repair with global-route parasitics was tried first and
+  stopped at its first buffer (``[ERROR RSZ-0074] Failed to build tree from
+  global routes for pin 'load_slew26001/Y' and net 'net25977' ... found
+  route to 1 pins, expected 25``), also inside an incremental window.
 - The first ``[frozen]`` table excepted ``FILLER*``. The check does not count
   fillers as changes, and failed it as an exception that matches no change
   (``fail listed: 1 frozen.except names that match no change: FILLER*``).

@@ -8,17 +8,21 @@ vectors), adds the residual, clips to 10 bits, streams samples out and writes
 every superblock back to frame memory over AXI. It is one flat block on ASAP7
 with a seven-metal stack (M1 to M7), clocked at 941 ps, with 17 SRAM macros.
 
-**State: the design is signed off. Release 1.2 is made from 834a051, the
-release commit. Its verdict run (`make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026, whose RTL,
-constraints, flow and bench 834a051 keeps) gives SIGNOFF PASS
-with 28 checks passed, and every project check and the hand-off views pass
-(run record *Release 1.2*). `signoff run --release`, whose bars count only
-the design's own bench, fails on the mutant bar alone: 25 of 30 (83.3%)
-against 85%, the one listed miss of the release bars. `make signoff` of a
-checkout of 834a051 without `--record` gives SIGNOFF PASS, with
-the record check among its 29 passed checks (run record *Release 1.2*,
-section Plain sign-off of the release commit).**
+**State: release 1.2 is signed off; release 1.3, the superblock watermark
+interrupt as a functional ECO of 1.2's routed database, is in progress and
+not released.** Release 1.2 is made from 834a051. Its verdict run (`make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026) gives SIGNOFF
+PASS with 28 checks passed, and every project check and the hand-off views
+pass (run record *Release 1.2*); `signoff run --release` fails on the mutant
+bar alone. On this session's build, made from committed files, the flow
+rebuilt 1.2's final database, and `signoff run signoff/pibc.toml --record` on
+it gives SIGNOFF PASS with 28 checks passed and leaves runs/signoff.csv as
+1.2 recorded it (run record *Watermark ECO*, section Release 1.2's
+database). For 1.3, the ECO script builds the watermark's database from
+1.2's, and its function checks and project checks pass; its sign-off run
+is in the run record *Watermark ECO*, section ECO sign-off, with what stays
+open. No verdict run of 1.3 from a clean clone has been made yet, so 1.3 has
+no release commit, and 1.2's views are the ones to hand off.
 
 ![routed pibc](doc/pibc_placed.png)
 
@@ -78,7 +82,72 @@ is that of e633f53. The targets stand at the slow corner (SS, 0.63 V,
 | mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95%; at a release, with the design's own bench alone, **83.3% (25 of 30, miss)** and 95% | signoff, verdict run; release run |
 | macro clock rule, 25 macro clock pins | pulse exactly at enabled edges out of reset, at every edge in reset | held in all ten runs of `pibc_clock_rule_tb` | signoff mutants (no mutant on), verdict run |
 
+### Release 1.3 in progress: the watermark ECO
+
+Release 1.3 adds SB_WATERMARK (0x038), STATUS bit 4 and IRQ_ENABLE bit 4
+(*pibc interface*, section Superblock watermark). The RTL, model and bench
+change is `eco/watermark.patch`, which make applies to a copy under build/,
+so that rtl/, tb/ and the flow of 1.2 stay as they are and make still
+rebuilds 1.2. `flow/watermark.mk` is the ECO script: eight steps on a copy
+of 1.2's final database, each saving its database (*pibc plan*, section
+Watermark ECO). `signoff/pibc_watermark.toml` signs it off with the limits
+of `pibc` under its own name, a `[frozen]` table against 1.2's final
+database and goals of its own. What 1.3 would hand off is the ECO's
+database (build/eco/pibc/results/asap7/pibc/base/6_final.*) and its views
+(`make eco-views`, build/eco/views). The figures below come from this
+session's build with the scripts of a4150f2 (run record *Watermark ECO*,
+sections Release 1.2's database and ECO sign-off), not from a verdict run
+from a clean clone. The 1.2 column is the verdict run of 1.2, which the
+rebuilt database matches.
+
+| target | limit | 1.2 (verdict run) | 1.3 ECO | run |
+| --- | --- | --- | --- | --- |
+| core clock `clk`, setup and hold at SS / FF | at least 0 | +12.2 ps, +3.6 ps | **setup -14.1 ps (miss)**, hold +3.6 ps | signoff, each design |
+| scan shift, hold at FF | at least 0 | +3.6 ps | +3.6 ps | signoff, each design |
+| clock skew and insertion at SS, `clk` and `pclk` | 80 ps and 350 ps | 58.1 / 331.6, 63.9 / 210.2 ps | 58.2 / 331.9, 63.4 / 210.1 ps | `make check-clock`, `make eco-check-clock` |
+| data slew and load | 320 ps, 23.04 fF | pass | pass | signoff, each design |
+| static IR drop, SS | 3% (18.9 mV) | 17.98 mV | 17.94 mV at 130.4 mW | signoff, each design |
+| outline, pins, layers, straps, SLVT | as for 1.2 | pass | pass (utilization 47.20%, SLVT 17.0%, straps 29.6% and 29.4%) | project checks, each design |
+| scan chains | 8, within 10% | 2,200 to 2,201 | 2,200 to 2,235 (1.6%) | `make check-scan`, `make eco-check-scan` |
+| routing, DRC, LVS, equivalence, gate simulation | clean, proved | pass | pass (0 router violations; equiv with the patched synthesis, rtl with the patched RTL; 20 of 20) | signoff, each design |
+| coverage, mutants | 90%; 85% and 70% | 99.35% / 98.46%; 90% and 95% | 99.35% / 98.47%; 90% and 95% (80% by each design's own bench alone) | signoff, each design |
+| throughput, copy latency | 768; 6 cycles | 768; 6 | 768; 6 | signoff goals; latency checks |
+| frozen: ports, pins, pin order, outline, placement, clock tree | kept, exceptions listed | - | pass (56 dead gates, 70 new flops, 1 resized cell excepted) | signoff frozen |
+| ECO goals: cells added, removed, resized, moved | 890, 100, 25, 25 | - | 776, 56, 1, 1 | signoff goals |
+| ECO goal: nets rerouted | 1,400 | - | **1,640 (miss)** | signoff goals |
+
 ## Closed and open
+
+For 1.3, closed: the watermark's function and its bench (every new check
+seen failing on a bad input), the ECO's function checks in CI beside 1.2's,
+the ECO script from 1.2's database to GDS with 0 router violations and no
+net left unrouted, and every project check on the ECO's database (floorplan
+and pin sides, GDS layers, SLVT and strap share, skew and insertion of both
+trees, the scan shift through all eight chains, the four-state run, copy
+latency, and the views with their check). Open for 1.3:
+
+- The ECO's sign-off run gives SIGNOFF FAIL, 27 passed, with two misses
+  listed in signoff/pending: setup at SS in func, -14.1 ps on two new
+  endpoints (`u_apb.wm_frame`), whose `cap_take` load enable a single new
+  INVx1 drives to 16 loads, since the cone copy leaves out synthesis
+  buffers and the ECO's repair step repairs no setup; and the goal on
+  nets rerouted, 1,640 against 1,400, since the detailed router reroutes
+  576 neighbours of the 1,064 changed nets that the derivation left out.
+  The fix of the first is a setup repair on the new nets in the repair
+  step, which has not been run.
+- No verdict run of 1.3 from a clean clone, no release commit, and no
+  `signoff run --release` of either configuration.
+- The bench's weaknesses for the watermark (run record *Watermark ECO*,
+  section Function, Weaknesses), among them a W1C check that needs one
+  meeting of a write and an event in 12 and would fail about once in
+  4,000 other seeds.
+- The fillers that the ECO removes and places again are not listed under
+  the frozen check's exceptions as the plan meant: the check does not
+  count them as a change and fails an exception that matches none.
+- The picture above shows 1.2's database; no picture of the ECO's
+  database has been drawn.
+
+For 1.2:
 
 Closed in 1.2: the mutant bar of sign-off. The plan states the macro clock
 rule for every macro clock pin (*pibc plan*, section Clock gating, Macro
@@ -147,6 +216,9 @@ The test command, which CI runs, is:
 
 It checks the reference model and the committed cases, runs
 `signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants`,
+does the same for the watermark ECO's patched copy (`make ci-eco-function`:
+its model's tests and case check, then `signoff/pibc_watermark.toml`; CI
+does not build the ECO's database, which needs 1.2's routed one),
 runs the flow from synthesis through global placement with scan stitching
 and its checks, runs `signoff run --early` on the placed database, holds the
 placement to the floorplan and scan targets, runs the bench at 8 lanes and
@@ -176,7 +248,11 @@ ci-bench 3.8 and check-gds-bad 0.0 minutes) while the 1.2 verdict run's
 flow ran beside it on 8 threads. From a clean clone of cb947c3 (documents after the
 release commit 834a051), with an empty HOME and nothing beside it, it passed
 in 13.6 minutes (814 s: ci-early 13.5, ci-function 5.0, ci-bench 2.6 and
-check-gds-bad 0.0 minutes).
+check-gds-bad 0.0 minutes). Since 7d85c59 the function checks of both
+designs run side by side at 4 threads each. `.ci/run` from a clean clone of
+7d85c59, with an empty HOME, passed in 11.7 minutes (ci-early 11.6,
+ci-eco-function 8.9, ci-function 8.1, ci-bench 1.8 and check-gds-bad 0.0
+minutes) while the ECO's route ran beside it on 12 threads.
 
 | target | what it does |
 | --- | --- |
@@ -184,7 +260,12 @@ check-gds-bad 0.0 minutes).
 | `make floorplan` | the frozen outline, macros and pins, taps and the power grid |
 | `make place` | placement with scan stitching, and the timing report |
 | `make cts`, `grt`, `route`, `final`, `gds` | clock trees, global and detailed routing, the final database with its SPEF, and the GDS |
-| `make signoff` | all of the above, `signoff run signoff/pibc.toml`, every check below and the hand-off views, listing each miss |
+| `make signoff` | all of the above for 1.2 and for the watermark ECO, `signoff run` of `signoff/pibc.toml` and `signoff/pibc_watermark.toml` side by side, every check below on both databases and the hand-off views of both, listing each miss |
+| `make eco-src` | copies rtl, tb, model, tests and sim to build/eco/src and applies `eco/watermark.patch` |
+| `make eco-patch ECO_TREE=dir` | rewrites `eco/watermark.patch` from an edited tree |
+| `make ci-eco-function` | the patched model's tests and case check, and the function checks of `signoff/pibc_watermark.toml` |
+| `make eco-synth`, `eco-cones`, `eco-place`, `eco-route`, `eco-final`, `eco-gds` | the watermark ECO's steps on 1.2's final database (flow/watermark.mk) |
+| `make eco-check-...`, `eco-views`, `eco-check-views` | each project check below, and the views, on the ECO's database or patched RTL |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, a Liberty model and a SPEF for each corner, netlist and both SDC files |
 | `make check-views` | the LEF against the database, each model's port arcs against STA, and the clock insertion against `check-clock` |
 | `make check-scan NETLIST=file` | shifts a sequence through every scan chain of a netlist (Verilator) |
