@@ -547,7 +547,7 @@ is marked planned, and one that has not run yet is marked to be run.
      - The ECO script repairs hold and slew on new and reconnected nets
        before the incremental route, and legalizes only the new cells.
      - the ECO's sign-off run, hold in mode ``shift`` at FF (+3.6 ps, the
-       start's worst path), and ``make eco-check-scan``, which shifts
+       start's worst path, as in 1.2), and ``make eco-check-scan``, which shifts
        through all eight chains, the changed chains 0 and 7 included (run
        record *Watermark ECO*, section ECO sign-off)
    * - DR-49

@@ -21,8 +21,8 @@ its bench pass the function checks of ``signoff/pibc_watermark.toml``
 (``flow/watermark.mk``) builds the ECO's database from 1.2's final database
 in eight steps, with 0 router violations. On the development build, 1.2's
 rebuilt database gives SIGNOFF PASS (28 passed) with runs/signoff.csv
-unchanged, and the ECO's database gives SIGNOFF FAIL, 27 passed, with two
-misses that stand in signoff/pending:
+unchanged, and the ECO's database passes every sign-off check but the goal
+on nets rerouted, which stands in signoff/pending:
 
 .. list-table::
    :header-rows: 1
@@ -30,16 +30,12 @@ misses that stand in signoff/pending:
    * - item
      - figure
      - cause
-   * - setup at SS, mode func
-     - -14.1 ps on two endpoints of ``u_apb.wm_frame``
-     - the new ``cap_take`` load enable is driven to 16 loads by one new
-       INVx1, since the cone copy leaves out the synthesis buffers and the
-       ECO's repair step repairs no setup
    * - goal on nets rerouted
-     - 1,640 against 1,400
-     - the detailed router rerouted 576 neighbours of the 1,064 nets that
+     - 1,637 against 1,400
+     - the detailed router rerouted 558 neighbours of the 1,079 nets that
        the ECO rerouted, which the goal's derivation left out
 
+Setup is +12.1 ps at SS and hold +3.6 ps at FF, as in 1.2.
 Every project check passed on the ECO's database, with the four-state run
 and copy latency on the patched RTL.
 

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # reported: the new paths are APB paths of 4 ns and one compare at the core
 # clock, and a setup repair would reach into held paths.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst "after"
 

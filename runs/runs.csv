@@ -44,5 +44,7 @@ release run of release 1.2 (signoff run --release on the verdict run's database;
 plain sign-off of the release commit 834a051 (make signoff without --record; SS func setup; FF hold),signoff,12.2,0.0,3.6,,0,17543.6
 1.2 rebuilt on the development build of the watermark ECO (signoff run --record; SS func setup; FF hold; runs/signoff.csv unchanged),signoff,12.2,0.0,3.6,,0,17543.6
 watermark ECO first route (incremental global route window; 756 new nets left without wires),route,,,,,0,
-watermark ECO on the development build (scripts of a4150f2; detailed route; 12 threads; iteration 10; 1064 nets),route,,,,,0,
-watermark ECO sign-off on the development build (scripts of a4150f2; SS func setup; FF hold),signoff,-14.1,-18.0,3.6,,0,17634.7
+watermark ECO with a 30% slew margin (detailed route; 12 threads; iteration 10; 1064 nets),route,,,,,0,
+watermark ECO sign-off with a 30% slew margin (SS func setup; FF hold),signoff,-14.1,-18.0,3.6,,0,17634.7
+watermark ECO with a 40% slew margin (detailed route; 12 threads; iteration 7; 1079 nets),route,,,,,0,
+watermark ECO sign-off with a 40% slew margin (SS func setup; FF hold; nets rerouted 1637 open),signoff,12.1,0.0,3.6,,0,17637.2

@@ -25,17 +25,17 @@ pibc_watermark,bench_sb_cycles,1536
 pibc_watermark,bench_small_16x16_sb_cycles,1536
 pibc_watermark,bench_small_8x8_sb_cycles,1663
 pibc_watermark,bench_staging_stalls,0
-pibc_watermark,cell_area_um2,17634.7
+pibc_watermark,cell_area_um2,17637.2
 pibc_watermark,core_area_um2,60970.1
 pibc_watermark,die_area_um2,63183.4
 pibc_watermark,excepted_endpoints,610
 pibc_watermark,exceptions,12
-pibc_watermark,hold_slack_ns,0.00358
+pibc_watermark,hold_slack_ns,0.003577
 pibc_watermark,max_delays_ns,14.941
 pibc_watermark,period_ns,0.941
-pibc_watermark,power_mw,130.35
-pibc_watermark,setup_slack_ns,-0.014102
+pibc_watermark,power_mw,130.351
+pibc_watermark,setup_slack_ns,0.012079
 pibc_watermark,superblock_cycles_at_8_lanes,768
 pibc_watermark,synth_cells,137661
 pibc_watermark,timed_endpoints,76506
-pibc_watermark,wire_length_um,807601
+pibc_watermark,wire_length_um,807557

@@ -260,27 +260,28 @@ Steps 3 to 6:
    wm_scan: chain lengths before: 2200 2200 2200 2201 2200 2200 2200 2200
    wm_scan: chain lengths after: 2235 2200 2200 2201 2200 2200 2200 2235
    wm_repair: before: setup -9.3 ps, hold 5.3 ps, 52 slew and 0 load violations
-   [INFO RSZ-0034] Found 14 slew violations.
-   [INFO RSZ-0039] Resized 4 instances.
-   [INFO RSZ-0038] Inserted 20 buffers in 11 nets.
+   [INFO RSZ-0034] Found 22 slew violations.
+   [INFO RSZ-0039] Resized 7 instances.
+   [INFO RSZ-0038] Inserted 34 buffers in 17 nets.
    [INFO RSZ-0046] Found 35 endpoints with hold violations.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO RSZ-0032] Inserted 9 hold buffers.
-   wm_repair: after: setup -9.3 ps, hold 11.2 ps, 0 slew and 0 load violations
-   wm_repair: 29 cells added and 4 resized by the repairs
+   wm_repair: after: setup 10.2 ps, hold 11.2 ps, 0 slew and 0 load violations
+   wm_repair: 43 cells added and 7 resized by the repairs
 
 The repair's figures use placement parasitics on every net, and its slew
-repair keeps a margin of 30% (below). Its slack figures are those of the
+repair keeps a margin of 40% (below). Its slack figures are those of the
 whole design under that estimate, and sign-off judges the routed design.
-Three of the four resized cells are new, and one is a start cell
-(``fanout17185``, BUFx3 to BUFx4), which legalization moved by 0.054 um.
-Legalization moved the new cells by 9.9 um at most. The longest chain grew
+Five of the seven resized cells are new, and two are start cells:
+``fanout17185`` (BUFx3 to BUFx5), which legalization moved by 0.108 um, and
+``fanout17211`` (BUFx2 to BUFx3), which stayed in place. Legalization moved
+the new cells by 9.9 um at most. The longest chain grew
 by 1.6%, within the 10% that the plan allows.
 
-Step 7 destroyed the wires of 1,064 nets (the new nets, the nets that
+Step 7 destroyed the wires of 1,079 nets (the new nets, the nets that
 gained or lost a pin, and the nets of the new and resized cells) after a
 global route of the whole design, and the detailed router cleared them in
-eleven iterations (22.8 GB at most):
+eight iterations (23.3 GB at most):
 
 .. list-table::
    :header-rows: 1
@@ -294,25 +295,19 @@ eleven iterations (22.8 GB at most):
      - 5
      - 6
      - 7
-     - 8
-     - 9
-     - 10
    * - violations
-     - 4,298
-     - 1,164
-     - 865
-     - 310
-     - 96
-     - 16
-     - 9
-     - 6
-     - 6
-     - 12
+     - 4,488
+     - 1,093
+     - 842
+     - 265
+     - 114
+     - 43
+     - 7
      - 0
 
 ::
 
-   wm_route: 1064 nets rerouted, 0 violations, 1065 s
+   wm_route: 1079 nets rerouted, 0 violations, 1176 s
    wm_route: 0 nets break the antenna rules
 
 No pin lost its access point (no DRT-1231), so no untouched net was
@@ -323,12 +318,12 @@ ECO sign-off
 ------------
 
 ``signoff run signoff/pibc_watermark.toml -j 13 --record`` on the ECO's
-database of the section above (scripts of a4150f2) took 28 minutes and gave
-SIGNOFF FAIL, 27 passed, failed: slack, goals. Every other check passed:
-equivalence with the patched synthesis and with the patched RTL, gate
-simulation (20 of 20), crossings, frozen, routing, DRC, LVS, the static
-drop, data slew and load, clocks and every constraint check. The two misses
-stand in signoff/pending.
+database of the section above took 28 minutes. Setup, hold and every other
+check passed, and the run ended on SIGNOFF FAIL only because of a pending
+row for a setup miss of the database before (below), which no longer
+failed (``nothing fails under the pending row ...: remove the row``) and
+came out. The goal on nets rerouted is open (below). A second run with the
+pending list as committed is given at the end of this section.
 
 Timing, in both modes, against the same check on 1.2's rebuilt database:
 
@@ -340,21 +335,23 @@ Timing, in both modes, against the same check on 1.2's rebuilt database:
      - ECO
    * - setup, func, SS / TT / FF
      - +12.2 / +122.0 / +178.8 ps
-     - **-14.1** / +121.8 / +178.7 ps
+     - +12.1 / +121.9 / +178.7 ps
    * - hold, func, SS / TT / FF
      - +18.6 / +10.9 / +3.6 ps
-     - +18.3 / +10.8 / +3.6 ps
+     - +18.6 / +10.9 / +3.6 ps
    * - setup, shift, SS
      - +4,216.7 ps
-     - +4,170.1 ps
+     - +4,172.1 ps
    * - hold, shift, SS / TT / FF
      - +18.6 / +10.9 / +3.6 ps
-     - +18.3 / +10.8 / +3.6 ps
+     - +18.6 / +10.9 / +3.6 ps
 
-The setup miss is a path that the ECO made: from the FRAME beat in
+Hold in shift at FF, the hazard of W-2, stays at +3.6 ps, the start's worst
+path. The database before this one, with a slew margin of 30% in step 6,
+missed setup by 14.1 ps on a path that the ECO made: from the FRAME beat in
 ``u_desc_in``'s command register through ``block_seq``'s decode of
-``cap_take`` to the load of ``u_apb.wm_frame``. Its last stage is a new
-INVx1 that drives the 16 load enables:
+``cap_take`` to the load of ``u_apb.wm_frame``, whose last stage was a new
+INVx1 driving the 16 load enables:
 
 ::
 
@@ -363,9 +360,9 @@ INVx1 that drives the 16 load enables:
                                        -0.0141   slack (VIOLATED)
 
 Synthesis had buffered that net, the cone copy leaves synthesis buffers out,
-the slew repair found it under its margin (223 ps against 224), and step 6
-repairs no setup. Hold in shift at FF, the hazard of W-2, stays at +3.6 ps,
-the start's worst path.
+and the slew repair found it 1 ps under its margin (223 ps against 224).
+With a margin of 40% the repair sizes that inverter up and buffers 17 nets,
+and the path meets setup.
 
 The clock trees, by ``make eco-check-clock`` against ``make check-clock``
 on 1.2's database, with the SPEF of each:
@@ -378,13 +375,13 @@ on 1.2's database, with the SPEF of each:
      - ``pclk`` skew, insertion (ps), 1.2 / ECO
    * - slow
      - 58.1, 331.6 / 58.2, 331.9
-     - 63.9, 210.2 / 63.4, 210.1
+     - 63.9, 210.2 / 63.0, 210.8
    * - fast
      - 42.2, 229.9 / 42.2, 230.0
-     - 40.7, 130.7 / 40.4, 130.6
+     - 40.7, 130.7 / 40.1, 131.0
    * - typical
      - 47.0, 263.9 / 47.0, 264.1
-     - 48.9, 157.9 / 48.5, 157.9
+     - 48.9, 157.9 / 48.2, 158.3
 
 The frozen check's figures against the goals of the pibc plan (section
 Watermark ECO, Frozen goals):
@@ -397,27 +394,28 @@ Watermark ECO, Frozen goals):
      - ECO
    * - cells_added
      - 890
-     - 776 (677 cone gates, 70 flops, 29 repair cells)
+     - 790 (677 cone gates, 70 flops, 43 repair cells)
    * - cells_removed
      - 100
      - 56
    * - cells_resized
      - 25
-     - 1
+     - 2
    * - cells_moved
      - 25
      - 1
    * - nets_rerouted
      - 1,400
-     - **1,640**
+     - **1,637**
 
-The route destroyed the wires of 1,064 nets, and the detailed router
-rerouted 576 more, neighbours that it ripped up to clear its own
-violations. The derivation counted the first kind only.
+The route destroyed the wires of 1,079 nets, and the detailed router
+rerouted 558 more, neighbours that it ripped up to clear its own
+violations. The derivation counted the first kind only, so the goal stays
+open in signoff/pending; it is not raised to fit the run.
 
 The project checks on the ECO's database all passed: ``make
 eco-check-gds-final``, ``eco-check-floorplan-final`` (utilization 47.20%,
-chains of 2,200 to 2,235 flops), ``eco-check-targets`` (135,550 cells,
+chains of 2,200 to 2,235 flops), ``eco-check-targets`` (135,564 cells,
 SLVT 17.0%, straps 29.6% and 29.4%), ``eco-check-clock``,
 ``eco-check-scan`` (8 chains, 1,809 bits compared, the changed chains 0 and
 7 included), ``eco-views`` and ``eco-check-views``; ``eco-check-xprop`` and
@@ -474,8 +472,10 @@ What failed on the way
   mean of its placed neighbours, which left chains of new cells stretched
   between far ends, and step 6 read 2 slew misses with placement
   parasitics. Step 4 now relaxes the new cells toward all their
-  neighbours, new ones too, for 40 rounds, and step 6 repairs slew with a
-  margin of 30%. A repair with global-route parasitics was tried first and
+  neighbours, new ones too, for 40 rounds, and step 6 repaired slew with a
+  margin of 30%. That database passed the slew limit and missed setup by
+  14.1 ps behind a new INVx1 1 ps under the margin (section ECO sign-off),
+  and the margin is now 40%. A repair with global-route parasitics was tried first and
   stopped at its first buffer (``[ERROR RSZ-0074] Failed to build tree from
   global routes for pin 'load_slew26001/Y' and net 'net25977' ... found
   route to 1 pins, expected 25``), also inside an incremental window.

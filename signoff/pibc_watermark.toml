@@ -18,9 +18,10 @@ gds = "build/eco/pibc/results/asap7/pibc/base/6_final.gds"
 #   registers and drive nothing once the registers take their new cones
 #   (flow/watermark_cones.tcl lists them in 7_1_cones.rpt);
 # - the 70 new registers, which join the clock trees at existing leaves.
-# - fanout17185, the one start cell that the repair resized (BUFx3 to
-#   BUFx4, on a net that gained loads), which legalization moved by
-#   0.054 um in the run of the run record *Watermark ECO*.
+# - fanout17185, which the repair resized (BUFx3 to BUFx5, on a net that
+#   gained loads) and legalization moved by 0.108 um in the run of the run
+#   record *Watermark ECO*. The repair also resized fanout17211 (BUFx2 to
+#   BUFx3) in place, which the placement check does not count as a change.
 [frozen]
 start = "build/pibc/results/asap7/pibc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -19,9 +19,10 @@ rebuilt 1.2's final database, and `signoff run signoff/pibc.toml --record` on
 it gives SIGNOFF PASS with 28 checks passed and leaves runs/signoff.csv as
 1.2 recorded it (run record *Watermark ECO*, section Release 1.2's
 database). For 1.3, the ECO script builds the watermark's database from
-1.2's, and its function checks and project checks pass; its sign-off run
-is in the run record *Watermark ECO*, section ECO sign-off, with what stays
-open. No verdict run of 1.3 from a clean clone has been made yet, so 1.3 has
+1.2's, its function checks and project checks pass, and its sign-off run
+passes every check but one goal of its own, nets rerouted (1,637 against
+1,400), which stands in signoff/pending (run record *Watermark ECO*,
+section ECO sign-off). No verdict run of 1.3 from a clean clone has been made yet, so 1.3 has
 no release commit, and 1.2's views are the ones to hand off.
 
 ![routed pibc](doc/pibc_placed.png)
@@ -95,26 +96,26 @@ of `pibc` under its own name, a `[frozen]` table against 1.2's final
 database and goals of its own. What 1.3 would hand off is the ECO's
 database (build/eco/pibc/results/asap7/pibc/base/6_final.*) and its views
 (`make eco-views`, build/eco/views). The figures below come from this
-session's build with the scripts of a4150f2 (run record *Watermark ECO*,
+session's build with the scripts of the commit that brings this text (run record *Watermark ECO*,
 sections Release 1.2's database and ECO sign-off), not from a verdict run
 from a clean clone. The 1.2 column is the verdict run of 1.2, which the
 rebuilt database matches.
 
 | target | limit | 1.2 (verdict run) | 1.3 ECO | run |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, setup and hold at SS / FF | at least 0 | +12.2 ps, +3.6 ps | **setup -14.1 ps (miss)**, hold +3.6 ps | signoff, each design |
+| core clock `clk`, setup and hold at SS / FF | at least 0 | +12.2 ps, +3.6 ps | +12.1 ps, +3.6 ps | signoff, each design |
 | scan shift, hold at FF | at least 0 | +3.6 ps | +3.6 ps | signoff, each design |
-| clock skew and insertion at SS, `clk` and `pclk` | 80 ps and 350 ps | 58.1 / 331.6, 63.9 / 210.2 ps | 58.2 / 331.9, 63.4 / 210.1 ps | `make check-clock`, `make eco-check-clock` |
+| clock skew and insertion at SS, `clk` and `pclk` | 80 ps and 350 ps | 58.1 / 331.6, 63.9 / 210.2 ps | 58.2 / 331.9, 63.0 / 210.8 ps | `make check-clock`, `make eco-check-clock` |
 | data slew and load | 320 ps, 23.04 fF | pass | pass | signoff, each design |
-| static IR drop, SS | 3% (18.9 mV) | 17.98 mV | 17.94 mV at 130.4 mW | signoff, each design |
+| static IR drop, SS | 3% (18.9 mV) | 17.98 mV | 17.94 mV at 130.35 mW | signoff, each design |
 | outline, pins, layers, straps, SLVT | as for 1.2 | pass | pass (utilization 47.20%, SLVT 17.0%, straps 29.6% and 29.4%) | project checks, each design |
 | scan chains | 8, within 10% | 2,200 to 2,201 | 2,200 to 2,235 (1.6%) | `make check-scan`, `make eco-check-scan` |
 | routing, DRC, LVS, equivalence, gate simulation | clean, proved | pass | pass (0 router violations; equiv with the patched synthesis, rtl with the patched RTL; 20 of 20) | signoff, each design |
 | coverage, mutants | 90%; 85% and 70% | 99.35% / 98.46%; 90% and 95% | 99.35% / 98.47%; 90% and 95% (80% by each design's own bench alone) | signoff, each design |
 | throughput, copy latency | 768; 6 cycles | 768; 6 | 768; 6 | signoff goals; latency checks |
-| frozen: ports, pins, pin order, outline, placement, clock tree | kept, exceptions listed | - | pass (56 dead gates, 70 new flops, 1 resized cell excepted) | signoff frozen |
-| ECO goals: cells added, removed, resized, moved | 890, 100, 25, 25 | - | 776, 56, 1, 1 | signoff goals |
-| ECO goal: nets rerouted | 1,400 | - | **1,640 (miss)** | signoff goals |
+| frozen: ports, pins, pin order, outline, placement, clock tree | kept, exceptions listed | - | pass (56 dead gates, 70 new flops, 1 resized and moved cell excepted) | signoff frozen |
+| ECO goals: cells added, removed, resized, moved | 890, 100, 25, 25 | - | 790, 56, 2, 1 | signoff goals |
+| ECO goal: nets rerouted | 1,400 | - | **1,637 (open)** | signoff goals |
 
 ## Closed and open
 
@@ -126,15 +127,12 @@ and pin sides, GDS layers, SLVT and strap share, skew and insertion of both
 trees, the scan shift through all eight chains, the four-state run, copy
 latency, and the views with their check). Open for 1.3:
 
-- The ECO's sign-off run gives SIGNOFF FAIL, 27 passed, with two misses
-  listed in signoff/pending: setup at SS in func, -14.1 ps on two new
-  endpoints (`u_apb.wm_frame`), whose `cap_take` load enable a single new
-  INVx1 drives to 16 loads, since the cone copy leaves out synthesis
-  buffers and the ECO's repair step repairs no setup; and the goal on
-  nets rerouted, 1,640 against 1,400, since the detailed router reroutes
-  576 neighbours of the 1,064 changed nets that the derivation left out.
-  The fix of the first is a setup repair on the new nets in the repair
-  step, which has not been run.
+- The ECO's goal on nets rerouted: 1,637 against 1,400, listed in
+  signoff/pending. The ECO reroutes 1,079 nets and the detailed router 558
+  of their neighbours, which the goal's derivation left out. With that row,
+  the ECO's sign-off run gives no other miss: setup +12.1 ps at SS and hold
+  +3.6 ps at FF, frozen, equivalence, gate simulation, routing, DRC and LVS
+  pass (run record *Watermark ECO*, section ECO sign-off).
 - No verdict run of 1.3 from a clean clone, no release commit, and no
   `signoff run --release` of either configuration.
 - The bench's weaknesses for the watermark (run record *Watermark ECO*,
@@ -252,7 +250,9 @@ check-gds-bad 0.0 minutes). Since 7d85c59 the function checks of both
 designs run side by side at 4 threads each. `.ci/run` from a clean clone of
 7d85c59, with an empty HOME, passed in 11.7 minutes (ci-early 11.6,
 ci-eco-function 8.9, ci-function 8.1, ci-bench 1.8 and check-gds-bad 0.0
-minutes) while the ECO's route ran beside it on 12 threads.
+minutes) while the ECO's route ran beside it on 12 threads, and of b734a68
+in 11.3 minutes (ci-early 11.2, ci-eco-function 8.5, ci-function 7.4,
+ci-bench 1.7) with the ECO's route beside it again.
 
 | target | what it does |
 | --- | --- |
