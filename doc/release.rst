@@ -21,8 +21,8 @@ its bench pass the function checks of ``signoff/pibc_watermark.toml``
 (``flow/watermark.mk``) builds the ECO's database from 1.2's final database
 in eight steps, with 0 router violations. On the development build, 1.2's
 rebuilt database gives SIGNOFF PASS (28 passed) with runs/signoff.csv
-unchanged, and the ECO's database passes every sign-off check but the goal
-on nets rerouted, which stands in signoff/pending:
+unchanged, and the ECO's database gives SIGNOFF OPEN with 28 checks
+passed, the goal on nets rerouted open in signoff/pending:
 
 .. list-table::
    :header-rows: 1

@@ -188,7 +188,7 @@ Release 1.2's database
 ----------------------
 
 The ECO starts from 1.2's final database, which make rebuilds from the
-committed RTL, constraints and flow of 1.2. This session's build folder
+committed RTL, constraints and flow of 1.2. The development build folder
 was empty when ``make gds`` started on the lock commit 926b8b6, and every
 later commit of this record keeps 1.2's RTL (the lock holds it byte for
 byte), bench, constraints and flow scripts. No copy of 1.2's earlier
@@ -412,6 +412,17 @@ The route destroyed the wires of 1,079 nets, and the detailed router
 rerouted 558 more, neighbours that it ripped up to clear its own
 violations. The derivation counted the first kind only, so the goal stays
 open in signoff/pending; it is not raised to fit the run.
+
+The second run, ``signoff run signoff/pibc_watermark.toml -j 14 --record``
+on the same database with the pending list as committed (the goal row
+alone), took 25 minutes and gave the verdict:
+
+::
+
+   OPEN  goals        6 of 7 items passed, 0 s
+   SIGNOFF OPEN pibc_watermark (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote the same figures to runs/signoff.csv as the first.
 
 The project checks on the ECO's database all passed: ``make
 eco-check-gds-final``, ``eco-check-floorplan-final`` (utilization 47.20%,

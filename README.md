@@ -14,15 +14,15 @@ not released.** Release 1.2 is made from 834a051. Its verdict run (`make
 signoff SIGNOFF_FLAGS=--record` from a clean clone of 0b0c026) gives SIGNOFF
 PASS with 28 checks passed, and every project check and the hand-off views
 pass (run record *Release 1.2*); `signoff run --release` fails on the mutant
-bar alone. On this session's build, made from committed files, the flow
+bar alone. On the development build of the ECO, made from committed files, the flow
 rebuilt 1.2's final database, and `signoff run signoff/pibc.toml --record` on
 it gives SIGNOFF PASS with 28 checks passed and leaves runs/signoff.csv as
 1.2 recorded it (run record *Watermark ECO*, section Release 1.2's
 database). For 1.3, the ECO script builds the watermark's database from
 1.2's, its function checks and project checks pass, and its sign-off run
-passes every check but one goal of its own, nets rerouted (1,637 against
-1,400), which stands in signoff/pending (run record *Watermark ECO*,
-section ECO sign-off). No verdict run of 1.3 from a clean clone has been made yet, so 1.3 has
+gives SIGNOFF OPEN with 28 checks passed: the one open item is a goal of
+its own, nets rerouted (1,637 against 1,400), which stands in
+signoff/pending (run record *Watermark ECO*, section ECO sign-off). No verdict run of 1.3 from a clean clone has been made yet, so 1.3 has
 no release commit, and 1.2's views are the ones to hand off.
 
 ![routed pibc](doc/pibc_placed.png)
@@ -95,8 +95,8 @@ Watermark ECO). `signoff/pibc_watermark.toml` signs it off with the limits
 of `pibc` under its own name, a `[frozen]` table against 1.2's final
 database and goals of its own. What 1.3 would hand off is the ECO's
 database (build/eco/pibc/results/asap7/pibc/base/6_final.*) and its views
-(`make eco-views`, build/eco/views). The figures below come from this
-session's build with the scripts of the commit that brings this text (run record *Watermark ECO*,
+(`make eco-views`, build/eco/views). The figures below come from the
+development build with the scripts of the commit that brings this text (run record *Watermark ECO*,
 sections Release 1.2's database and ECO sign-off), not from a verdict run
 from a clean clone. The 1.2 column is the verdict run of 1.2, which the
 rebuilt database matches.
