@@ -252,7 +252,10 @@ designs run side by side at 4 threads each. `.ci/run` from a clean clone of
 ci-eco-function 8.9, ci-function 8.1, ci-bench 1.8 and check-gds-bad 0.0
 minutes) while the ECO's route ran beside it on 12 threads, and of b734a68
 in 11.3 minutes (ci-early 11.2, ci-eco-function 8.5, ci-function 7.4,
-ci-bench 1.7) with the ECO's route beside it again.
+ci-bench 1.7) with the ECO's route beside it again. From a clean clone of
+0c5c880, with an empty HOME and nothing beside it, it passed in 7.9 minutes
+(ci-early 7.9, ci-eco-function 6.6, ci-function 5.6, ci-bench 1.6 and
+check-gds-bad 0.0 minutes).
 
 | target | what it does |
 | --- | --- |
