@@ -291,9 +291,10 @@ ci-function:
 	python3 model/gen_cases.py --check
 	signoff run signoff/pibc.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/ci-function
 
-# Watermark ECO: the patched copy and its function checks
+# Watermark ECO: the patched copy and its function checks, run by hand. The
+# ECO script flow/watermark.mk works on release 1.2's routed database and is
+# not part of this build (eco/README.rst).
 include eco/eco.mk
-include flow/watermark.mk
 
 # The bench at a given lane count (LANES=4 or 8), outside signoff
 LANES ?= 4
@@ -317,9 +318,8 @@ ci-bench:
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 
 # The test command of the README. The flow takes 8 threads and the function
-# checks of both designs 4 each, all side by side, and the last line counts
-# the targets that passed.
-CI_TARGETS := ci-function ci-eco-function ci-early ci-bench check-gds-bad
+# checks 4, side by side, and the last line counts the targets that passed.
+CI_TARGETS := ci-function ci-early ci-bench check-gds-bad
 
 ci:
 	scripts/ci_targets $(CI_TARGETS)
@@ -421,30 +421,22 @@ picture: $(FINAL_DB)
 	  $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/dump_layout.tcl RUN_LOG_NAME_STEM=6_picture
 	python3 scripts/draw_layout $(BUILD)/picture/boxes.txt doc/pibc_placed.png
 
-# Sign-off of release 1.2 and of the watermark ECO built on its database:
-# both flows to GDS, the signoff command on each, side by side on 7 cores
-# each (nothing else runs then), then the project's own checks and the
-# hand-off views with their check on each. Every step runs even after a
-# failure, so that one run lists every miss, and the target fails if any step
-# failed.
+# Sign-off: the flow to GDS, the signoff command, then the project's own
+# checks and the hand-off views with their check. Every step runs even after
+# a failure, so that one run lists every miss, and the target fails if any
+# step failed.
 SIGNOFF_THREADS ?= 14
-ECO_SIGNOFF_THREADS ?= 14
 CHECK_STEPS := check-gds-final check-floorplan-final check-power-sources check-targets check-clock check-scan \
   check-xprop check-latency views check-views
-ECO_CHECK_STEPS := eco-check-gds-final eco-check-floorplan-final eco-check-targets eco-check-clock eco-check-scan \
-  eco-check-xprop eco-check-latency eco-views eco-check-views
 
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ECO_GDS)
+signoff: $(FINAL_GDS)
 	@status=0; \
-	echo "signoff: signoff-run and eco-signoff-run side by side"; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_THREADS=7 > $(BUILD)/signoff-run.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory eco-signoff-run ECO_SIGNOFF_THREADS=7 > $(BUILD)/eco-signoff-run.log 2>&1 & second=$$!; \
-	if wait $$first; then echo "signoff: signoff-run passed"; else echo "signoff: signoff-run FAILED"; status=1; fi; \
+	echo "signoff: signoff-run"; \
+	if $(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff-run.log 2>&1; then echo "signoff: signoff-run passed"; \
+	else echo "signoff: signoff-run FAILED"; status=1; fi; \
 	tail -n 40 $(BUILD)/signoff-run.log; \
-	if wait $$second; then echo "signoff: eco-signoff-run passed"; else echo "signoff: eco-signoff-run FAILED"; status=1; fi; \
-	tail -n 40 $(BUILD)/eco-signoff-run.log; \
-	for step in $(CHECK_STEPS) $(ECO_CHECK_STEPS); do \
+	for step in $(CHECK_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	  else echo "signoff: $$step FAILED"; status=1; fi; \

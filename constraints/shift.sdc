@@ -20,9 +20,6 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift mode holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
-
 # Set drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -54,16 +51,19 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Constrain the scan pins at half the period. The chains on pclk are timed
-# from clk as well, since the two shift clocks are one.
+# from clk as well, since the two shift clocks are one. scan_en is left free
+# in this mode, so its paths to the SE pin of every scan flop and to the test
+# enable of every clock gate are timed against the shift clock, and so are
+# the capture paths into D.
 set_input_delay {*}$core -max 5000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Drop hold from pclk into the D inputs of clk's scan flops. With scan_en at
-# 1 every scan flop takes SI, so D is not captured in this mode, and these
-# paths are the functional crossings that func.sdc bounds. scan_shift passes
-# only if every chain shifts through SI with scan_en high. The chains' own
+# Drop hold from pclk into the D inputs of clk's scan flops. The pclk tree is
+# shorter than the clk tree, so with one clock on both pins these paths fail
+# hold. The tester pulses clk and pclk in separate capture cycles, and the
+# paths are the functional crossings that func.sdc bounds. The chains' own
 # pclk-to-clk step, through the lockup latch into SI, keeps its hold check.
 set clk_scan_d {}
 foreach flop [all_registers -clock clk -edge_triggered -cells] {

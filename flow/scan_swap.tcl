@@ -72,9 +72,10 @@ if {[llength $left]} {
   error "scan_swap: flops left without scan"
 }
 
-# The sign-off modes hold scan_en by case analysis, and the resizer leaves a
-# net with a constant on it unbuffered, which left one net driving every SE
+# The functional mode holds scan_en by case analysis, and the resizer leaves
+# a net with a constant on it unbuffered, which left one net driving every SE
 # pin. The flow therefore lifts the case analysis and times no path from the
-# pin, so that repair_design buffers the scan enable like any other net.
+# pin, so that repair_design buffers the scan enable like any other net. The
+# shift mode times the enable at sign-off.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]

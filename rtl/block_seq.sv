@@ -12,6 +12,7 @@ module block_seq
   input  cmd_t        cmd,
 
   input  logic        frame_drained,
+  input  logic        pipe_idle,
   input  logic        cap_valid,
   output logic        cap_take,
   input  frame_cfg_t  cap_cfg,
@@ -76,6 +77,7 @@ module block_seq
   logic        take_block;
   logic        frame_ok;
   logic        undrained;
+  logic        pipe_empty;
 
   logic [4:0]  room;
   logic [4:0]  targets;
@@ -116,7 +118,7 @@ module block_seq
 
   // Take a BLOCK beat once every queue that gets it has room, and place it in
   // the same cycle.
-  assign frame_ok   = !busy && frame_drained && cap_valid && queues_empty;
+  assign frame_ok   = !busy && frame_drained && pipe_empty && cap_valid && queues_empty;
   assign placed     = ((room | ~targets) == '1);
   assign cmd_ready  = (cmd.op == CMD_FRAME) ? frame_ok : ((cmd.op != CMD_BLOCK) || placed);
   assign take       = cmd_valid && cmd_ready;
@@ -130,6 +132,18 @@ module block_seq
   assign blocks_h = 11'((cap_cfg.height + 14'd7) >> 3);
   assign sb_cols  = 8'((cap_cfg.width + 14'd63) >> 6);
   assign sb_rows  = 8'((cap_cfg.height + 14'd63) >> 6);
+
+  // A frame is drained once its coded beats are written back, but recon and
+  // wb_stage still carry the beats past its coded plane. Start the next frame
+  // only when both are empty, since both judge a beat by the running cfg. The
+  // queues were empty a cycle earlier too, so no job can reach recon unseen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_empty <= 1'b0;
+    end else begin
+      pipe_empty <= pipe_idle && queues_empty;
+    end
+  end
 
   // Write-back may report the previous frame as drained for a cycle or two
   // after frame_start, so busy ends only after frame_drained has fallen.

@@ -362,6 +362,7 @@ module pibc
     .cmd_ready      (cmd_ready),
     .cmd            (cmd),
     .frame_drained  (frame_drained),
+    .pipe_idle      (recon_idle && wb_stage_idle),
     .cap_valid      (cap_valid),
     .cap_take       (cap_take),
     .cap_cfg        (cap_cfg),

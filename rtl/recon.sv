@@ -286,10 +286,12 @@ module recon
     assign port_data   = {queue_entry.data, pair_low};
   end
 
-  // Last enters the port register only with a valid beat, so that the
-  // register drives sample_last directly and is 0 whenever no beat is offered.
+  // Last enters the port register only with a valid beat and is cleared in
+  // reset, so that the register drives sample_last directly and is 0 whenever
+  // no beat is offered.
   stream_reg #(
-    .WIDTH (83)
+    .WIDTH       (83),
+    .RESET_CLEAR (83'(1) << 80)
   ) u_sample (
     .clk       (clk),
     .rst_n     (rst_n),
