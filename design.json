@@ -77,7 +77,9 @@
       "+test=workload",
       "+test=small",
       "+test=staging",
-      "+test=stress"
+      "+test=stress",
+      "+test=overhang",
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/plan.rst",

@@ -77,7 +77,9 @@
       "+test=workload +cases=build/eco/src/tests/cases",
       "+test=small +cases=build/eco/src/tests/cases",
       "+test=staging +cases=build/eco/src/tests/cases",
-      "+test=stress +cases=build/eco/src/tests/cases"
+      "+test=stress +cases=build/eco/src/tests/cases",
+      "+test=overhang +cases=build/eco/src/tests/cases",
+      "+test=reset_traffic +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

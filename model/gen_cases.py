@@ -24,11 +24,16 @@ from pibc.unit import FrameConfig, Unit, run
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SMALL_SUPERBLOCKS = 8
 
+# Coded height of the short frames of the overhang case, whose lowest transform blocks reach
+# past it to the superblock's last row
+OVERHANG_ROW = 40
+
 KIND_LETTERS = {"p": KIND_PALETTE, "c": KIND_COPY, "t": KIND_PASS}
 KIND_NAMES = {KIND_PASS: "pass", KIND_PALETTE: "palette", KIND_COPY: "copy"}
 VALID_STYLES = ("aligned", "unaligned_x", "unaligned_y", "unaligned_xy", "odd_x", "odd_y",
                 "odd_xy", "edge_left", "edge_top", "edge_right", "edge_bottom", "tile_left",
-                "cross4k", "wait", "pair_edge", "any")
+                "cross4k", "wait", "pair_edge", "overhang", "overhang_top",
+                "overhang_bottom", "any")
 INVALID_STYLES = ("undecoded", "delay", "outside", "chroma_edge")
 PALETTE_STYLES = ("no_y", "no_uv")
 
@@ -428,6 +433,13 @@ class CaseBuilder:
             left_range = (tile.left, tile.left + 4)
         if "tile_left" in parts:
             left_range = (tile.left, tile.left)
+        if any(part.startswith("overhang") for part in parts):
+            left_range = (tile.left, tile.left + SB_SIZE - width)
+            top_range = (tile.top + OVERHANG_ROW, tile.top + SB_SIZE - height)
+        if "overhang_top" in parts:
+            top_range = (tile.top + OVERHANG_ROW, tile.top + OVERHANG_ROW)
+        if "overhang_bottom" in parts:
+            top_range = (tile.top + SB_SIZE - height, tile.top + SB_SIZE - height)
         if left_range[0] > left_range[1] or top_range[0] > top_range[1]:
             return None
 
@@ -454,6 +466,8 @@ class CaseBuilder:
         tile = frame.tile
         left, top, right, bottom = reference_rect(block)
         even = block.bv_col % 2 == 0 and block.bv_row % 2 == 0
+        overhang = (top >= tile.top + OVERHANG_ROW and right <= tile.left + SB_SIZE
+                    and bottom <= tile.top + SB_SIZE)
         checks = {
             "aligned": even and left % 16 == 0 and top % 8 == 0,
             "unaligned_x": even and left % 8 != 0 and top % 8 == 0,
@@ -470,6 +484,9 @@ class CaseBuilder:
             "cross4k": fault is None and crosses_4k(block, config),
             "wait": True,
             "pair_edge": block.has_chroma and block.width == 4 and left == tile.left + 4,
+            "overhang": overhang,
+            "overhang_top": overhang and top == tile.top + OVERHANG_ROW,
+            "overhang_bottom": overhang and bottom == tile.top + SB_SIZE,
             "any": True,
             "undecoded": fault == "delay"
                          and source_index(block, tile) >= active_index(block, tile),
@@ -829,6 +846,52 @@ def stress_case(folder):
     return case, unit
 
 
+def overhang_case(folder):
+    # Short frames whose one superblock is reconstructed down to row 63, each followed at
+    # once by a full-height frame. The second pair reads rows 40 to 63 of superblock 0 by
+    # copies, after the short frame has left those rows past its coded plane.
+    case = CaseBuilder("overhang", 11)
+    case.frame(config(64, OVERHANG_ROW, 0x00_2000_0000, 0x00_2001_0000),
+               single_tile(64, OVERHANG_ROW), {(0, 0): "N.t@64x64"})
+    case.frame(config(64, 64, 0x00_2100_0000, 0x00_2101_0000), single_tile(64, 64),
+               {(0, 0): ("S", "N.p", "N.t", "N.t", "N.p")})
+    case.frame(config(64, OVERHANG_ROW, 0x00_2200_0000, 0x00_2201_0000),
+               single_tile(64, OVERHANG_ROW), {(0, 0): "N.p@64x64"})
+    wide = {
+        (0, 0): "N.t@64x64",
+        (0, 1): ("S", "N.p", "N.t", "N.t", "N.p"),
+        (0, 2): "H.tp",
+        (0, 3): "N.p",
+        (0, 4): "V.tt",
+        (0, 5): ("S", "N.t", "N.p", "H.cc#overhang_top,overhang",
+                 "H.cc#overhang,overhang_bottom"),
+        (0, 6): "H4.cccc#overhang,overhang_bottom,overhang_top,overhang",
+    }
+    case.frame(config(448, 64, 0x00_2300_0000, 0x00_2301_0000), single_tile(448, 64), wide)
+    unit = case.finish(folder)
+
+    # Check that each short frame reconstructs its superblock whole, V rows 20 to 31 last
+    short_beats = (64 * 64 + 2 * 32 * 32) // 8
+    ends = unit.sb_first[1:] + [len(unit.samples)]
+    for frame in (0, 2):
+        first = sum(-(-earlier.width // SB_SIZE) * -(-earlier.height // SB_SIZE)
+                    for earlier in case.configs[:frame])
+        require(ends[first] - unit.sb_first[first] == short_beats,
+                f"overhang frame {frame} does not give {short_beats} sample beats")
+        require(unit.samples[ends[first] - 1].plane == 2,
+                f"overhang frame {frame} does not end with the V plane")
+
+    # Check that the copies are valid and read every row from 40 to 63 of superblock 0
+    rows = set()
+    for copy in case.copies:
+        require(copy.fault is None, "overhang case has an invalid vector")
+        _, top, _, bottom = reference_rect(copy.block)
+        rows |= set(range(top, bottom))
+    unread = sorted(set(range(OVERHANG_ROW, SB_SIZE)) - rows)
+    require(not unread, f"overhang copies leave rows {unread} unread")
+    return case, unit
+
+
 CASE_BUILDERS = {
     "palette": palette_case,
     "copy": copy_case,
@@ -838,6 +901,7 @@ CASE_BUILDERS = {
     "small": small_case,
     "staging": staging_case,
     "stress": stress_case,
+    "overhang": overhang_case,
 }
 
 

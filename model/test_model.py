@@ -255,6 +255,30 @@ def test_partial_write_back_beats():
     assert unit.sb_first == [0]
 
 
+def test_a_write_back_beat_completes_with_its_last_sample():
+    blocks = [pass_block(x, 0, 8, 8, tx_log=0) for x in (0, 8, 16)]
+    unit = tiny_frame(blocks)
+    unit.finish()
+
+    # Number the sample beats, then find the last one that each write-back beat holds
+    beat_of = {}
+    for block in blocks:
+        for plane, lanes in block_beats(block, 24, 8):
+            for x, y in lanes:
+                beat_of[(plane, x, y)] = len(beat_of) // 8
+    for beat in unit.writes:
+        column = (beat.address % 128) // 32
+        if beat.address < 0x2000:
+            y = (beat.address - 0x1000) // 128
+            samples = [(0, 16 * column + i, y) for i in range(min(16, 24 - 16 * column))]
+        else:
+            y = (beat.address - 0x2000) // 128
+            samples = [(plane, 8 * column + i, y) for plane in (1, 2)
+                       for i in range(min(8, 12 - 8 * column))]
+        assert beat.done == 1 + max(beat_of[sample] for sample in samples)
+    assert [beat.done for beat in unit.writes] == sorted(beat.done for beat in unit.writes)
+
+
 def test_a_missing_block_fails_the_frame():
     unit = tiny_frame([pass_block(x, 0, 8, 8) for x in (0, 8)])
     with pytest.raises(ModelError):

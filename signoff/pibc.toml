@@ -35,7 +35,7 @@ model = ["sim/fakeram_256x64.sv"]
 # The top-level bench with the macro clock rule of the pibc plan (section
 # Clock gating, Macro clock rule) checked at the 25 macro clock pins. The
 # sign-off bench may not reach inside the design, so a bench of its own binds
-# the checkers and runs pibc_tb's ten runs.
+# the checkers and runs every run of pibc_tb.
 [[extra_bench]]
 top = "pibc_clock_rule_tb"
 files = ["tb/pibc_axi_slave.sv", "tb/pibc_clock_rule.sv", "tb/pibc_tb.sv", "tb/pibc_clock_rule_tb.sv"]
@@ -49,7 +49,9 @@ plusargs = [
   "+test=workload",
   "+test=small",
   "+test=staging",
-  "+test=stress"
+  "+test=stress",
+  "+test=overhang",
+  "+test=reset_traffic"
 ]
 
 # resets enter through their own synchronizers

@@ -94,7 +94,7 @@ model = ["build/eco/src/sim/fakeram_256x64.sv"]
 # The top-level bench with the macro clock rule of the pibc plan (section
 # Clock gating, Macro clock rule) checked at the 25 macro clock pins. The
 # sign-off bench may not reach inside the design, so a bench of its own binds
-# the checkers and runs pibc_tb's ten runs.
+# the checkers and runs every run of pibc_tb.
 [[extra_bench]]
 top = "pibc_clock_rule_tb"
 files = [
@@ -113,7 +113,9 @@ plusargs = [
   "+test=workload +cases=build/eco/src/tests/cases",
   "+test=small +cases=build/eco/src/tests/cases",
   "+test=staging +cases=build/eco/src/tests/cases",
-  "+test=stress +cases=build/eco/src/tests/cases"
+  "+test=stress +cases=build/eco/src/tests/cases",
+  "+test=overhang +cases=build/eco/src/tests/cases",
+  "+test=reset_traffic +cases=build/eco/src/tests/cases"
 ]
 
 # resets enter through their own synchronizers

@@ -13,7 +13,9 @@ module pibc_axi_slave (
   input  logic         block_reads,
   input  logic         hold,
   input  int           latency,
+  input  int           latency_most,
   input  int           write_ready_pct,
+  input  int           resid_taken,
 
   input  logic [3:0]   m_axi_awid,
   input  logic [39:0]  m_axi_awaddr,
@@ -70,6 +72,7 @@ module pibc_axi_slave (
   typedef struct {
     logic [31:0]  strb;
     logic [255:0] data;
+    int           done;
     bit           seen;
   } expected_beat_t;
 
@@ -123,6 +126,7 @@ module pibc_axi_slave (
   int              writes_checked;
   int              write_frame;
   int              write_frame_beats;
+  int              done_last;
   int              r_errors;
   int              b_errors;
   int              reads_most;
@@ -234,7 +238,7 @@ module pibc_axi_slave (
     if (stalls) begin
       return $urandom_range(48, 1);
     end
-    return latency;
+    return latency_most > latency ? $urandom_range(latency_most, latency) : latency;
   endfunction
 
   // Step a channel's spell, drawing the next one when it runs out. A quarter
@@ -271,6 +275,7 @@ module pibc_axi_slave (
     writes_checked    = 0;
     write_frame       = 0;
     write_frame_beats = 0;
+    done_last         = 0;
     r_errors          = 0;
     b_errors          = 0;
     reads_most        = 0;
@@ -300,9 +305,10 @@ module pibc_axi_slave (
     end
   endfunction
 
-  // Load one expected beat of a frame
+  // Load one expected beat of a frame, with the count of sample beats that completes it
   function automatic void expect_beat(input int frame, input logic [39:0] addr,
-                                      input logic [31:0] strb, input logic [255:0] data);
+                                      input logic [31:0] strb, input logic [255:0] data,
+                                      input int done);
     expected_beat_t beat;
     logic [55:0] key;
     key = beat_key(16'(frame), addr);
@@ -311,6 +317,7 @@ module pibc_axi_slave (
     end
     beat.strb = strb;
     beat.data = data;
+    beat.done = done;
     beat.seen = 0;
     expected[key] = beat;
   endfunction
@@ -365,6 +372,16 @@ module pibc_axi_slave (
       fail($sformatf("frame %0d: address %h written twice", write_frame, addr));
       return;
     end
+    if (resid_taken < expected[key].done) begin
+      fail($sformatf("frame %0d: address %h written before its samples were reconstructed, after %0d residual beats of the %0d that complete it",
+                     write_frame, addr, resid_taken, expected[key].done));
+      return;
+    end
+    if (expected[key].done < done_last) begin
+      fail($sformatf("frame %0d: address %h, completed by sample beat %0d, written after a beat completed by sample beat %0d",
+                     write_frame, addr, expected[key].done - 1, done_last - 1));
+      return;
+    end
     if (strb != expected[key].strb) begin
       fail($sformatf("frame %0d: address %h written with strobe %h, expected %h",
                      write_frame, addr, strb, expected[key].strb));
@@ -381,6 +398,7 @@ module pibc_axi_slave (
       return;
     end
     expected[key].seen = 1;
+    done_last = expected[key].done;
     writes_checked++;
     write_frame_beats++;
     if (write_frame_beats == frame_beats[write_frame]) begin
@@ -628,9 +646,11 @@ module pibc_axi_slave (
     w_ready_draw  <= w_spell_open && chance(w_ready_pct);
     ar_ready_draw <= ar_spell_open && chance(ar_ready_pct);
 
-    // Offer the next write response
-    if (!m_axi_bvalid || m_axi_bready) begin
-      if (!hold && b_queue.size() > 0 && b_queue[0].due <= cycle && b_spell_open && !chance(b_gap_pct)) begin
+    // Offer the next write response. The interconnect's reset withdraws one on offer.
+    if (hold) begin
+      m_axi_bvalid <= 1'b0;
+    end else if (!m_axi_bvalid || m_axi_bready) begin
+      if (b_queue.size() > 0 && b_queue[0].due <= cycle && b_spell_open && !chance(b_gap_pct)) begin
         m_axi_bvalid <= 1'b1;
         m_axi_bresp  <= b_queue[0].resp;
       end else begin
@@ -639,8 +659,10 @@ module pibc_axi_slave (
     end
 
     // Offer the next read beat
-    if (!m_axi_rvalid || m_axi_rready) begin
-      if (!hold && r_queue.size() > 0 && r_queue[0].due <= cycle && r_spell_open && !chance(r_gap_pct)) begin
+    if (hold) begin
+      m_axi_rvalid <= 1'b0;
+    end else if (!m_axi_rvalid || m_axi_rready) begin
+      if (r_queue.size() > 0 && r_queue[0].due <= cycle && r_spell_open && !chance(r_gap_pct)) begin
         r_active = 1;
         m_axi_rvalid <= 1'b1;
         m_axi_rdata  <= read_beat(r_queue[0].addr[39:5] + 35'(r_beat));

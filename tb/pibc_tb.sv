@@ -28,6 +28,18 @@ module pibc_tb;
   localparam int RESID_SPELL           = 1;
   localparam int SAMPLE_SPELL          = 2;
 
+  // reset_traffic run
+  localparam int TRAFFIC_RESET_SHORTEST = 8;
+  localparam int TRAFFIC_RESET_LONGEST  = 12;
+  localparam int BOTH_RESET_PCLKS       = 8;
+  localparam int LAST_HOLD_CYCLES       = 4;
+
+  // overhang run
+  localparam int OVERHANG_SAMPLE_READY_PCT = 30;
+  localparam int OVERHANG_WRITE_READY_PCT  = 50;
+  localparam int OVERHANG_LATENCY_LEAST    = 10;
+  localparam int OVERHANG_LATENCY_MOST     = 60;
+
   // Cycles a superblock of 8x8 or of 16x16 palette blocks, the larger of the descriptor
   // beats (26 and 65 a block) and the output beats (12 and 48) at LANES samples a cycle
   localparam int SMALL_8X8_BOUND   = 64 * ((96 / pibc_pkg::LANES) > 26 ? (96 / pibc_pkg::LANES) : 26);
@@ -79,6 +91,7 @@ module pibc_tb;
   logic [127:0] resid_data;
   logic         sample_valid;
   logic         sample_ready;
+  logic         sample_ready_draw;
   logic [79:0]  sample_data;
   logic [1:0]   sample_plane;
   logic         sample_last;
@@ -135,6 +148,7 @@ module pibc_tb;
   logic [83:0]  sample_mem [0:MAX_LINES-1];
   logic [328:0] wb_mem     [0:MAX_LINES-1];
   logic [32:0]  sb_mem     [0:MAX_SUPERBLOCKS];
+  logic [32:0]  done_mem   [0:MAX_LINES-1];
 
   // case
   string        test_name;
@@ -157,6 +171,8 @@ module pibc_tb;
   bit           long_stalls;
   bit           inject_errors;
   int           axi_latency;
+  int           axi_latency_most;
+  int           sample_ready_pct;
   int           write_ready_pct;
   string        figure_name;
   longint       cycle_limit;
@@ -171,6 +187,7 @@ module pibc_tb;
   int           resid_seen_epoch;
   int           sample_seen_epoch;
   bit           sample_hold;
+  bit           last_hold;
   bit           axi_block_reads;
   bit           axi_hold;
   bit           copy_gaps;
@@ -184,9 +201,11 @@ module pibc_tb;
   bit           failed;
   int           desc_index;
   int           resid_index;
+  int           resid_taken;
   int           sample_index;
   int           frames_accepted;
   int           core_reset_edges;
+  bit           core_reset_acted;
   int           apb_reset_edges;
   int           blocks_sent;
   int           blocks_out;
@@ -202,10 +221,14 @@ module pibc_tb;
   bit           core_reset_due;
   bit           core_reset_done;
   bit           apb_reset_done;
+  int           traffic_resets;
 
   // throughput measure, the clk cycles of each superblock's first and last sample beat
   longint       sb_first_cycle [MAX_SUPERBLOCKS];
   longint       sb_last_cycle [MAX_SUPERBLOCKS];
+
+  // With last_hold set, an offered last beat waits for as long as the flag stays set
+  assign sample_ready = sample_ready_draw && !(last_hold && sample_valid && sample_last);
 
   pibc dut (.*);
 
@@ -217,7 +240,9 @@ module pibc_tb;
     .block_reads     (axi_block_reads),
     .hold            (axi_hold),
     .latency         (axi_latency),
+    .latency_most    (axi_latency_most),
     .write_ready_pct (write_ready_pct),
+    .resid_taken     (resid_taken),
     .*
   );
 
@@ -316,6 +341,7 @@ module pibc_tb;
     if (!rst_n) begin
       core_reset_edges++;
       if (core_reset_edges > RESET_GRACE) begin
+        core_reset_acted = 1'b1;
         if (desc_ready || resid_ready || sample_valid) begin
           fail($sformatf("in core reset: desc_ready %0d, resid_ready %0d, sample_valid %0d",
                          desc_ready, resid_ready, sample_valid));
@@ -428,6 +454,10 @@ module pibc_tb;
         end
       end
     end
+
+    // The write-back check reads the count of the edge before, so that a write is never
+    // judged against a residual beat taken at the same edge
+    resid_taken <= resid_index;
   end
 
   // Sample stream check
@@ -441,7 +471,7 @@ module pibc_tb;
     logic [82:0] expected;
     bit         open;
     if (cycle % 128 == 0) begin
-      ready_pct = stalls ? draw_pct() : 100;
+      ready_pct = stalls ? draw_pct() : sample_ready_pct;
     end
     open = spell_open(SAMPLE_SPELL);
     beat = {sample_plane, sample_last, sample_data};
@@ -462,8 +492,12 @@ module pibc_tb;
       if (waiting && rst_n && (!sample_valid || beat != held)) begin
         fail("sample_valid dropped or sample payload changed before sample_ready");
       end
-      if (rst_n && !sample_valid && sample_last) begin
-        fail("sample_last is 1 while sample_valid is 0");
+      if (core_reset_acted && !sample_valid && sample_last) begin
+        if (rst_n) begin
+          fail("sample_last is 1 while sample_valid is 0");
+        end else begin
+          fail("sample_last is 1 while sample_valid is 0, in core reset");
+        end
       end
       if (rst_n && sample_valid && sample_ready) begin
         if (sample_index >= sample_count) begin
@@ -478,7 +512,7 @@ module pibc_tb;
                          sample_index, frame, superblock, sample_plane, sample_last, sample_data,
                          expected[82:81], expected[80], expected[79:0]));
         end
-        if (!stalls && cycle - last_sample_cycle < longint'(8 / pibc_pkg::LANES)) begin
+        if (!stalls && sample_ready_pct == 100 && cycle - last_sample_cycle < longint'(8 / pibc_pkg::LANES)) begin
           fail($sformatf("sample beats %0d and %0d are %0d cycles apart, less than the %0d that %0d lanes take for a beat",
                          sample_index - 1, sample_index, cycle - last_sample_cycle, 8 / pibc_pkg::LANES,
                          pibc_pkg::LANES));
@@ -507,7 +541,7 @@ module pibc_tb;
     held    = beat;
     sample_wait      = waiting ? sample_wait + 1 : 0;
     sample_wait_most = sample_wait > sample_wait_most ? sample_wait : sample_wait_most;
-    sample_ready <= !sample_hold && open && chance(ready_pct);
+    sample_ready_draw <= !sample_hold && open && chance(ready_pct);
   end
 
   // APB access with at most max_wait wait states, driven on falling edges of pclk
@@ -675,6 +709,18 @@ module pibc_tb;
     $readmemh({dir, "/wb.hex"}, wb_mem);
     check_length("wb.hex", wb_count, MAX_LINES, wb_mem[wb_count - 1][328], wb_mem[wb_count][328]);
 
+    for (int i = 0; i <= wb_count && i < MAX_LINES; i++) begin
+      done_mem[i] = {1'b1, 32'd0};
+    end
+    $readmemh({dir, "/done.hex"}, done_mem);
+    check_length("done.hex", wb_count, MAX_LINES, done_mem[wb_count - 1][32], done_mem[wb_count][32]);
+    for (int i = 0; i < wb_count; i++) begin
+      if (int'(done_mem[i][31:0]) < 1 || int'(done_mem[i][31:0]) > sample_count) begin
+        fail($sformatf("case %s: done.hex line %0d gives sample beat %0d, outside the case", case_name, i,
+                       done_mem[i][31:0]));
+      end
+    end
+
     for (int i = 0; i <= sb_count && i <= MAX_SUPERBLOCKS; i++) begin
       sb_mem[i] = {1'b1, 32'd0};
     end
@@ -722,7 +768,8 @@ module pibc_tb;
       frame_memory.set_frame_beats(f, frame_wb[f]);
       first = line;
       for (; line < first + frame_wb[f]; line++) begin
-        frame_memory.expect_beat(f, wb_mem[line][327:288], wb_mem[line][287:256], wb_mem[line][255:0]);
+        frame_memory.expect_beat(f, wb_mem[line][327:288], wb_mem[line][287:256], wb_mem[line][255:0],
+                                 int'(done_mem[line][31:0]));
       end
     end
 
@@ -952,6 +999,87 @@ module pibc_tb;
     apb_reset_done = 1;
   endtask
 
+  // Reset the core and the AXI port in mid-traffic while a last sample beat waits, with
+  // presetn as well when both is set, and start the case again. No commit is in flight,
+  // since the core would capture it again after the reset as the first frame's set.
+  task automatic traffic_reset_sequence(input bit both);
+    int          length;
+    int          waited;
+    logic [31:0] data;
+    logic        error;
+    string       resets;
+
+    // Hold the next last beat on offer
+    @(negedge clk);
+    last_hold = 1'b1;
+    waited    = 0;
+    while (!(sample_valid && sample_last)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > QUIESCE_LIMIT) begin
+        fail("reset_traffic: no last sample beat was offered");
+      end
+    end
+    repeat (LAST_HOLD_CYCLES) @(negedge clk);
+    if (!(sample_valid && sample_last) || sample_ready) begin
+      fail("reset_traffic: the last sample beat is no longer held");
+    end
+    if (frame_memory.aw_accepted == frame_memory.b_done && frame_memory.ar_accepted == frame_memory.r_bursts_done) begin
+      fail("reset_traffic: no AXI transfer is outstanding, so the reset would not meet traffic");
+    end
+
+    // Reset with the interconnect's reset of the AXI port, descriptors and residuals offered
+    resets   = both ? "rst_n and presetn" : "rst_n";
+    length   = $urandom_range(TRAFFIC_RESET_LONGEST, TRAFFIC_RESET_SHORTEST);
+    rst_n    = 1'b0;
+    axi_hold = 1'b1;
+    if (both) begin
+      presetn = 1'b0;
+    end
+    $display("reset_traffic: %s asserted at cycle %0d with the last beat of block %0d held, %0d writes and %0d reads outstanding",
+             resets, cycle, blocks_out, frame_memory.aw_accepted - frame_memory.b_done,
+             frame_memory.ar_accepted - frame_memory.r_bursts_done);
+    repeat (length - 2) @(negedge clk);
+
+    // Start the bench side of the case again
+    desc_epoch   = desc_epoch + 1;
+    resid_epoch  = resid_epoch + 1;
+    sample_epoch = sample_epoch + 1;
+    last_hold    = 1'b0;
+    frame_memory.restart();
+    repeat (2) @(negedge clk);
+
+    // Release rst_n alone after 8 to 12 cycles, both resets after eight pclk cycles more
+    if (both) begin
+      repeat (BOTH_RESET_PCLKS) @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+    end
+    rst_n    = 1'b1;
+    axi_hold = 1'b0;
+    $display("reset_traffic: %s released at cycle %0d", resets, cycle);
+
+    // Serve the first APB access after the reset, allowing for the synchronizer
+    if (both) begin
+      apb_access(1'b0, REG_ID, 32'd0, 4'h0, RESET_GRACE, data, error);
+      if (error || data != ID_VALUE) begin
+        fail($sformatf("reset_traffic: first read of ID after both resets gave %h, apb_pslverr %0d", data, error));
+      end
+      expect_reg("after both resets", REG_STATUS, 32'h0000_020F, 32'd0);
+      expect_reg("after both resets", REG_SB_DONE, 32'h0000_FFFF, 32'd0);
+      check_reset_values("after both resets", 1'b0);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_000F);
+    end
+
+    // Clear events of the first pass once a status transfer cut by the reset has settled
+    repeat (64) @(negedge clk);
+    reg_write(REG_STATUS, 32'h0000_000F);
+    program_frame(0);
+    commit_frame(0);
+    next_frame = 0;
+    traffic_resets++;
+  endtask
+
   // Show that a second COMMIT is refused while the first waits for a FRAME beat
   task automatic commit_probe();
     logic [31:0] status;
@@ -1008,6 +1136,9 @@ module pibc_tb;
     if (test_name == "reset_apb" && !apb_reset_done && mid_frame()
         && (!commit_waiting || pending_streak >= 4)) begin
       apb_reset_sequence();
+    end
+    if (test_name == "reset_traffic" && traffic_resets < 2 && mid_frame() && !commit_waiting) begin
+      traffic_reset_sequence(traffic_resets == 1);
     end
   endtask
 
@@ -1066,6 +1197,9 @@ module pibc_tb;
     end
     if (test_name == "reset_apb" && !apb_reset_done) begin
       fail("reset_apb: the case ended before the APB reset");
+    end
+    if (test_name == "reset_traffic" && traffic_resets < 2) begin
+      fail($sformatf("reset_traffic: the case ended after %0d of its 2 resets", traffic_resets));
     end
 
     // Wait for the status of the last frame
@@ -1179,7 +1313,7 @@ module pibc_tb;
     desc_data         = '0;
     resid_valid       = 1'b0;
     resid_data        = '0;
-    sample_ready      = 1'b0;
+    sample_ready_draw = 1'b0;
     apb_psel          = 1'b0;
     apb_penable       = 1'b0;
     apb_pwrite        = 1'b0;
@@ -1200,6 +1334,7 @@ module pibc_tb;
     resid_seen_epoch  = -1;
     sample_seen_epoch = -1;
     sample_hold       = 1'b0;
+    last_hold         = 1'b0;
     axi_block_reads   = 1'b0;
     axi_hold          = 1'b1;
     copy_gaps         = 1'b0;
@@ -1221,6 +1356,9 @@ module pibc_tb;
     pending_streak    = 0;
     last_status       = '0;
     core_reset_due    = 1'b0;
+    core_reset_acted  = 1'b0;
+    resid_taken       = 0;
+    traffic_resets    = 0;
     core_reset_done   = 1'b0;
     apb_reset_done    = 1'b0;
     frame_count       = 0;
@@ -1240,7 +1378,9 @@ module pibc_tb;
     if (!$value$plusargs("axi_latency=%d", axi_latency)) begin
       axi_latency = FIXED_LATENCY;
     end
-    write_ready_pct = 100;
+    axi_latency_most = axi_latency;
+    write_ready_pct  = 100;
+    sample_ready_pct = 100;
     figure_name = "";
     case (test_name)
       "palette", "copy", "pass": begin
@@ -1254,6 +1394,10 @@ module pibc_tb;
       end
       "reset_core", "reset_apb": begin
         case_name = "mixed";
+        stalls    = 1'b1;
+      end
+      "reset_traffic": begin
+        case_name = "workload";
         stalls    = 1'b1;
       end
       "latency": begin
@@ -1275,6 +1419,13 @@ module pibc_tb;
         case_name   = "stress";
         stalls      = 1'b1;
         long_stalls = 1'b1;
+      end
+      "overhang": begin
+        case_name        = "overhang";
+        sample_ready_pct = OVERHANG_SAMPLE_READY_PCT;
+        write_ready_pct  = OVERHANG_WRITE_READY_PCT;
+        axi_latency      = OVERHANG_LATENCY_LEAST;
+        axi_latency_most = OVERHANG_LATENCY_MOST;
       end
       default: begin
         fail($sformatf("unknown or missing +test=%s", test_name));

@@ -14,6 +14,7 @@ DIGITS = {
     "sample": 21,
     "wb": 82,
     "sb": 8,
+    "done": 8,
 }
 
 
@@ -40,6 +41,7 @@ def case_files(configs, desc, resid, unit):
         "sample": [beat.word() for beat in unit.samples],
         "wb": [beat.word() for beat in unit.writes],
         "sb": list(unit.sb_first),
+        "done": [beat.done for beat in unit.writes],
     }
 
 

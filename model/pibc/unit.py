@@ -81,6 +81,7 @@ class WriteBeat:
     strobe: int
     data: int
     frame: int
+    done: int
 
     def word(self):
         return beats.write_word(self.address, self.strobe, self.data)
@@ -379,7 +380,8 @@ class Unit:
             for index in range(count):
                 data |= row[16 * beat_x + index] << (16 * index)
             address = config.luma_base + y * config.luma_stride + 32 * beat_x
-            return WriteBeat(address, (1 << (2 * count)) - 1, data, frame.number)
+            return WriteBeat(address, (1 << (2 * count)) - 1, data, frame.number,
+                             len(self.samples))
         count = frame.beat_needs(1, beat_x) // 2
         row_u = frame.planes[PLANE_U][y]
         row_v = frame.planes[PLANE_V][y]
@@ -387,7 +389,8 @@ class Unit:
             data |= row_u[8 * beat_x + index] << (32 * index)
             data |= row_v[8 * beat_x + index] << (32 * index + 16)
         address = config.uv_base + y * config.uv_stride + 32 * beat_x
-        return WriteBeat(address, (1 << (4 * count)) - 1, data, frame.number)
+        return WriteBeat(address, (1 << (4 * count)) - 1, data, frame.number,
+                         len(self.samples))
 
 
 def zero_prediction(plane, x, y):
