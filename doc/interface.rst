@@ -1,9 +1,10 @@
 pibc interface
 ==============
 
-This document specifies what is seen at the ports and registers of ``pibc``
-in release 1.3. It is complete enough to build a testbench and a reference
-model from.
+This document specifies what is seen at the ports and registers of
+``pibc``. It is complete enough to build a testbench and a reference model
+from. The superblock watermark (section Superblock watermark) comes with the
+watermark ECO, which the layout built from this repository does not carry.
 Sizes are in samples unless a unit is given.
 
 Ports
@@ -243,12 +244,12 @@ Descriptor stream
      - ``sb128``: the stream uses 128x128 superblocks
 
 A FRAME beat opens a frame. The frame starts once the previous frame is
-completely written back and a committed configuration (see Registers) has
-been captured that no earlier frame used. The beat itself can be accepted
-earlier and wait inside the block, so ``desc_ready`` does not show that
-wait. If ``sb128`` is 1,
-STATUS.UNSUPPORTED is set and the frame is processed by the rules below on the
-64x64 grid.
+completely written back, every sample beat of it (those past the coded size
+included) has left the sample port, and a committed configuration (see
+Registers) has been captured that no earlier frame used. The beat itself can
+be accepted earlier and wait inside the block, so ``desc_ready`` does not
+show that wait. If ``sb128`` is 1, STATUS.UNSUPPORTED is set and the frame is
+processed by the rules below on the 64x64 grid.
 
 .. list-table:: TILE beat (kind 1)
    :header-rows: 1
@@ -306,7 +307,9 @@ tile are ``coded_w / 4`` and ``coded_h / 4``.
    * - 119:104
      - ``bv_col``, signed, luma samples
    * - 120
-     - ``lossless``: the block is coded losslessly (every transform is 4x4)
+     - ``lossless``: the block is coded losslessly (every transform is 4x4).
+       A lossless block carries 0 in ``txw_log``, ``txh_log``, ``ctxw_log``
+       and ``ctxh_log``
 
 A palette block is followed by its PALETTE beats (Y if ``pal_size_y`` is
 nonzero, then U and V if ``pal_size_uv`` is nonzero) and then its INDEX beats
@@ -329,7 +332,7 @@ Y palette, a UV palette or both.
 For Y and U the beat holds the colors that the stream codes directly (the
 literal and the delta-coded ones, resolved to values), in ascending order, and
 ``count`` is their number. For V it holds all ``pal_size_uv`` colors in palette
-order.
+order, and ``count`` is ignored.
 
 .. list-table:: INDEX beat (kind 4)
    :header-rows: 1
@@ -432,7 +435,8 @@ specification, section 6.10.25, with ``INTRABC_DELAY_SB64 = 4``):
 3. the wavefront rule: the reference's superblock column is below
    ``active_col - 4 + 5 * (active_row - src_row)``;
 4. the vector's rows and columns are whole samples (always, since the stream
-   carries integers).
+   carries integers);
+5. each of ``bv_row`` and ``bv_col`` is above -2,048 and below 2,048.
 
 A copy block with an invalid vector is rejected. It issues no reference reads,
 uses a zero prediction, consumes its residuals, outputs and writes back every
@@ -562,12 +566,12 @@ listed read 0.
      - FILL_STALLS
      - RO
      - 31:0, cycles in which ``ref_align`` had a beat to give but its reference
-       row was not filled yet, counted from the FRAME beat
+       row was not filled yet, counted from the frame's start
    * - 0x034
      - STAGING_STALLS
      - RO
      - 31:0, cycles in which ``recon`` had a beat but the staging position was
-       not free, counted from the FRAME beat
+       not free, counted from the frame's start
    * - 0x038
      - SB_WATERMARK
      - RW
@@ -595,16 +599,17 @@ captured set, which then stays the frame's configuration to its end.
 Status returns from the core by a second four-phase handshake: frame done,
 AXI and vector errors, the unsupported flag, the watermark event, SB_DONE and
 the stall counts arrive in STATUS a few ``pclk`` cycles after the event (see
-Superblock watermark for the figures). BUSY is 1 from a FRAME beat until its
-frame is completely written back.
+Superblock watermark for the figures). BUSY is 1 from the frame's start
+until the frame is completely written back.
 
 Superblock watermark
 ~~~~~~~~~~~~~~~~~~~~
 
 SB_WATERMARK sets STATUS bit 4 once a programmed number of a frame's
 superblocks have been written back, so that a display path can start reading
-the frame before it is done. Release 1.2 has no watermark: there 0x038
-returns ``apb_pslverr``, and STATUS bit 4 and IRQ_ENABLE bit 4 read 0.
+the frame before it is done. The watermark ECO's patch (eco/) adds it. The
+layout built from this repository and release 1.2 have no watermark: there
+0x038 returns ``apb_pslverr``, and STATUS bit 4 and IRQ_ENABLE bit 4 read 0.
 
 You write SB_WATERMARK with the frame's other settings, and COMMIT passes it
 to the core with them. The FRAME beat that takes the captured set also takes
@@ -729,11 +734,12 @@ the APB domain.
        configuration. The APB registers keep their values. A commit in flight
        is captured again after the reset (its request is still held), so it is
        not lost. A set captured before the reset is lost: software must commit
-       again before the next frame. ``rst_n`` must be asserted only while the
+       again before the next frame. Assert ``rst_n`` only while
+       COMMIT_PENDING reads 0, and commit again after it. ``rst_n`` must be asserted only while the
        AXI port is idle or together with the interconnect's reset of that port.
        A descriptor offered in the first cycle after reset is accepted only
-       when ``desc_ready`` is 1, which it is for TILE, BLOCK, PALETTE and INDEX
-       beats at once, and for a FRAME beat once a set is captured.
+       when ``desc_ready`` is 1, which it is for every beat kind at once. A
+       FRAME beat then waits inside until a set is captured.
        The frame in progress loses its watermark with the rest of its
        state, so it raises no watermark event, and an event whose status
        transfer has not completed may be lost. A watermark in a commit in

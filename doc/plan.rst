@@ -521,6 +521,11 @@ burst returns within about 128 cycles of its AR (16 bursts of five beats at
 0.625 beats a cycle), and a 32-wide copy within about 64 cycles (estimate).
 Longer latencies lower the superblock rate in proportion.
 
+Measured at 4 lanes, the workload run (``+test=workload +axi_latency=N``,
+which answers every read and write N cycles after its request at the port)
+keeps the throughput goal's 768 (``FIGURE sb_cycles 1536``) up to N = 128 and
+gives 788 at N = 160.
+
 Reference ring
 ~~~~~~~~~~~~~~
 

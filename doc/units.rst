@@ -110,8 +110,8 @@ Signals
    * - ``cfg`` (``frame_cfg_t``)
      - ``block_seq``
      - ``ref_fetch``, ``wb_stage``
-     - configuration of the running frame, stable from a FRAME beat to the
-       frame's end
+     - configuration of the running frame, loaded at ``frame_start`` and
+       stable to the frame's end
    * - ``frame_start``, ``frame_sbs[15:0]``
      - ``block_seq``
      - ``wb_stage``, ``bv_check``
