@@ -251,6 +251,15 @@ check-clock: $(FINAL_DB)
 	cat $(CLOCK_TABLE); \
 	exit $$status
 
+# Timing of scan_en to every SE pin, and the clk flops that take D from pclk
+# flops, on the final database at each corner
+.PHONY: report-scan-timing
+report-scan-timing: $(FINAL_DB)
+	for corner in slow fast; do \
+	  PIBC_REPORT_DB=$(FINAL_DB) PIBC_REPORT_SPEF=$(FINAL_SPEF) PIBC_REPORT_CORNER=$$corner \
+	    $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/report_scan_timing RUN_LOG_NAME_STEM=6_scan_timing_$$corner || exit 1; \
+	done
+
 # The clock check must fail on a copy of the final design with one register
 # behind 20 buffers, whose nets the SPEF lacks
 check-clock-bad: $(FINAL_DB)

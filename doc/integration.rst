@@ -332,9 +332,9 @@ clock. While a domain is in reset none of its ports accepts a transfer.
    * - ``rst_n``
      - clears every core state (streams, palette records, index and
        reference rings, staging, the write-back pointer and the captured
-       configuration). The APB registers keep their values. Software must
-       commit the configuration again before the next frame. Assert it only
-       while the AXI port is idle (no valid on any channel and no
+       configuration). The APB registers keep their values. Assert it only
+       while COMMIT_PENDING reads 0, and commit again after it. Assert it
+       also only while the AXI port is idle (no valid on any channel and no
        transaction outstanding) or together with the interconnect's reset
        of that port, because a response that arrives after the reset finds
        nothing waiting for it.
@@ -367,10 +367,9 @@ AXI
      - multiples of 128 bytes, programmed over APB
 
 The unit reaches its full rate only if the interconnect returns responses
-quickly enough. Write-back needs a B response within about 28 cycles (26 ns)
-of its AW at the port on average, and 64-wide copies need read data within
-about 128 cycles of the AR (estimates). Longer latencies lower the rate in
-proportion. The *pibc plan*, section Throughput, derives these figures.
+quickly enough. The *pibc plan*, section Throughput, gives the response time
+at which the workload keeps its rate. Longer latencies lower the rate in
+proportion.
 
 Superblock watermark
 --------------------
@@ -425,7 +424,13 @@ chain runs from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en``,
 ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south edge.
 
 Drive ``scan_en`` to 0 in functional mode. In mode ``shift``, drive it to 1
-and supply the 100 MHz shift clock on both ``clk`` and ``pclk``. Chain 0 starts
+and supply the 100 MHz shift clock on both ``clk`` and ``pclk``. In capture,
+pulse ``clk`` and ``pclk`` in separate capture cycles, or mask the ``clk``
+flops whose D comes from ``pclk`` flops. These flops take the configuration
+word and the handshakes' requests and acknowledges straight from the APB
+side, and with one clock on both pins the ``pclk`` tree is shorter than the
+``clk`` tree, so their hold fails (the shift constraints drop that hold
+check). ``make report-scan-timing`` lists them. Chain 0 starts
 with the ``pclk`` flops and passes to the ``clk`` flops through one lockup
 latch (``DLLx1``, transparent while ``pclk`` is low), because the two trees
 have different insertion delays. No other chain crosses between the clocks.

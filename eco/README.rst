@@ -1,10 +1,10 @@
 Watermark ECO
 =============
 
-Release 1.3 adds the superblock watermark interrupt to release 1.2 as a
-functional ECO. The sources of release 1.2 in rtl/, tb/, model/ and tests/
-stay as they are, so that make still rebuilds its database, and every change
-to them is held in ``watermark.patch``.
+The watermark ECO adds the superblock watermark interrupt to the design as a
+functional ECO. The sources in rtl/, tb/, model/ and tests/ stay without it,
+so that make builds the layout without the watermark, and every change to
+them is held in ``watermark.patch``. The ECO is not released.
 
 The patch
 ---------
@@ -28,8 +28,8 @@ copied file or the list of copied files changes.
 ``eco/design.json`` names the copy's RTL, bench files, cases and model, and
 signoff/pibc_watermark.toml reads it. ``make ci-eco-function`` runs the
 patched model's tests and case check, then the lock, design, bench, coverage
-and mutant checks of signoff/pibc_watermark.toml. CI runs it beside the
-checks of release 1.2.
+and mutant checks of signoff/pibc_watermark.toml. It runs by hand, outside
+CI.
 
 Renewing the patch
 ------------------
@@ -48,3 +48,14 @@ otherwise. The patch changes and adds case files, so every run in
 eco/design.json and in the extra bench of signoff/pibc_watermark.toml gives
 ``+cases=build/eco/src/tests/cases``. ``make ci-eco-function`` fails if the
 patch changes case files and either file lacks that argument.
+
+The ECO script
+--------------
+
+``flow/watermark.mk`` (with ``flow/watermark_*.tcl`` and
+``flow/watermark_cones.py``) builds the ECO's database from release 1.2's
+routed database in eight steps, and runs at commit 1a59186, where make
+builds release 1.2's layout and ``make eco-gds`` the ECO's. The layout that
+make builds now carries later RTL repairs and was laid out anew, so the
+script is outside the build and CI, and the Makefile does not include it.
+Its run is in the run record *Watermark ECO*.
