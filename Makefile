@@ -260,6 +260,13 @@ report-scan-timing: $(FINAL_DB)
 	    $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/scripts/report_scan_timing RUN_LOG_NAME_STEM=6_scan_timing_$$corner || exit 1; \
 	done
 
+# Trial of a scan enable tree built by location, on the placed design. It is
+# not part of the flow yet: the flow's layout keeps repair_design's buffers.
+.PHONY: scan-enable-trial
+scan-enable-trial: $(PLACE_DB)
+	PIBC_TRIAL_DB=$(PLACE_DB) $(ORFS_RUN) RUN_SCRIPT=$(ROOT)/flow/scan_enable_trial.tcl RUN_LOG_NAME_STEM=3_7_scan_enable_trial
+	grep -E -A6 '^scan_enable_t' $(LOGS)/3_7_scan_enable_trial.log
+
 # The clock check must fail on a copy of the final design with one register
 # behind 20 buffers, whose nets the SPEF lacks
 check-clock-bad: $(FINAL_DB)

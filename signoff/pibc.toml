@@ -61,6 +61,13 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released by a two-flop reset_sync in its own domain. In scan shift the shift constraints time both pins against the shift clock, and no reset_sync flop is in a chain"
 
+# the same synchronizers in shift mode, which leaves scan_en free
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the shift mode times scan_en, so it holds no scan multiplexer, and the crossing search takes scan_en as 0 and finds the functional reset paths. The resets reach the same two-flop reset_sync in each domain, which no scan chain holds and no test mode bypasses"
+
 # four-phase handshake requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
