@@ -199,8 +199,11 @@ class CaseBuilder:
         self.palette_planes = Counter()
         self.cache_hits = {}
         self.ignored_mask_bits = 0
+        self.open_u_bits = Counter()
+        self.previous_kind = None
         self.style_queue = []
         self.tx_rule = "random"
+        self.palette_rule = "random"
 
     # Stream assembly
 
@@ -208,18 +211,21 @@ class CaseBuilder:
         self.desc.append(beat)
         self.unit.feed(*beat)
 
-    def frame(self, config, tiles, recipes, sb128=False, styles=None, tx_rule="random"):
+    def frame(self, config, tiles, recipes, sb128=False, styles=None, tx_rule="random",
+              palette_rule="random"):
         print(f"  {self.name}: frame {len(self.configs)} of {config.width}x{config.height}, "
               f"{len(tiles)} tile(s)")
         self.configs.append(config)
         self.unit.configs.append(config)
         self.style_queue = list(styles or ["any"])
         self.tx_rule = tx_rule
+        self.palette_rule = palette_rule
         self.emit(beats.frame_beat(sb128))
         coded_w = coded_size(config.width)
         coded_h = coded_size(config.height)
         for tile in tiles:
             self.emit(beats.tile_beat(tile))
+            self.previous_kind = None
             for sb_row in range(tile.row_start // 16, -(-tile.row_end // 16)):
                 for sb_col in range(tile.col_start // 16, -(-tile.col_end // 16)):
                     recipe = recipes[(sb_row, sb_col)]
@@ -271,6 +277,7 @@ class CaseBuilder:
         self.emit(beats.block_beat(block))
         for beat in extra:
             self.emit(beat)
+        self.previous_kind = block.kind
 
     def choose_tx(self, block):
         sizes = legal_tx_sizes(block.width, block.height)
@@ -310,7 +317,8 @@ class CaseBuilder:
         mask = 0
         picked = []
         if cache:
-            count = rng.randint(1, min(len(cache), size))
+            most = size - 1 if self.palette_rule == "large" else size
+            count = rng.randint(1, min(len(cache), most))
             picked = sorted(rng.sample(range(len(cache)), count))
             mask = sum(1 << index for index in picked)
 
@@ -330,8 +338,9 @@ class CaseBuilder:
         rng = self.rng
         frame = self.unit.frame
         require(style is None or style in PALETTE_STYLES, f"unknown palette style {style}")
-        block.pal_size_y = rng.randint(2, 8)
-        block.pal_size_uv = rng.randint(2, 8) if block.has_chroma else 0
+        fewest = 6 if self.palette_rule == "large" else 2
+        block.pal_size_y = rng.randint(fewest, 8)
+        block.pal_size_uv = rng.randint(fewest, 8) if block.has_chroma else 0
 
         # Leave a plane without a palette where the style asks for it
         if style == "no_y":
@@ -359,6 +368,7 @@ class CaseBuilder:
             literals_u = self.pick_colors(block.pal_size_uv - len(used_u), used_u)
             colors_v = [rng.randint(0, 1023) for _ in range(block.pal_size_uv)]
             extra += [beats.palette_beat(1, literals_u), beats.palette_beat(2, colors_v)]
+            self.count_open_bits(cache_u, block.cache_mask_u, block.pal_size_uv)
         self.cache_hits[(len(self.configs) - 1, block.x0, block.y0)] = (len(used_y), len(used_u))
 
         # Send the onscreen part of each map in wavefront order
@@ -379,6 +389,16 @@ class CaseBuilder:
                 extra.append(beats.index_beat(uv_map, row, col,
                                               [index_map[r][c] for r, c in segment]))
         return extra
+
+    def count_open_bits(self, cache, mask, size):
+        # Count the clear U mask bits that would change the palette if set, in blocks whose
+        # BLOCK beat comes right after a pass-through block's
+        if self.previous_kind != KIND_PASS:
+            return
+        for index in range(len(cache)):
+            taken = bin(mask & ((1 << index) - 1)).count("1")
+            if not (mask >> index) & 1 and taken < size:
+                self.open_u_bits[(len(self.configs) - 1, index)] += 1
 
     # Copy blocks
 
@@ -569,6 +589,16 @@ def palette_case(folder):
         quads = [("S",) + tuple(rng.choice(choices) for _ in range(4)) for _ in range(4)]
         mixed[(0, sb_col)] = ("S",) + tuple(quads)
     case.frame(config(192, 64, 0x00_0100_0000, 0x00_0101_0000), single_tile(192, 64), mixed)
+
+    # Put a pass-through block, which has no beats of its own, right before palette blocks
+    # with large U caches. Their BLOCK beats then arrive while the pass-through block waits
+    # for room behind a stalled sample port. The blocks without a Y palette send few index
+    # beats, so the stream keeps ahead of reconstruction.
+    sixteen = ("S", "N.p#no_y", "N.t", "N.p", "N.p#no_y")
+    quad = ("S",) + (sixteen,) * 4
+    behind = {(0, sb_col): ("S",) + (quad,) * 4 for sb_col in range(3)}
+    case.frame(config(192, 64, 0x00_0200_0000, 0x00_0201_0000), single_tile(192, 64), behind,
+               palette_rule="large")
     unit = case.finish(folder)
 
     # Check the coverage that the case exists for
@@ -588,6 +618,9 @@ def palette_case(folder):
                          ((True, False, 1), "with chroma but without a UV palette")):
         require(case.palette_planes[planes], f"palette case has no block {text}")
     require(case.ignored_mask_bits, "palette case sets no mask bit at or above the cache size")
+    open_bits = [case.open_u_bits[(2, index)] for index in range(14)]
+    require(min(open_bits) >= 10,
+            f"palette frame 2 leaves U mask bits 0 to 13 open in too few blocks: {open_bits}")
     return case, unit
 
 
