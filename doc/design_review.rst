@@ -13,7 +13,8 @@ second freeze whose reason is the power report of the 4-lane full pass.
 DR-46 comes from the stress run of the bench. DR-47 to DR-51 come from a
 review of the superblock watermark, the functional ECO of release 1.3, in its
 first version, in which the watermark was a plain ``pclk`` register compared
-with the APB domain's copy of SB_DONE. A test or run that has not landed yet
+with the APB domain's copy of SB_DONE. DR-52 to DR-54 come from faults seen at
+the ports of release 1.2 and from the timing of the scan enable. A test or run that has not landed yet
 is marked planned, and one that has not run yet is marked to be run.
 
 .. list-table::
@@ -581,3 +582,33 @@ is marked planned, and one that has not run yet is marked to be run.
      - low
      - Removed by DR-50, since the compare no longer reads the APB copy.
      - the cases of DR-50
+   * - DR-52
+     - A frame counts as written back once its coded beats are, while the
+       beats past its coded plane can still wait in ``recon``. The next
+       frame then started, and ``wb_stage`` judged those beats by the new
+       ``cfg``: they were written at the new frame's addresses, counted
+       toward its superblock 0, and a copy from those rows could stop the
+       unit.
+     - high
+     - ``block_seq`` starts a frame only after a cycle in which ``recon``
+       and ``wb_stage`` are idle and its job queues are empty (84db2d3).
+     - bench run ``overhang``, which failed on release 1.2's RTL (run
+       record *Frame change and scan enable*)
+   * - DR-53
+     - In core reset the sample port register cleared ``sample_valid`` but
+       held ``sample_last``, which stayed 1 for a cycle with no beat
+       offered.
+     - low
+     - ``stream_reg`` clears the bits of a mask in reset, and ``recon``
+       clears the last bit (84db2d3).
+     - bench run ``reset_traffic``, which failed on release 1.2's RTL
+   * - DR-54
+     - No mode timed ``scan_en``: func held it at 0 and shift at 1. It
+       reaches its SE pins through about 80 buffers in series.
+     - medium
+     - The shift mode leaves it free, so sign-off times it against the
+       5 ns port budget. It misses (setup -280.1 ps at SS, hold -3.9 ps at
+       FF), listed in signoff/pending. A tree built by location is the fix,
+       tried at placement only.
+     - the verdict run of 84db2d3's layout and ``make scan-enable-trial``
+       (run record *Frame change and scan enable*, section Scan enable)

@@ -9,21 +9,22 @@ memory interconnect and its APB port to the register bus. The ports, beat
 formats, registers and reset outcomes are specified in the *pibc interface*,
 and the sizes and margins behind the figures below in the *pibc plan*.
 
-Release 1.2 is signed off (*pibc release note*). Every measured figure below comes from the
-routed database of the full pass of 486e0bf (run record *First full pass*,
-section Full pass at 4 lanes) unless another run is named. The verdict run
-of ed14731, the release (run record *Wire parasitics*, section Verdict run),
-gives the clock figures in their own columns, with the driving cell's share
-taken out as in its Liberty models; its static drop equals the closing
-pass's (17.4 and 18.0 mV at SS).
+The layout that make builds carries two RTL repairs made after release 1.2
+(the frame start and ``sample_last`` in core reset, *pibc release note*) and
+was laid out anew. Its ports, pins, outline and constraints are those of
+release 1.2, and it has no watermark. It is not signed off: the shift mode
+misses its timing on ``scan_en`` (section Scan). Every measured figure below
+comes from the routed database of the full pass of 486e0bf (run record
+*First full pass*, section Full pass at 4 lanes) unless another run is
+named. The verdict run of ed14731 (run record *Wire parasitics*, section
+Verdict run) gives the clock figures in their own columns, with the driving
+cell's share taken out as in its Liberty models, and its static drop equals
+the closing pass's (17.4 and 18.0 mV at SS). The figures of the new layout
+are in the run record *Frame change and scan enable*.
 
-Release 1.3 adds the superblock watermark (section Superblock watermark). Its
-layout is a functional ECO of release 1.2's routed database. The cells of
-1.2 stay where they are, apart from the fillers and the gates that the change
-leaves without a load, and the new logic is placed near the south edge and
-routed incrementally. The figures below are those of the databases named
-above, before the ECO. The *pibc plan* describes the ECO, and the ECO's own
-sign-off run gives its figures.
+The watermark ECO (section Superblock watermark) is not released. Its script
+works on release 1.2's routed database, and its figures are in the run
+record *Watermark ECO*.
 
 Outline and orientation
 -----------------------
@@ -374,17 +375,18 @@ proportion.
 Superblock watermark
 --------------------
 
-Release 1.3 changes no port. The pins, their places and the external delays
-of the constraints are those of release 1.2. The read and write decode of
-the APB registers changes, so take the APB arcs from 1.3's Liberty models.
+The watermark ECO changes no port. The pins, their places and the external
+delays of the constraints are those of release 1.2. The read and write
+decode of the APB registers changes, so take the APB arcs from the ECO's
+Liberty models.
 The change adds about 70 flops, half on each clock, as scan flops in chains
 that already hold flops of their clock, so the scan ports stay as they are
 while some chains grow (the chain lengths under Scan are 1.2's).
 
-In the registers, 1.3 adds SB_WATERMARK at 0x038, STATUS bit 4
+In the registers, the ECO adds SB_WATERMARK at 0x038, STATUS bit 4
 (SB_WATERMARK, W1C) and IRQ_ENABLE bit 4, and ``apb_irq`` includes bit 4 like
 the other status bits. SB_WATERMARK belongs to the configuration set, so each
-frame carries its own watermark. In release 1.2, 0x038 returns
+frame carries its own watermark. Without it, 0x038 returns
 ``apb_pslverr``. The *pibc interface*, section Superblock watermark, gives
 the count order, the event's timing and every case in which the watermark
 meets a commit, a clear or a reset.
@@ -418,8 +420,8 @@ written.
 Scan
 ----
 
-The block holds eight scan chains of 2,200 and 2,201 flops, 17,601 scan flops
-in all. The four flops of the two reset synchronizers are not scanned. Each
+The block holds eight scan chains of 2,200 and 2,201 flops, 17,602 scan flops
+in all on the layout of 84db2d3. The four flops of the two reset synchronizers are not scanned. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en``,
 ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south edge.
 
@@ -430,13 +432,27 @@ flops whose D comes from ``pclk`` flops. These flops take the configuration
 word and the handshakes' requests and acknowledges straight from the APB
 side, and with one clock on both pins the ``pclk`` tree is shorter than the
 ``clk`` tree, so their hold fails (the shift constraints drop that hold
-check). ``make report-scan-timing`` lists them. Chain 0 starts
-with the ``pclk`` flops and passes to the ``clk`` flops through one lockup
+check). ``make report-scan-timing`` lists them: 122 flops on the layout of
+84db2d3: the 120 bits of the configuration word, and the first stages of
+the commit request's and the status acknowledge's synchronizers.
+
+The shift mode times ``scan_en`` from its pin to the SE pin of every scan
+flop and clock gate, against the shift clock with a port budget of 5 ns. On
+the layout of 84db2d3 the enable reaches its last SE pin 5,163 ps after the
+pin at SS (2,735 ps at FF) and its first 80.9 ps after it (42.8 ps at FF),
+so the budget is missed by 280.1 ps at SS and hold by 3.9 ps at FF, both
+listed misses (run record *Frame change and scan enable*, section Scan
+enable). Until a layout meets the budget, change ``scan_en`` at least
+5.3 ns before the next rising edge of the shift clock and at least 10 ps
+after the last one, both counted from the mean clock arrival at the
+registers, as the port budgets are (section Pins and port budgets).
+
+Chain 0 starts with the ``pclk`` flops and passes to the ``clk`` flops through one lockup
 latch (``DLLx1``, transparent while ``pclk`` is low), because the two trees
 have different insertion delays. No other chain crosses between the clocks.
 ``make check-scan`` shifts a sequence through every chain of the final
 netlist, and passed on the full pass's netlist (run record *First full pass*,
-section Sign-off run).
+section Sign-off run) and on the layout of 84db2d3.
 
 Views
 -----

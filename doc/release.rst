@@ -4,40 +4,42 @@ pibc release note
 The newest release comes first. Each section names its release commit, the
 run that gives its verdict, and its listed misses.
 
-Release 1.3 (in progress)
--------------------------
+Repairs after release 1.2 (not released)
+----------------------------------------
 
-Release 1.3 is to add the superblock watermark interrupt (SB_WATERMARK at
+Two faults of release 1.2's RTL, both seen at the ports, are repaired, and
+the layout is made anew from the RTL of 84db2d3 (run record *Frame change
+and scan enable*):
+
+* A frame now starts only once ``recon`` and ``wb_stage`` hold no beat of
+  the frame before. Before, the beats past the coded plane of a frame whose
+  transform blocks reach past it could still wait in ``recon`` when the next
+  frame started, and were written into the next frame at its own addresses,
+  which could also stop the unit for good.
+* ``sample_last`` is 0 in core reset. Before, a held last beat left it at 1
+  for a cycle after ``sample_valid`` fell.
+
+The shift mode now times ``scan_en`` from its port to every SE pin, which no
+mode did before, and misses: setup -280.1 ps at SS and hold -3.9 ps at FF,
+both listed in signoff/pending with their cause (a chain of about 80
+buffers built for slew alone). A tree built by location is tried at
+placement but not yet in the flow. The layout is therefore not signed off,
+and no release is made of it. Ports, pins, outline, registers and
+constraints in function mode are those of release 1.2.
+
+Watermark ECO (not released)
+----------------------------
+
+The watermark ECO adds the superblock watermark interrupt (SB_WATERMARK at
 0x038, STATUS bit 4 and IRQ_ENABLE bit 4; *pibc interface*, section
-Superblock watermark) as a functional ECO of release 1.2's routed database,
-while 1.2 stays buildable and signed off. It has not been released: no
-verdict run from a clean clone has been made of it yet, and there is no
-release commit. Release 1.2 lacks the register, and its hand-off views are
-the current ones.
-
-The work so far, in the run record *Watermark ECO*: the patch under eco/ and
-its bench pass the function checks of ``signoff/pibc_watermark.toml``
-(bench, coverage, and mutants at 27 of 30), and the ECO script
-(``flow/watermark.mk``) builds the ECO's database from 1.2's final database
-in eight steps, with 0 router violations. On the development build, 1.2's
-rebuilt database gives SIGNOFF PASS (28 passed) with runs/signoff.csv
-unchanged, and the ECO's database gives SIGNOFF OPEN with 28 checks
-passed, the goal on nets rerouted open in signoff/pending:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - cause
-   * - goal on nets rerouted
-     - 1,637 against 1,400
-     - the detailed router rerouted 558 neighbours of the 1,079 nets that
-       the ECO rerouted, which the goal's derivation left out
-
-Setup is +12.1 ps at SS and hold +3.6 ps at FF, as in 1.2.
-Every project check passed on the ECO's database, with the four-state run
-and copy latency on the patched RTL.
+Superblock watermark) as a functional ECO of release 1.2's routed database.
+Its script runs at 1a59186, where make builds release 1.2's layout, and is
+outside the build and CI since the layout was made anew. On that commit's
+development build, its database gives SIGNOFF OPEN with 28 checks passed,
+the goal on nets rerouted open (1,637 against 1,400), setup +12.1 ps at SS
+and hold +3.6 ps at FF (run record *Watermark ECO*). No verdict run from a
+clean clone was made of it. Its patch (eco/) follows the sources at HEAD,
+and its patched bench passes the runs of both repairs.
 
 Release 1.2
 -----------

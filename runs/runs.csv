@@ -48,3 +48,7 @@ watermark ECO with a 30% slew margin (detailed route; 12 threads; iteration 10; 
 watermark ECO sign-off with a 30% slew margin (SS func setup; FF hold),signoff,-14.1,-18.0,3.6,,0,17634.7
 watermark ECO with a 40% slew margin (detailed route; 12 threads; iteration 7; 1079 nets),route,,,,,0,
 watermark ECO sign-off with a 40% slew margin (SS func setup; FF hold; nets rerouted 1637 open),signoff,12.1,0.0,3.6,,0,17637.2
+layout of 84db2d3 with the frame-start and sample_last repairs (detailed route; 12 threads; iteration 10),route,,,,0,0,
+verdict run of 84db2d3's layout (sign-off at 0364003; SS func setup; FF func hold),signoff,13.4,0.0,0.6,,0,17489.4
+verdict run of 84db2d3's layout (shift mode with scan_en timed; SS setup; FF hold; both pending),signoff,-280.1,-16720.0,-3.9,,0,17489.4
+scan enable tree trial on 84db2d3's placed design (make scan-enable-trial; latest SE pin 5913 ps before and 908 ps after),place,,,,,,
