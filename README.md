@@ -21,8 +21,8 @@ a clean clone of 84db2d3 brought forward to 0364003 before its sign-off run,
 which changes no input of the flow) gives SIGNOFF OPEN with 27 checks
 passed, open: slack, with both rows in signoff/pending (run record *Frame
 change and scan enable*). The watermark ECO (release 1.3) is not released.
-Its script works on release 1.2's routed database and is outside the build
-and CI (eco/README.rst).
+Its script works on release 1.2's routed database, runs at 1a59186, and is
+outside the build and CI (eco/README.rst).
 
 ![routed pibc](doc/pibc_placed.png)
 
@@ -153,7 +153,11 @@ below the figure, and checks that the GDS layer check fails on its bad
 input. The four targets run side by side, each prints its minutes when it
 ends, and the last line counts those that passed. The aim is 20 minutes.
 CI neither runs the watermark ECO's function checks (`make ci-eco-function`,
-by hand) nor builds its database.
+by hand) nor builds its database. `.ci/run` from a clean clone of 0364003
+(the commits after it change only documents and records), with an empty
+HOME, passed in 17.6 minutes (ci-early 17.4, ci-function 10.7, ci-bench 3.7
+and check-gds-bad 0.0 minutes), with the verdict run's view check beside it
+for its first minutes.
 
 | target | what it does |
 | --- | --- |
