@@ -521,11 +521,11 @@ listed read 0.
      - STATUS
      - RO and W1C
      - 0 FRAME_DONE, 1 AXI_ERROR, 2 BV_ERROR, 3 UNSUPPORTED, 4 SB_WATERMARK
-       (W1C); 8 BUSY, 9 COMMIT_PENDING (RO)
+       with the watermark ECO (W1C); 8 BUSY, 9 COMMIT_PENDING (RO)
    * - 0x008
      - IRQ_ENABLE
      - RW
-     - 4:0, one bit for each W1C bit of STATUS
+     - 4:0, one bit for each W1C bit of STATUS, bit 4 with the watermark ECO
    * - 0x00C
      - FRAME_SIZE
      - RW
@@ -573,7 +573,7 @@ listed read 0.
      - 31:0, cycles in which ``recon`` had a beat but the staging position was
        not free, counted from the frame's start
    * - 0x038
-     - SB_WATERMARK
+     - SB_WATERMARK (watermark ECO)
      - RW
      - 15:0, count of written-back superblocks at which STATUS.SB_WATERMARK
        is set, 0 for none
@@ -584,12 +584,12 @@ listed read 0.
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-The registers FRAME_SIZE to UV_STRIDE and SB_WATERMARK form the
-configuration set. A write to COMMIT copies the set and passes it to the core
-by a four-phase handshake; COMMIT_PENDING is 1 until the core has captured
-it. A COMMIT while COMMIT_PENDING is 1 returns ``apb_pslverr`` and is
-ignored. Writes to the set's registers while a commit is pending change the
-registers, not the set in flight.
+The registers FRAME_SIZE to UV_STRIDE, and SB_WATERMARK with the watermark
+ECO, form the configuration set. A write to COMMIT copies the set and passes
+it to the core by a four-phase handshake; COMMIT_PENDING is 1 until the core
+has captured it. A COMMIT while COMMIT_PENDING is 1 returns ``apb_pslverr``
+and is ignored. Writes to the set's registers while a commit is pending change
+the registers, not the set in flight.
 
 The core holds at most one captured set that no frame has used yet. It
 acknowledges a commit only when that slot is empty, so COMMIT_PENDING stays 1
@@ -753,8 +753,9 @@ the APB domain.
        core keeps it. The core's frame in progress continues. An APB access
        that starts in the first ``pclk`` cycle after ``presetn`` rises waits
        with ``apb_pready`` 0 until the reset synchronizer releases (at most
-       three cycles) and then completes normally. At 0x038 such an access
-       reads 0 or writes the register, with ``apb_pslverr`` 0.
+       three cycles) and then completes normally. With the watermark ECO,
+       such an access at 0x038 reads 0 or writes the register, with
+       ``apb_pslverr`` 0.
        SB_WATERMARK, STATUS bit 4 and IRQ_ENABLE bit 4 return to 0 with the
        other registers, so you write the watermark again before the next
        COMMIT. The core keeps the watermark of the frame in progress and of
